@@ -21,11 +21,15 @@ export FLOW_HOME THREADS RTL_DIR
 
 RTL      := $(sort $(wildcard $(RTL_DIR)/*.sv))
 KIT      := $(FLOW_HOME)/platforms/asap7
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.v))
+# Library files that every OpenROAD stage reads; the stages after placement
+# add their own.
+FLOW_LIB := $(addprefix flow/lib/,common.tcl fanout.tcl kit.tcl pins.tcl scan.tcl stage.tcl)
+CLOCK_LIB := flow/lib/clocking.tcl
+ROUTE_LIB := flow/lib/route.tcl
 TIME     := /usr/bin/time -f "%e s, %M kB"
 
 .PHONY: all cases lint ci ci-flow clean FORCE
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) check-$(level))
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) clock-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) check-$(level))
 .PHONY: abstract-$(PARTITION)
 
 all: place-$(PARTITION) abstract-$(PARTITION) place-$(TOP)
@@ -54,7 +58,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
-# $(call level_rules,level,extra floorplan inputs)
+# $(call level_rules,level,extra floorplan inputs,extra GDS inputs,extra timing inputs)
 define level_rules
 $(BUILD)/$(1)/1_synth.inputs: $(RTL) flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/scan_map.v flow/$(1)/setup.tcl FORCE
 	$$(stamp)
@@ -78,13 +82,52 @@ $(BUILD)/$(1)/3_pdn.inputs: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/$(1)/
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.inputs
 	$$(call openroad_stage,$(1),pdn,3)
 
-$(BUILD)/$(1)/4_place.inputs: $(BUILD)/$(1)/3_pdn.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/sdc/$(1).func.sdc FORCE
+$(BUILD)/$(1)/4_place.inputs: $(BUILD)/$(1)/3_pdn.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/sdc/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.inputs
 	$$(call openroad_stage,$(1),place,4)
 
+$(BUILD)/$(1)/5_clock.inputs: $(BUILD)/$(1)/4_place.odb $(FLOW_LIB) $(CLOCK_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/sdc/$(1).func.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/5_clock.odb: $(BUILD)/$(1)/5_clock.inputs
+	$$(call openroad_stage,$(1),clock,5)
+
+$(BUILD)/$(1)/6_grt.inputs: $(BUILD)/$(1)/5_clock.odb $(FLOW_LIB) $(ROUTE_LIB) flow/$(1)/setup.tcl flow/$(1)/grt.tcl flow/sdc/$(1).func.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/6_grt.odb: $(BUILD)/$(1)/6_grt.inputs
+	$$(call openroad_stage,$(1),grt,6)
+
+$(BUILD)/$(1)/7_route.inputs: $(BUILD)/$(1)/6_grt.odb $(FLOW_LIB) $(ROUTE_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/sdc/$(1).func.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs
+	$$(call openroad_stage,$(1),route,7)
+
+# Extraction, routed timing and views, then the GDS streamed by KLayout
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/7_route.odb $(FLOW_LIB) $(ROUTE_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl flow/sdc/$(1).func.sdc $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
+	@echo "$(1): final"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(TIME) -o $(BUILD)/$(1)/logs/8_final.time \
+		openroad -no_init -no_splash -exit flow/lib/final.tcl > $(BUILD)/$(1)/logs/8_final.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/8_final.log; exit 1; }
+	@cat $(BUILD)/$(1)/logs/8_final.time
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.sh $(3)
+	@echo "$(1): gds"
+	@scripts/stream_gds.sh $(1) $(BUILD)/$(1) $(3) > $(BUILD)/$(1)/logs/9_gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/9_gds.log; exit 1; }
+
 synth-$(1): $(BUILD)/$(1)/1_synth.v
+clock-$(1): $(BUILD)/$(1)/5_clock.odb
+grt-$(1): $(BUILD)/$(1)/6_grt.odb
+route-$(1): $(BUILD)/$(1)/7_route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
 place-$(1): $(BUILD)/$(1)/4_place.odb
@@ -96,16 +139,18 @@ check-$(1): $(BUILD)/$(1)/4_place.odb
 endef
 
 ABSTRACT     := $(BUILD)/$(PARTITION)/abstract
-ABSTRACT_OUT := $(ABSTRACT)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner).lib)
+ABSTRACT_LEF  := $(ABSTRACT)/$(PARTITION).lef
+ABSTRACT_LIBS := $(foreach corner,$(CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner).lib)
+ABSTRACT_OUT  := $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
 
 $(eval $(call level_rules,$(PARTITION),))
-$(eval $(call level_rules,$(TOP),$(ABSTRACT_OUT)))
+$(eval $(call level_rules,$(TOP),$(ABSTRACT_LEF),$(BUILD)/$(PARTITION)/final.gds,$(ABSTRACT_LIBS)))
 
 # ----------------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------------
 # Each Liberty view is written in a session that holds its corner alone.
-$(ABSTRACT)/abstract.inputs: $(BUILD)/$(PARTITION)/4_place.odb $(FLOW_LIB) flow/$(PARTITION)/setup.tcl flow/sdc/$(PARTITION).func.sdc FORCE
+$(ABSTRACT)/abstract.inputs: $(BUILD)/$(PARTITION)/final.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/$(PARTITION)/setup.tcl flow/sdc/$(PARTITION).func.sdc FORCE
 	$(stamp)
 
 $(ABSTRACT_OUT) &: $(ABSTRACT)/abstract.inputs
@@ -135,7 +180,7 @@ lint:
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) ci-flow
 
 ci-flow: place-$(PARTITION) synth-$(TOP)
@@ -174,7 +219,30 @@ check-targets:
 	PARTITION_DB=$(BUILD)/$(PARTITION)/final.odb TOP_DB=$(BUILD)/$(TOP)/final.odb \
 		openroad -threads 2 -no_init -no_splash -exit scripts/check_targets.tcl
 
-checks: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing check-targets
+# The committed feed points must be those that the top's grid gives.
+bumps-check: $(BUILD)/$(TOP)/3_pdn.odb
+	TOP_DB=$(BUILD)/$(TOP)/3_pdn.odb OUT=$(BUILD)/$(TOP)/bumps.toml \
+		openroad -threads 1 -no_init -no_splash -exit scripts/bump_sources.tcl
+	cmp $(BUILD)/$(TOP)/bumps.toml signoff/$(TOP).bumps.toml
+
+bumps: $(BUILD)/$(TOP)/3_pdn.odb
+	TOP_DB=$(BUILD)/$(TOP)/3_pdn.odb OUT=signoff/$(TOP).bumps.toml \
+		openroad -threads 1 -no_init -no_splash -exit scripts/bump_sources.tcl
+
+checks: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing check-targets bumps-check
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from the checkout to GDS, signoff's whole run of each level
+# (the partition first: the top's levels check reads its verdict), then the
+# project's own checks.
+.PHONY: signoff bumps bumps-check
+signoff: gds-$(PARTITION) abstract-$(PARTITION) gds-$(TOP)
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) || true
+	signoff run signoff/$(TOP).toml -j $(THREADS) || true
+	$(MAKE) checks
+	@grep -h '"verdict"' $(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(TOP)/report.json
 
 # Floorplan pictures of the placed levels, for the run records
 PICTURE_LEFS := $(foreach flavour,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \

@@ -3,7 +3,8 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/calamine_rsic.limits.toml"
+# The supply feed points are generated from the grid by scripts/bump_sources.tcl.
+include = ["signoff/calamine_rsic.limits.toml", "signoff/calamine_rsic.bumps.toml"]
 design  = "designs/calamine_rsic.json"
 patience = 4
 

@@ -11,7 +11,10 @@ set corner $::env(CORNER)
 set out_dir $build_dir/abstract
 file mkdir $out_dir
 
-load_stage 4_place $corner
+# The view is taken from the routed partition with its extracted parasitics
+# and its built tree, so the clock pin carries the tree's insertion.
+set source_stage [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "final"}]
+load_stage $source_stage $corner
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -19,6 +22,7 @@ load_stage 4_place $corner
 # The view is written without the SDC's driving cell, which would otherwise
 # be counted into every arc, and without derates, which the top applies
 # itself. scan_en is left free so that its arcs are in the view.
+set ::clock_tree_built 1
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {}
 read_checked_sdc $flow_root/$sdc_func
@@ -27,9 +31,15 @@ rename kept_set_driving_cell set_driving_cell
 unset_case_analysis [get_ports scan_en]
 unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
+set_propagated_clock [all_clocks]
 
-set_wire_parasitics
-estimate_parasitics -placement
+if {$source_stage eq "final"} {
+    read_spef $build_dir/final.spef
+} else {
+    set_wire_parasitics
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

@@ -60,8 +60,9 @@ proc build_fanout_tree {net buffer size} {
         set group 0
         foreach cluster [bisect_sinks $sinks $size] {
             set label "fanout_${level}_${group}_[$net getId]"
-            set inst [odb::dbInst_create $block $master $label]
-            set branch [odb::dbNet_create $block $label]
+            # Instance and net names differ, as a Verilog netlist needs.
+            set inst [odb::dbInst_create $block $master ${label}_buf]
+            set branch [odb::dbNet_create $block ${label}_net]
             set sum_x 0
             set sum_y 0
             foreach entry $cluster {

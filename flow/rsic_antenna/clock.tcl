@@ -3,29 +3,118 @@
 # Antenna partition clock tree
 # ============================================================================
 
+source $flow_root/flow/lib/clocking.tcl
+
+# SRAM clock pins ahead of the registers at SS, and the hold margin that
+# repair leaves over the 8 ps uncertainty (flat timing reads hold inside a
+# partition a few ps worse than the partition alone).
+set sram_clock_offset 80
+set hold_margin       10
+
 load_stage 4_place {slow fast}
 read_flow_constraints
 set_wire_parasitics
 set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells $resizer_dont_use]
 
 # ----------------------------------------------------------------------------
-# Tree
+# Sinks kept off the tree
 # ----------------------------------------------------------------------------
-set_dont_use [get_lib_cells $resizer_dont_use]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
+# The SRAM clock pins get a branch of their own with the planned offset
+# ahead of the registers (hold on the SRAM inputs at FF), and the ungated
+# rst and clk_enable port registers one that matches the registers behind
+# the gates, since the skew limit counts them too.
+set srams [macro_instances]
+set sram_detached [detach_clock_pins $srams]
+set sram_nets [lsort -unique [lmap entry $sram_detached {[lindex $entry 1] getName}]]
+if {[llength $sram_nets] != 1} {
+    error "SRAM clock pins are on [llength $sram_nets] nets: $sram_nets"
+}
+set sram_gate ""
+foreach iterm [[lindex $sram_detached 0 1] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set sram_gate [$iterm getInst]
+    }
+}
+if {$sram_gate eq "" || ![string match ICG* [[$sram_gate getMaster] getName]]} {
+    error "the SRAM clock net $sram_nets is not driven by a clock gate"
+}
+set ungated [ungated_flops $clock_port]
+if {[llength $ungated] == 0} {
+    error "no ungated port register on $clock_port"
+}
+set ungated_detached [detach_clock_pins $ungated]
+puts "SRAM clock pins: [llength $srams] behind [$sram_gate getName]; ungated registers: [lmap inst $ungated {$inst getName}]"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# The pin drives both gates and the ungated branch with no tree of its own;
+# each gate's output net gets a tree, and the tree builder moves each gate
+# to the root of its tree.
+set gate_nets {}
+foreach gate [instances_of_master ICG*] {
+    lappend gate_nets [[$gate findITerm GCLK] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+# The tree is built of SLVT buffers: LVT ones gave 366 ps of mean insertion
+# at SS against the planned 260 (Run record: partition clock tree).
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_enable -clk_nets [lmap net $gate_nets {$net getName}]
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
+estimate_parasitics -placement
+write_db $build_dir/5_clock_tree.odb
+tee -file $report_dir/clock_tree.path.txt -quiet {report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+set register_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
+puts [format "register tree: mean late arrival %.1f ps" $register_mean]
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+set ungated_buffers [build_delay_branch ungated_clk [lmap entry $ungated_detached {lindex $entry 0}] \
+    [[$sram_gate findITerm CLK] getNet] $clock_name $register_mean]
+# The SRAM branch taps the pass-clock tree at the latest buffer that leaves
+# a stage's room before its target, and ends in a leaf buffer at each SRAM
+# clock pin (25 fF each).
+set sram_iterms [lmap entry $sram_detached {lindex $entry 0}]
+set sram_target [expr {$register_mean - $sram_clock_offset}]
+set sram_tap [tap_net_for $sram_iterms [[$sram_gate findITerm GCLK] getNet] $clock_name $sram_target 60 260]
+set sram_buffers [build_delay_branch sram_clk $sram_iterms $sram_tap $clock_name $sram_target \
+    BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set sram_pins [lmap entry $sram_detached {iterm_pin_name [lindex $entry 0]}]
+set ungated_pins [lmap entry $ungated_detached {iterm_pin_name [lindex $entry 0]}]
+report_clock_arrivals $report_dir/clock.arrivals_tree.txt $clock_name \
+    [list "SRAM clock pins" $sram_pins "ungated port registers" $ungated_pins]
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, which the SDC reads
+# again now that the tree is built.
+set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+report_stage clock_tree
+repair_timing -setup -setup_margin 0 -max_iterations 300
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
 detailed_placement
+global_connect
 check_placement -verbose
 
+estimate_parasitics -placement
+report_clock_arrivals $report_dir/clock.arrivals.txt $clock_name \
+    [list "SRAM clock pins" $sram_pins "ungated port registers" $ungated_pins]
+tee -file $report_dir/clock.checks.txt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report_dir/clock.hold.txt -quiet {report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1}
 report_stage clock
 save_stage 5_clock

@@ -1,0 +1,20 @@
+# ============================================================================
+# route.tcl
+# Antenna partition detailed route and fill
+# ============================================================================
+
+source $flow_root/flow/lib/route.tcl
+
+load_routed_stage 6_grt
+
+# Fill and decaps go in ahead of detailed routing, so that the router sees
+# their metal; placed after it they can break spacing to the wires.
+filler_placement [kit_fill_cells]
+global_connect
+check_placement -verbose
+set violations [route_in_detail route]
+check_antennas -report_file $report_dir/route.antenna.txt
+save_stage 7_route
+if {$violations > 0} {
+    puts "WARNING: detailed route left $violations violations, see $report_dir/route.drc.rpt"
+}
