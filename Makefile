@@ -100,7 +100,7 @@ $(BUILD)/$(1)/6_grt.inputs: $(BUILD)/$(1)/5_clock.odb $(FLOW_LIB) $(ROUTE_LIB) f
 $(BUILD)/$(1)/6_grt.odb: $(BUILD)/$(1)/6_grt.inputs
 	$$(call openroad_stage,$(1),grt,6)
 
-$(BUILD)/$(1)/7_route.inputs: $(BUILD)/$(1)/6_grt.odb $(FLOW_LIB) $(ROUTE_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/sdc/$(1).func.sdc $(4) FORCE
+$(BUILD)/$(1)/7_route.inputs: $(BUILD)/$(1)/6_grt.odb $(FLOW_LIB) $(ROUTE_LIB) flow/lib/detail.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/sdc/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs

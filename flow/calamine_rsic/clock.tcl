@@ -14,43 +14,180 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells $resizer_dont_use]
 
-# ----------------------------------------------------------------------------
-# Trees
-# ----------------------------------------------------------------------------
-# clk_core reaches the spine registers and the four partition clock pins.
-# The partitions' views carry their internal insertion (the clock-tree path
-# of their Liberty view), which the tree builder balances against the spine
-# registers, so the partition pins are reached that much earlier.
-# clk_reg gets a small tree of its own.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-write_db $build_dir/5_clock_tree.odb
-tee -file $report_dir/clock_tree.path.txt -quiet {report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set pin_buffer   [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 
-proc partition_clock_pins {} {
-    global partition
-    set pins {}
-    foreach inst [macro_instances] {
-        if {[[$inst getMaster] getName] eq $partition} {
-            lappend pins [$inst getName]/clk
+proc add_clock_buffer {name master input_net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    place_on_row $inst $x $y
+    return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of clk_core
+# ----------------------------------------------------------------------------
+set port_net [[$block findBTerm $clock_port] getNet]
+set partition_iterms {}
+set spine_iterms {}
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $partition} {
+        lappend partition_iterms $iterm
+    } else {
+        lappend spine_iterms $iterm
+    }
+}
+if {[llength $partition_iterms] != 4} {
+    error "clk_core reaches [llength $partition_iterms] partition clock pins, not 4"
+}
+foreach iterm [concat $partition_iterms $spine_iterms] {
+    $iterm disconnect
+}
+puts "clk_core: [llength $partition_iterms] partition clock pins, [llength $spine_iterms] spine clock pins"
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# From the southwest corner pin the trunk rises over u_antenna0 to the left
+# channel and runs east through it to the distribution point at the middle
+# of the spine, with a repeater about every 95 um. The channel's rows lie
+# between the partitions' halos. (Repeaters every 75 um with BUFx12 and one
+# buffer from the centre to each partition pin put the pins at 400 ps; see
+# Run record: top clock tree.)
+set xs {}
+foreach iterm $partition_iterms {
+    lappend xs [lindex [pin_location $iterm] 0]
+}
+set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set ys {}
+foreach iterm $partition_iterms {
+    lappend ys [lindex [pin_location $iterm] 1]
+}
+set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set pin_box [[$block findBTerm $clock_port] getBBox]
+set start_x [expr {max([[$block getCoreArea] xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+set repeat [expr {95 * $dbu}]
+set stages [expr {max(2, int(ceil(double($center_x - $start_x) / $repeat)) + 1)}]
+set net $port_net
+set trunk {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {int($start_x + ($center_x - $start_x) * double($stage) / ($stages - 1))}]
+    set inst [add_clock_buffer clk_core_trunk$stage $trunk_buffer $net $x $center_y]
+    lappend trunk $inst
+    set net [[$inst findITerm Y] getNet]
+}
+set center_net $net
+puts "trunk: $stages repeaters from x [expr {$start_x / double($dbu)}] to [expr {$center_x / double($dbu)}] um at y [expr {$center_y / double($dbu)}] um"
+
+# ----------------------------------------------------------------------------
+# Partition pins and spine root
+# ----------------------------------------------------------------------------
+# The distribution point drives an H: one buffer on the spine's centre line
+# level with the south pins and one level with the north pins, each driving
+# the two pins beside it, so the four pins are balanced by symmetry.
+foreach side {south north} {
+    set pair {}
+    foreach iterm $partition_iterms {
+        set y [lindex [pin_location $iterm] 1]
+        if {($side eq "south") == ($y < $center_y)} {
+            lappend pair $iterm
         }
     }
-    return $pins
+    if {[llength $pair] != 2} {
+        error "[llength $pair] partition clock pins on the $side side"
+    }
+    set y [expr {([lindex [pin_location [lindex $pair 0]] 1] + [lindex [pin_location [lindex $pair 1]] 1]) / 2}]
+    set inst [add_clock_buffer clk_core_$side $trunk_buffer $center_net $center_x $y]
+    foreach iterm $pair {
+        $iterm connect [[$inst findITerm Y] getNet]
+    }
 }
-report_clock_arrivals $report_dir/clock.arrivals_tree.txt $clock_name \
-    [list "partition clock pins" [partition_clock_pins]]
+set spine_root [add_clock_buffer clk_core_spine $pin_buffer $center_net $center_x $center_y]
+set spine_net [[$spine_root findITerm Y] getNet]
+foreach iterm $spine_iterms {
+    $iterm connect $spine_net
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
-# Repair after the tree
+# Spine trees
 # ----------------------------------------------------------------------------
+set register_net [[$block findBTerm clk_reg] getNet]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_enable -clk_nets [list [$spine_net getName] [$register_net getName]]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Spine insertion matched to the partitions'
+# ----------------------------------------------------------------------------
+# A partition's registers sit, on average, the mean of its view's early and
+# late clock-tree paths after its pin, with the 5% late derate of the SDC.
+proc partition_insertion {} {
+    global partition
+    set file [abstract_dir]/${partition}_slow.lib
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;\[^0-9\]*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> value]} {
+            error "$file has no ${kind}_clock_tree_path"
+        }
+        lappend values $value
+    }
+    return [expr {1.05 * ([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+set partition_pins [lmap iterm $partition_iterms {iterm_pin_name $iterm}]
+set pin_mean [mean_arrival $partition_pins $clock_name]
+set inside [partition_insertion]
+set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
+set target [expr {$pin_mean + $inside}]
+puts [format "partition pins %.1f ps + inside %.1f = %.1f; spine registers %.1f" $pin_mean $inside $target $spine_mean]
+if {$spine_mean < $target - 10} {
+    set root_input [$spine_root findITerm A]
+    set root_pin [iterm_pin_name $root_input]
+    set root_time [mean_arrival [list $root_pin] $clock_name]
+    $root_input disconnect
+    build_delay_branch clk_core_spine_delay [list $root_input] $center_net $clock_name \
+        [expr {$root_time + $target - $spine_mean}]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+write_db $build_dir/5_clock_tree.odb
+report_clock_arrivals $report_dir/clock.arrivals_tree.txt $clock_name \
+    [list "partition clock pins" $partition_pins]
+
+# ----------------------------------------------------------------------------
+# Repair after the trees
+# ----------------------------------------------------------------------------
+# The tree's buffers are kept out of repair: without that, setup repair
+# cloned the spine's root buffer and split the spine tree (a 550 ps slew and
+# 117 ps of skew in the spine; Run record: top clock tree).
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_stage clock_tree
-repair_timing -setup -setup_margin 0 -max_iterations 300
+repair_timing -setup -setup_margin 0 -max_iterations 300 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
 detailed_placement
 global_connect
@@ -58,8 +195,9 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_arrivals $report_dir/clock.arrivals.txt $clock_name \
-    [list "partition clock pins" [partition_clock_pins]]
+    [list "partition clock pins" $partition_pins]
 tee -file $report_dir/clock.checks.txt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report_dir/clock.hold.txt -quiet {report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1}
+tee -file $report_dir/clock.paths.txt -quiet {report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1}
 report_stage clock
 save_stage 5_clock

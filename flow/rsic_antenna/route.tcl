@@ -4,12 +4,13 @@
 # ============================================================================
 
 source $flow_root/flow/lib/route.tcl
+source $flow_root/flow/lib/detail.tcl
 
 load_routed_stage 6_grt
 
 # Fill and decaps go in ahead of detailed routing, so that the router sees
 # their metal; placed after it they can break spacing to the wires.
-filler_placement [kit_fill_cells]
+place_fill
 global_connect
 check_placement -verbose
 set violations [route_in_detail route]
