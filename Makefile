@@ -239,10 +239,11 @@ checks: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing ch
 # project's own checks.
 .PHONY: signoff bumps bumps-check
 signoff: gds-$(PARTITION) abstract-$(PARTITION) gds-$(TOP)
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) || true
-	signoff run signoff/$(TOP).toml -j $(THREADS) || true
-	$(MAKE) checks
-	@grep -h '"verdict"' $(BUILD)/signoff/$(PARTITION)/report.json $(BUILD)/signoff/$(TOP)/report.json
+	status=0; \
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # Floorplan pictures of the placed levels, for the run records
 PICTURE_LEFS := $(foreach flavour,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \

@@ -114,6 +114,24 @@ set spine_net [[$spine_root findITerm Y] getNet]
 foreach iterm $spine_iterms {
     $iterm connect $spine_net
 }
+
+# A delay chain ahead of the spine's root, so that the spine's registers
+# meet the partitions' registers. It is built before the tree, because the
+# tree builder may clone the root buffer, and a clone must hang below the
+# chain too; its length is corrected once the tree stands.
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set root_input [$spine_root findITerm A]
+$root_input disconnect
+set chain_net [odb::dbNet_create $block clk_core_spine_delay_net0]
+$chain_net setSigType CLOCK
+$root_input connect $chain_net
+set first [odb::dbInst_create $block $delay_buffer clk_core_spine_delay_buf0]
+[$first findITerm Y] connect $chain_net
+[$first findITerm A] connect $center_net
+place_on_row $first $center_x $center_y
+set ::branch_buffers(clk_core_spine_delay) [list $first]
+set center [list $center_x $center_y]
+add_branch_stages clk_core_spine_delay $center_net $delay_buffer $center $center 4
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -153,17 +171,30 @@ set inside [partition_insertion]
 set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
 set target [expr {$pin_mean + $inside}]
 puts [format "partition pins %.1f ps + inside %.1f = %.1f; spine registers %.1f" $pin_mean $inside $target $spine_mean]
-if {$spine_mean < $target - 10} {
-    set root_input [$spine_root findITerm A]
-    set root_pin [iterm_pin_name $root_input]
-    set root_time [mean_arrival [list $root_pin] $clock_name]
-    $root_input disconnect
-    build_delay_branch clk_core_spine_delay [list $root_input] $center_net $clock_name \
-        [expr {$root_time + $target - $spine_mean}]
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
+# The chain's length is corrected by the measured delay of one stage.
+set stages [llength $::branch_buffers(clk_core_spine_delay)]
+add_branch_stages clk_core_spine_delay $center_net $delay_buffer $center $center 1
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set next_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
+set step [expr {$next_mean - $spine_mean}]
+if {$step < 5.0} {
+    error [format "a spine delay stage moved the spine by %.1f ps" $step]
 }
+set change [expr {int(floor(($target - $next_mean) / $step + 0.5))}]
+puts [format "spine delay: %d stages give %.1f ps, %.1f ps a stage, %+d stages" [expr {$stages + 1}] $next_mean $step $change]
+if {$change > 0} {
+    add_branch_stages clk_core_spine_delay $center_net $delay_buffer $center $center $change
+} elseif {$change < 0} {
+    remove_branch_stages clk_core_spine_delay $center_net [expr {-$change}]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
+puts [format "spine registers %.1f ps against %.1f with %d delay stages" $spine_mean $target \
+    [llength $::branch_buffers(clk_core_spine_delay)]]
 write_db $build_dir/5_clock_tree.odb
 report_clock_arrivals $report_dir/clock.arrivals_tree.txt $clock_name \
     [list "partition clock pins" $partition_pins]
