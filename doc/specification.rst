@@ -20,6 +20,14 @@ antenna partition, ``rsic_antenna``. Each partition serves one antenna and
 contains four ``fakeram_256x128`` SRAMs, one for each reference-signal symbol
 of the slot, so the block has 16 macros.
 
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit 08065d4 (the files in ``rtl/``).
+The clock trees, routing and sign-off runs are made on that RTL. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit and in the run records.
+
 1.1 Levels and sizes
 --------------------
 

@@ -40,8 +40,8 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
     -rd in_def="$build_dir/final.def" \
     -rd in_files="${gds[*]}" \
     -rd seal_file="" \
-    -rd out_file="$build_dir/final.gds.new" \
+    -rd out_file="$build_dir/final.tmp.gds" \
     -rd tech_file="$build_dir/klayout.lyt" \
     -rd layer_map="" \
     -r "$flow_home/util/def2stream.py"
-mv "$build_dir/final.gds.new" "$build_dir/final.gds"
+mv "$build_dir/final.tmp.gds" "$build_dir/final.gds"

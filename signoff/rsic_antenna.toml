@@ -5,6 +5,7 @@
 
 include = "signoff/rsic_antenna.limits.toml"
 design  = "designs/rsic_antenna.json"
+patience = 4
 
 [files]
 synth = "build/rsic_antenna/1_synth.v"

@@ -33,14 +33,18 @@ foreach corner {slow fast} {
 # Timing with extracted parasitics at each corner
 set file $report_dir/final.timing.txt
 file delete $file
+foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -max -digits 1}
+    {report_tns -min -digits 1}
+} {
+    tee -file $file -append -quiet $command
+}
 foreach corner {slow fast} {
-    foreach command [list \
-        "report_worst_slack -max -corner $corner -digits 1" \
-        "report_worst_slack -min -corner $corner -digits 1" \
-        "report_tns -max -corner $corner -digits 1" \
-        "report_tns -min -corner $corner -digits 1"] {
-        tee -file $file -append -quiet [list puts "== $command"]
-        tee -file $file -append -quiet $command
+    foreach delay {max min} {
+        tee -file $file -append -quiet [list puts "== $corner $delay"]
+        tee -file $file -append -quiet [list report_checks -scenes $corner -path_delay $delay -format slack_only -digits 1]
     }
 }
 tee -file $report_dir/final.paths.txt -quiet {report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance} -digits 1}
