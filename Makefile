@@ -30,7 +30,7 @@ TIME     := /usr/bin/time -f "%e s, %M kB"
 
 .PHONY: all cases lint ci ci-flow clean FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) clock-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) check-$(level))
-.PHONY: abstract-$(PARTITION)
+.PHONY: abstract-$(PARTITION) $(foreach level,$(LEVELS),eco-$(level))
 
 all: place-$(PARTITION) abstract-$(PARTITION) place-$(TOP)
 
@@ -106,16 +106,17 @@ $(BUILD)/$(1)/7_route.inputs: $(BUILD)/$(1)/6_grt.odb $(FLOW_LIB) $(ROUTE_LIB) f
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs
 	$$(call openroad_stage,$(1),route,7)
 
-# Extraction, routed timing and views, then the GDS streamed by KLayout
-$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/7_route.odb $(FLOW_LIB) $(ROUTE_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl flow/sdc/$(1).func.sdc $(4) FORCE
+# Extraction, routed timing and views of the last routed stage, then the GDS
+# streamed by KLayout
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_LIB) $(ROUTE_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl flow/sdc/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
 	@echo "$(1): final"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(TIME) -o $(BUILD)/$(1)/logs/8_final.time \
-		openroad -no_init -no_splash -exit flow/lib/final.tcl > $(BUILD)/$(1)/logs/8_final.log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/logs/8_final.log; exit 1; }
-	@cat $(BUILD)/$(1)/logs/8_final.time
+	@LEVEL=$(1) ROUTED=$(ROUTED_$(1)) BUILD_DIR=$(BUILD)/$(1) $(TIME) -o $(BUILD)/$(1)/logs/9_final.time \
+		openroad -no_init -no_splash -exit flow/lib/final.tcl > $(BUILD)/$(1)/logs/9_final.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/9_final.log; exit 1; }
+	@cat $(BUILD)/$(1)/logs/9_final.time
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.sh $(3)
 	@echo "$(1): gds"
@@ -138,6 +139,14 @@ check-$(1): $(BUILD)/$(1)/4_place.odb
 	@grep -E "^(PASS|FAIL)" $(BUILD)/$(1)/logs/check_floorplan.log
 endef
 
+# The last routed stage of each level. The partition's ECO repairs what the
+# extracted timing of its routed database missed; the top repairs at global
+# route with margins instead, and its ECO stage (eco-calamine_rsic) stands
+# ready for a last fix.
+ROUTED_$(PARTITION) := 8_eco
+ROUTED_$(TOP)       := 7_route
+ECO_LIB := flow/lib/eco.tcl
+
 ABSTRACT     := $(BUILD)/$(PARTITION)/abstract
 ABSTRACT_LEF  := $(ABSTRACT)/$(PARTITION).lef
 ABSTRACT_LIBS := $(foreach corner,$(CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner).lib)
@@ -145,6 +154,34 @@ ABSTRACT_OUT  := $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
 
 $(eval $(call level_rules,$(PARTITION),))
 $(eval $(call level_rules,$(TOP),$(ABSTRACT_LEF),$(BUILD)/$(PARTITION)/final.gds,$(ABSTRACT_LIBS)))
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# The routed database is extracted, then repaired and routed again where it
+# changed.
+# $(call eco_rules,level,extra timing inputs)
+define eco_rules
+$(BUILD)/$(1)/7_route.spef.inputs: $(BUILD)/$(1)/7_route.odb $(FLOW_LIB) $(ROUTE_LIB) flow/lib/extract.tcl flow/$(1)/setup.tcl flow/sdc/$(1).func.sdc $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/7_route.spef: $(BUILD)/$(1)/7_route.spef.inputs
+	@echo "$(1): extraction of 7_route"
+	@LEVEL=$(1) ROUTED=7_route BUILD_DIR=$(BUILD)/$(1) $(TIME) -o $(BUILD)/$(1)/logs/7_extract.time \
+		openroad -no_init -no_splash -exit flow/lib/extract.tcl > $(BUILD)/$(1)/logs/7_extract.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/7_extract.log; exit 1; }
+
+$(BUILD)/$(1)/8_eco.inputs: $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/7_route.spef $(FLOW_LIB) $(ROUTE_LIB) flow/lib/detail.tcl $(ECO_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl flow/sdc/$(1).func.sdc $(2) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/8_eco.inputs
+	$$(call openroad_stage,$(1),eco,8)
+
+eco-$(1): $(BUILD)/$(1)/8_eco.odb
+endef
+
+$(eval $(call eco_rules,$(PARTITION),))
+$(eval $(call eco_rules,$(TOP),$(ABSTRACT_LIBS)))
 
 # ----------------------------------------------------------------------------
 # Partition abstract

@@ -64,3 +64,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en at 0"
+
+# Clock-domain crossings of the spine (architecture: register port and its
+# crossing into clk_core). clk_reg and clk_core are unrelated.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.cross_request", "u_reg_bridge.core_ack"]
+reason = "four-phase handshake: the request level into clk_core and the acknowledge level into clk_reg, each through a two-stage rsic_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.u_sync.stage1_reg"]
+reason = "asynchronous core reset pin, released through the clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reg_reset.u_sync.stage1_reg"]
+reason = "asynchronous register-port reset pin, released through the clk_reg reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata"]
+to     = ["u_reg_bridge.access_write", "u_reg_bridge.access_addr", "u_reg_bridge.access_wdata"]
+reason = "held in clk_reg from start_access until the acknowledge returns; clk_core loads them on request_rise, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.hold_rdata"]
+to     = ["u_reg_bridge.reg_rdata"]
+reason = "written in clk_core with access_done before core_ack rises; clk_reg loads it on finish_access, which follows from the synchronized acknowledge"

@@ -33,6 +33,162 @@ proc add_clock_buffer {name master input_net x y} {
 # ----------------------------------------------------------------------------
 # Sinks of clk_core
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Registers left on the wrong net by the tree builder
+# ----------------------------------------------------------------------------
+# On the first routed top the tree builder left the two clk_core reset
+# synchronizer registers on a clone of the spine's root buffer, 70 ps ahead
+# of the spine's other registers (signoff's port skew), and put a clk_reg
+# synchronizer register on a leaf net 160 um from its driver (a clock slew of
+# 110 ps at TT). Each register of a tree that is not on one of the tree's
+# leaf nets, or is over 40 um from its net's driver, goes to the leaf net
+# whose driver is nearest. Leaf nets are those that the builder names
+# clknet_leaf_*, or, in a tree without them, the nets that drive only
+# registers.
+proc register_clock_iterms {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc rehang_stray_registers {roots max_um file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set max_distance [expr {$max_um * $dbu}]
+    set out [open $file w]
+    set moved 0
+    foreach {root clock sources} $roots {
+        set tree {}
+        set leaves {}
+        set others {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            if {![string match *$root [$net getName]]} continue
+            if {[net_driver $net] eq ""} continue
+            lappend tree $net
+            if {[string match clknet_leaf_* [$net getName]]} {
+                lappend leaves $net
+            } elseif {[llength [register_clock_iterms $net]] == [llength [$net getITerms]] - 1} {
+                lappend others $net
+            }
+        }
+        if {![llength $leaves]} {
+            set leaves $others
+        }
+        if {![llength $leaves]} {
+            error "the tree of $root has no leaf nets"
+        }
+        puts $out "# $root: [llength $tree] nets, [llength $leaves] leaf nets"
+        set far {}
+        foreach net $tree {
+            set is_leaf [expr {$net in $leaves}]
+            lassign [[net_driver $net] getLocation] dx dy
+            foreach iterm [register_clock_iterms $net] {
+                lassign [[$iterm getInst] getLocation] x y
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {$is_leaf && $distance <= $max_distance} continue
+                set best ""
+                set best_distance 0
+                foreach leaf $leaves {
+                    lassign [[net_driver $leaf] getLocation] lx ly
+                    set d [expr {abs($x - $lx) + abs($y - $ly)}]
+                    if {$best eq "" || $d < $best_distance} {
+                        set best $leaf
+                        set best_distance $d
+                    }
+                }
+                if {$best_distance > 2 * $max_distance} {
+                    # No leaf within reach: the register gets a branch of
+                    # its own, below.
+                    lappend far $iterm
+                    puts $out [format "%s/CLK on %s: the nearest leaf is %.1f um away" \
+                        [[$iterm getInst] getName] [$net getName] [expr {$best_distance / double($dbu)}]]
+                    continue
+                }
+                if {$best eq $net} continue
+                if {$is_leaf && $best_distance + 20 * $dbu > $distance} continue
+                $iterm disconnect
+                $iterm connect $best
+                puts $out [format "%s/CLK from %s (%.1f um) to %s (%.1f um)" \
+                    [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}] \
+                    [$best getName] [expr {$best_distance / double($dbu)}]]
+                incr moved
+            }
+        }
+        # Registers out of reach of every leaf hang on a delay branch from
+        # the nearest of the given source nets (the root's net, the trunk's),
+        # built to the mean arrival of the tree's other registers. A buffer
+        # left without loads goes.
+        if {[llength $far]} {
+            set far_pins [lmap iterm $far {iterm_pin_name $iterm}]
+            set others_arrival {}
+            foreach entry [register_arrivals $clock] {
+                if {[lindex $entry 0] ni $far_pins} {
+                    lappend others_arrival [lindex $entry 1]
+                }
+            }
+            set target [mean_of $others_arrival]
+            set emptied {}
+            foreach iterm $far {
+                lappend emptied [$iterm getNet]
+                $iterm disconnect
+            }
+            set cx 0
+            set cy 0
+            foreach iterm $far {
+                lassign [[$iterm getInst] getLocation] x y
+                set cx [expr {$cx + $x / double([llength $far])}]
+                set cy [expr {$cy + $y / double([llength $far])}]
+            }
+            set source ""
+            set source_distance 0
+            foreach name $sources {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "no source net $name for the registers out of reach"
+                }
+                lassign [driver_location $net] sx sy
+                set d [expr {abs($sx - $cx) + abs($sy - $cy)}]
+                if {$source eq "" || $d < $source_distance} {
+                    set source $net
+                    set source_distance $d
+                }
+            }
+            set name [string map {/ _} ${root}_far]
+            build_delay_branch $name $far $source $clock $target
+            puts $out [format "branch %s from %s, %.1f um from the registers" $name [$source getName] [expr {$source_distance / double($dbu)}]]
+            puts $out [format "%d registers on the branch %s, to %.1f ps" [llength $far] $name $target]
+            foreach net [lsort -unique $emptied] {
+                if {[llength [$net getITerms]] == 1} {
+                    set driver [net_driver $net]
+                    puts $out "[$driver getName] removed, with no loads left"
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr moved [llength $far]
+        }
+    }
+    puts $out "# $moved moved"
+    close $out
+    puts "clock: $moved registers moved to a nearer leaf net or a branch of their own"
+}
+
 set port_net [[$block findBTerm $clock_port] getNet]
 set partition_iterms {}
 set spine_iterms {}
@@ -195,6 +351,11 @@ estimate_parasitics -placement
 set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
 puts [format "spine registers %.1f ps against %.1f with %d delay stages" $spine_mean $target \
     [llength $::branch_buffers(clk_core_spine_delay)]]
+set trunk_nets [concat [list [$spine_net getName]] [lmap inst $trunk {[[$inst findITerm Y] getNet] getName}]]
+rehang_stray_registers [list [$spine_net getName] $clock_name $trunk_nets \
+    [$register_net getName] clk_reg [list [$register_net getName]]] 40 $report_dir/clock.rehung.txt
+global_connect
+detailed_placement
 write_db $build_dir/5_clock_tree.odb
 report_clock_arrivals $report_dir/clock.arrivals_tree.txt $clock_name \
     [list "partition clock pins" $partition_pins]

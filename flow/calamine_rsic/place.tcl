@@ -31,6 +31,11 @@ stitch_scan_chains [list \
     [list clk_core $core_inputs $core_outputs] \
     [list clk_reg {scan_in[36]} {scan_out[36]}]] $asynchronous_ports
 
+# A buffer at every port, so that no port meets a partition pin or a register
+# directly (signoff's port_buffers found 36 such ports on the first routed
+# top: the resets, the scan outputs).
+buffer_ports
+
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------

@@ -42,9 +42,57 @@ if {$source_stage eq "final"} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+# Each supply strap of the abstract is one pin rectangle the width of the
+# partition, and the top's drop analysis draws a block's whole current at
+# the centre of each of its pin rectangles: 93 mA a partition on one line
+# down its middle, 7.9% of drop where the partition's cells, spread over the
+# straps, draw it along them. Each strap is therefore also written as
+# segments of the top's M7 strap pitch, overlapping the whole strap, so that
+# the analysis draws the current along it. The metal is the same.
+proc segment_supply_pins {file layer length} {
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set out {}
+    set pin ""
+    set current_layer ""
+    set added 0
+    foreach line $lines {
+        lappend out $line
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set current_layer $name
+        } elseif {$pin in {VDD VSS} && $current_layer eq $layer
+                  && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            if {$x1 - $x0 < 2 * $length} {
+                continue
+            }
+            for {set x $x0} {$x < $x1 - 1e-6} {set x [expr {$x + $length}]} {
+                lappend out [format "%sRECT %.3f %s %.3f %s ;" $indent $x $y0 [expr {min($x + $length, $x1)}] $y1]
+                incr added
+            }
+        }
+    }
+    if {$added == 0} {
+        error "no $layer supply pin rectangle in $file to segment"
+    }
+    set handle [open $file w]
+    puts -nonewline $handle [join $out \n]
+    close $handle
+    puts "abstract: $added supply pin segments of $length um on $layer"
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+    # 10.8 um is the top's M7 strap pitch (flow/calamine_rsic/pdn.tcl).
+    segment_supply_pins $out_dir/$design.lef $supply_pin_layer 10.8
 }

@@ -7,7 +7,8 @@ set flow_lib [file dirname [file normalize [info script]]]
 source $flow_lib/common.tcl
 source $flow_lib/route.tcl
 
-load_routed_stage 7_route
+# The last routed stage: 7_route, or the partition's ECO (8_eco)
+load_routed_stage $::env(ROUTED)
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches from the session's database.
