@@ -50,6 +50,11 @@ Port               Dir   Width  Clock        Function
 ``scan_out``       out   37     both         Scan chain outputs (0 in the RTL)
 =================  ====  =====  ===========  ==========================================
 
+In the routed netlists each ``scan_out`` bit is the last register of its chain,
+which has no reset: after reset in mode ``func`` it is unknown until that
+register is first loaded, where the RTL gives 0. Nothing may be sampled from
+``scan_out`` outside mode ``shift``.
+
 2.2 Antenna lanes
 -----------------
 

@@ -24,6 +24,12 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 4   2026-12-24 rsic_antenna  placement          -6.8      -6.8       --     --       --    12,177       [3]
 5   2026-12-24 rsic_antenna  placement          +4.0      0.0        --     --       --    12,261       08065d4
 6   2026-12-24 calamine_rsic placement          +13.3     0.0        --     --       --    4,627        08065d4
+7   2026-12-24 rsic_antenna  final (routed)     -3.2      -3.2       -2.0   0        0     12,786       9168cf6 [4]
+8   2026-12-24 rsic_antenna  signoff run        -3.2      -3.2       -2.0   --       0     12,786       9168cf6 [4]
+9   2026-12-24 calamine_rsic final (routed)     +0.4      0.0        +0.5   0        0     4,852        9168cf6 [5]
+10  2026-12-24 calamine_rsic signoff run        +0.4      0.0        -0.9   --       0     4,852        9168cf6 [5]
+11  2026-12-24 rsic_antenna  ECO, final         +8.4      0.0        +1.4   0        0     12,802       02e75bc [6]
+12  2026-12-24 rsic_antenna  signoff run        +8.4      0.0        +1.4   --       0     12,802       02e75bc [6]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -33,8 +39,20 @@ writes registered, explicit indexed writes; without the beam-power input
 register and the re-read change). Both are described in "Run record: trial
 placement".
 
+[4] Run record: partition routing and sign-off (the first whole sign-off
+run of the partition, SIGNOFF FAIL). [5] Run record: top routing and
+sign-off, on the partition views of rows 7 and 8 (SIGNOFF FAIL). Rows 7 to
+10 have their hold at FF from the extracted final stage or from signoff; the
+DRC column is the router's count for flow rows and signoff's drc for sign-off
+rows. [6] Run record: partition ECO, with its sign-off run.
+
 Records:
 
 - Run record: first synthesis and TRANSFORM_LENGTH.
 - Run record: trial placement (both levels, the RTL timing fixes, the
   utilization and the outline it implies).
+- Run record: partition clock tree.
+- Run record: top clock tree.
+- Run record: partition routing and sign-off.
+- Run record: top routing and sign-off.
+- Run record: partition ECO.

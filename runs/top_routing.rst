@@ -1,0 +1,118 @@
+.. ============================================================================
+.. top_routing.rst
+.. The top level from the clock tree to GDS, and its first full sign-off
+.. ============================================================================
+
+=================================
+Run record: top routing and sign-off
+=================================
+
+1. Purpose
+==========
+
+The first pass of the top level to GDS on the routed partition's views, and
+the first whole ``signoff run`` on it, so that every miss at the top is known
+and each has a cause.
+
+2. Conditions
+=============
+
+Flow of commit 9168cf6 at 8 threads: ``make gds-calamine_rsic`` on the
+partition views of the run record "partition routing and sign-off" (the
+partition before its ECO). Routing on M2 to M7 (clock nets M4 to M7), M8 and
+M9 for power only. Sign-off: ``signoff run signoff/calamine_rsic.toml -j 8``
+(patience 4), 96 minutes, of which the design-rule deck took most.
+
+3. Stages
+=========
+
+Global route (``6_grt``, 8 minutes): no overflow.
+
+.. code-block:: text
+
+   Layer   Usage (%)   Overflow
+   M2        21.90        0
+   M3        27.24        0
+   M4        16.96        0
+   M5        18.24        0
+   M6         4.18        0
+   M7         4.04        0
+   Total     17.65        0
+
+Detailed route (``7_route``, 68 minutes, 15.6 GB peak): violations by
+iteration 19,997, 5,306, 4,462, 403, 42, 1, 0.
+
+Extracted timing of the flow's final stage: setup +0.4 ps at SS, hold
++0.5 ps at FF.
+
+4. Sign-off
+===========
+
+.. code-block:: text
+
+   SIGNOFF FAIL calamine_rsic (not signed off): 22 passed; failed:
+   crossings, ir, slack, clocks, electrical, levels, record; open: mutants;
+   not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, placement, size, grid, structure, design, equiv, macros,
+parasitics, corners, bench, coverage (lines 99.5%, branches 98.4%), power
+(275.7 mW, 261.1 mW of it in the four partitions), routing (0 violations),
+exceptions, constrained, gatesim, sdc, rtl, lvs, drc (0 violations in 315
+of 1,575 windows), goals.
+
+Failed, with the cause read from the reports:
+
+- crossings: 77 crossings with no ``[[crossing]]`` entry. The top's
+  configuration listed none: the register bridge's handshake synchronizers,
+  the two reset synchronizers and the request and read-data holding
+  registers.
+- ir: 7.95% on VDD and 9.43% on VSS against 2.5%. The four worst points of
+  each rail are the four partitions, each at its own centre; the spine's
+  worst cell, beside a partition's centre in the middle channel, read 4.3%.
+  The analysis draws a hardened block's current at the centre of each of its
+  pin rectangles, and the abstract wrote each M6 supply strap as one
+  rectangle the width of the partition: 93 mA a partition on one line down
+  its middle.
+- slack: hold -0.9 ps at FF in both modes, from ``scan_in[29]`` straight
+  into a partition's scan input, one endpoint of 12,210. Setup passed
+  (+0.4 ps at SS).
+- clocks: port skew 70.7 ps at SS against 50 on
+  ``u_core_reset/u_sync/stage2_reg``, clocked at 406 ps against the mean of
+  477: the tree builder had left both core reset synchronizer registers on a
+  clone of the spine's root buffer at the die's left edge, 344 um from the
+  nearest leaf. Clock slew 110.4 ps at TT against 60 on
+  ``u_reg_bridge/u_ack_sync/stage2_reg``, a clk_reg leaf net's one register
+  160 um from its driver.
+- electrical: 227 pins over the 320 ps slew limit at SS (worst 411.7 ps at
+  ``u_reg_bridge/_0590_``), on long spine nets that the repair at global
+  route had passed on its estimate; 36 ports meet logic with no buffer
+  between (the resets, the scan outputs), since the top placed no port
+  buffers.
+- levels: the partition's own run had failed.
+- record: no ``runs/signoff.csv`` row yet.
+- mutants (open, listed): 25 of 30 caught against 26.
+
+Figures of the run (``report.json``): clock arrival clk_core 477 ps at SS,
+370 at TT, 313 at FF; clk_reg 257 ps at SS; die 748.2 x 201.15 um;
+standard-cell area 4,851.7 um2; wire 315,030 um; 5,727 registers.
+
+5. What changed
+===============
+
+Commit 02e75bc, for the next top run:
+
+- ``[[crossing]]`` entries for the seven crossings, each with its scheme and
+  reason (``signoff run --only crossings`` then passed, 7 of 7 items).
+- The abstract writes each M6 supply strap also as segments of 10.8 um, the
+  top's M7 strap pitch, so that the analysis draws a partition's current
+  along its straps, where its cells draw it. The metal is unchanged.
+- ``buffer_ports`` at the top after scan stitching (283 input and 267
+  output buffers in a trial placement).
+- After the tree: registers not on a leaf net, or over 40 um from their
+  driver, go to the nearest leaf; those with no leaf within 80 um get a delay
+  branch from the nearest trunk net, built to the spine's mean arrival (in a
+  trial of the clock stage: both reset synchronizer registers on a 19-stage
+  branch at 577 ps against 571, the clone removed, the clk_reg register
+  moved to a leaf 78 um away, 56 ps of slew at SS).
+- Repair at global route with margins: slew 20%, capacitance 10%, setup
+  10 ps, hold 15 ps.

@@ -10,65 +10,70 @@ addressed write-backs to the modem's symbol buffer. It is built in ASAP7 at
 copies of the hardened antenna partition `rsic_antenna`, each with four
 256x128 SRAMs. The transform length is 32.
 
-![Routed antenna partition: standard cells and fill, four SRAMs on the east edge](runs/pictures/partition_routed.png)
+![Routed antenna partition after its ECO: standard cells and fill, four SRAMs on the east edge](runs/pictures/partition_eco.png)
 
-The picture is the routed antenna partition of commit 9168cf6 (347.3 by
-95.04 um), drawn from its final DEF by `scripts/layout_picture.py`.
+The picture is the routed antenna partition after its ECO (flow of commit
+02e75bc, 347.3 by 95.04 um), drawn from its final DEF by
+`scripts/layout_picture.py`.
 
 ## Targets and results
 
 Nothing is signed off yet. The partition has been through the whole flow to
-GDS and one whole `signoff run` (SIGNOFF FAIL, misses below, each in
-`tb/pending`). The top has been routed to GDS against the routed partition's
-views; its whole `signoff run` and the project's own checks were started at
-the end of this pass and their results are not in this commit. Figures name
-their run; runs are listed in `runs/`.
+GDS, an ECO on its routed database and two whole `signoff run`s; on the ECO's
+database every check passes but size, which is open and listed in
+`tb/pending` (a third run, to clear the verdict after the pending rows were
+removed, was started on this commit). The top has had one whole `signoff run`
+(SIGNOFF FAIL, on the partition views before the ECO); its fixes are in
+commit 02e75bc and its second run has no result in this commit. Figures
+name their run; runs are listed in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Slot window, workload | 71,000 cycles | 59,369 | partition sign-off run, 9168cf6 |
+| Slot window, workload | 71,000 cycles | 59,369 | partition sign-off run after the ECO, 02e75bc |
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
-| Line and branch coverage | 90% | 99.5% / 98.0% | same |
-| Mutants, all / control (partition run) | 85% / 70% | 93.3% / 90% | same |
-| Mutants, all (top run of 8519c32) | 85% | 83.3% (25 of 30) | `signoff --only mutants`, 8519c32 |
-| Partition cells, synthesized | 78,000 (sign-off bar) | 80,905 | partition sign-off run (size, open) |
-| Partition setup / hold, extracted | 0 | -3.2 ps SS / -2.0 ps FF, one endpoint each | partition sign-off run |
-| Partition slew | 320 ps | 52 pins over, worst 352.5 ps | same |
-| Partition clock-pin slew at TT | 60 ps | 71.8 ps on one pin | same |
+| Line and branch coverage | 90% | 99.5% / 98.0% (partition), 99.5% / 98.4% (top) | partition run as above; top run of 9168cf6 |
+| Mutants, all / control (partition run) | 85% / 70% | 93.3% / 90% | partition run after the ECO |
+| Mutants, all (top run) | 85% | 83.3% (25 of 30) | top sign-off run, 9168cf6 (listed) |
+| Partition cells, synthesized | 78,000 (sign-off bar) | 80,905 | partition runs (size, open) |
+| Partition setup / hold, extracted | 0 | +8.4 ps SS / +1.4 ps FF | partition run after the ECO |
+| Partition slew, clock-pin slew | 320 ps, 60 ps at TT | no pin over | same |
 | Partition IR drop | 0.5% | 0.34% | same |
 | Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same |
 | Partition power, workload | (estimate 100 to 130 mW block) | 65.3 mW | same |
-| Partition utilization | 54% | 48.4% routed | Run record: partition routing |
-| Top setup / hold, extracted (flow report) | 0 | +0.4 ps / +0.5 ps | `make gds-calamine_rsic`, 9168cf6 |
-| Clock insertion to registers, SS | 595 ps | about 598 ps mean by the flow's estimate | Run record: top clock tree |
+| Partition utilization | 54% +- 1 | 48.7% routed (open) | `make check-targets` on the ECO's database, 02e75bc |
+| Top setup / hold | 0 | +0.4 ps SS / -0.9 ps FF | top sign-off run, 9168cf6 |
+| Top IR drop | 2.5% | 7.95% VDD / 9.43% VSS | same; cause and fix in Run record: top routing and sign-off |
+| Clock insertion, flat, SS | 595 ps | 571.6 ps latest register | `make clock-report` on the 9168cf6 top with the ECO'd partition |
+| Register skew, flat, SS | 100 ps | 141.1 ps (two reset synchronizer registers; 72.7 ps without them) | same |
 | Channels between partitions | 10 um | 8.64 um | floorplan check, 08065d4 |
 
 ## Status
 
-Closed, from commit 9168cf6:
+Closed:
 
 - RTL freeze at the sources of commit 08065d4 (specification, section 1).
-- Both levels through clock tree, routing, extraction and GDS by `make`
-  (`make gds-rsic_antenna abstract-rsic_antenna`, `make gds-calamine_rsic`);
+- Both levels through clock tree, routing, extraction and GDS by `make`;
   hand-off views of the partition (LEF, Liberty for each corner in a session
   of its own from an SDC without set_driving_cell, netlist, SPEF, SDC).
-- The partition's whole `signoff run`: 23 checks pass, among them bench,
-  coverage, mutants, gatesim, equiv, rtl, routing, drc, lvs, power and ir.
-- Coverage is in `make ci`. The scan flush passes on the placed partition
+- The partition's ECO stage (`make eco-rsic_antenna`, Run record: partition
+  ECO): its slack, slew and clock-slew misses are closed, and its sign-off
+  figures are in `runs/signoff.csv`.
+- The top's crossings are listed and pass (`signoff run --only crossings`).
+- Coverage is in `make ci`. The scan flush passes on the routed partition
   netlist and fails on one with a cut chain.
 
 Open:
 
-- Partition: slack (-3.2 ps setup, -2.0 ps hold), 52 slew misses, one
-  clock-pin slew, and no row in `runs/signoff.csv`; the ECO stage
-  (`flow/rsic_antenna/eco.tcl`) is written and not run. Its size miss stays.
-- Top: the whole `signoff run`, `make checks` (flat timing, flat clock
-  report, scan flush and reset simulation on the routed netlists, the
-  target check) and the IR drop with the bump model were started on this
-  commit's layout and have no result here.
-- The SRAM clock branch reaches 11 ps ahead of the registers, not the planned
-  80 ps; the insertion is near or over 595 ps.
-- Mutants at the top: 25 of 30 in the last top run (listed in `tb/pending`).
+- Top: its second whole `signoff run` on the rebuilt top (port buffers,
+  stray clock registers rehung, repair margins, segmented partition supply
+  pins against the 7.95% drop) was not finished in this commit.
+- `make checks` on the first routed pair: reset simulation of the netlists
+  fails on `scan_out` (unknown after reset: the chains end on registers
+  without reset; not a control output, see the interface section 2.1),
+  flat clock skew 141.1 ps (above), flat timing -3.2 ps setup and -2.5 ps
+  hold in shift at FF (partition before its ECO), partition utilization
+  48.7% against 54 +- 1.
+- Mutants at the top: 25 of 30 (listed in `tb/pending`).
 - The partition outline at 54% from the routed area is about 318.9 by
   95.04 um; the flow still uses 347.3 by 95.04 um.
 - CI takes about 40 minutes, over the 20-minute aim.
@@ -86,7 +91,7 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place-rsic_antenna`, `make place-calamine_rsic` | The flow through placement of one level |
 | `make pictures` | Floorplan pictures from the placed databases |
-| `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic` | The flow to GDS and the partition's views |
+| `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic` | The partition's ECO, the flow to GDS and the partition's views |
 | `make checks` | The project's own checks of the routed design |
 | `make signoff` | Both levels to GDS, both whole `signoff run`s, then `make checks` |
 
