@@ -30,6 +30,8 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 10  2026-12-24 calamine_rsic signoff run        +0.4      0.0        -0.9   --       0     4,852        9168cf6 [5]
 11  2026-12-24 rsic_antenna  ECO, final         +8.4      0.0        +1.4   0        0     12,802       02e75bc [6]
 12  2026-12-24 rsic_antenna  signoff run        +8.4      0.0        +1.4   --       0     12,802       02e75bc [6]
+13  2026-12-24 rsic_antenna  signoff run        +8.4      0.0        +1.4   --       0     12,802       6174b4c [7]
+14  2026-12-24 calamine_rsic final (routed)     +18.8     0.0        +7.7   0        0     --           6174b4c [8]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -44,7 +46,12 @@ run of the partition, SIGNOFF FAIL). [5] Run record: top routing and
 sign-off, on the partition views of rows 7 and 8 (SIGNOFF FAIL). Rows 7 to
 10 have their hold at FF from the extracted final stage or from signoff; the
 DRC column is the router's count for flow rows and signoff's drc for sign-off
-rows. [6] Run record: partition ECO, with its sign-off run.
+rows. [6] Run record: partition ECO, with its sign-off run. [7] The same views
+again after the pending rows were removed: SIGNOFF OPEN (27 passed; size
+open). [8] The top rebuilt from its floorplan on the ECO'd partition's views,
+with the fixes of Run record: top routing and sign-off; its flow report
+leaves three pins of one ``u_ingress`` net over the slew limit (worst
+326.8 ps).
 
 Records:
 

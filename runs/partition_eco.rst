@@ -80,7 +80,9 @@ The partition's sign-off run on this database is recorded in the run table.
 (flow of 02e75bc), 53 minutes: slack, clocks, electrical and record each
 failed only on their own pending rows, which nothing under them failed any
 more; the rows were removed. Every other check but size (open) passed, drc
-and ir among them. Figures written to ``runs/signoff.csv``: setup +8.4 ps,
+and ir among them. Run again on the same views with those rows removed
+(``signoff run signoff/rsic_antenna.toml -j 6``, 58 minutes): SIGNOFF OPEN,
+27 passed, size open, record within 2% of ``runs/signoff.csv``. Figures written to ``runs/signoff.csv``: setup +8.4 ps,
 hold +1.4 ps, cell area 12,802 um2, power 65.3 mW, 50,586 timed endpoints.
 
 .. image:: pictures/partition_eco.png

@@ -19,10 +19,9 @@ The picture is the routed antenna partition after its ECO (flow of commit
 ## Targets and results
 
 Nothing is signed off yet. The partition has been through the whole flow to
-GDS, an ECO on its routed database and two whole `signoff run`s; on the ECO's
-database every check passes but size, which is open and listed in
-`tb/pending` (a third run, to clear the verdict after the pending rows were
-removed, was started on this commit). The top has had one whole `signoff run`
+GDS, an ECO on its routed database and three whole `signoff run`s; the last
+one, on the ECO's views, reads SIGNOFF OPEN: 27 checks pass and size is open
+(listed in `tb/pending`). The top has had one whole `signoff run`
 (SIGNOFF FAIL, on the partition views before the ECO); its fixes are in
 commit 02e75bc and its second run has no result in this commit. Figures
 name their run; runs are listed in `runs/`.
