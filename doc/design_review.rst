@@ -76,17 +76,41 @@ has been made yet.
 |     |                                |          | partition has about three      |                  | area.                |
 |     |                                |          | times its planned cells.       |                  |                      |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R11 | A 50 ps SRAM clock offset      | medium   | About 80 ps of offset at SS    | hold at FF on    | not yet run          |
-|     | shrinks to about 18 ps at FF   |          | with a 260 ps register tree,   | the SRAM inputs, |                      |
-|     | and leaves no hold margin on   |          | hold cells for the rest within | partition alone  |                      |
-|     | 552 SRAM inputs.               |          | the 10% limit                  | and flat, in the |                      |
-|     |                                |          |                                | routed sign-off  |                      |
-|     |                                |          |                                | run              |                      |
+| R11 | A 50 ps SRAM clock offset      | medium   | About 80 ps of offset at SS    | hold at FF on    | Run. Flat at SS the    |
+|     | shrinks to about 18 ps at FF   |          | with a 260 ps register tree,   | the SRAM inputs, | SRAM clock pins stand  |
+|     | and leaves no hold margin on   |          | hold cells for the rest within | partition alone  | 13 ps ahead of their   |
+|     | 552 SRAM inputs.               |          | the 10% limit                  | and flat, in the | partition's registers, |
+|     |                                |          |                                | routed sign-off  | not 80: the tree's     |
+|     |                                |          |                                | run              | root is mid-partition. |
+|     |                                |          |                                |                  | Hold at FF on the SRAM |
+|     |                                |          |                                |                  | inputs is met in the   |
+|     |                                |          |                                |                  | partition's sign-off   |
+|     |                                |          |                                |                  | runs (worst hold +1.4  |
+|     |                                |          |                                |                  | ps after the ECO, not  |
+|     |                                |          |                                |                  | on an SRAM input). Run |
+|     |                                |          |                                |                  | records: partition     |
+|     |                                |          |                                |                  | clock tree, partition  |
+|     |                                |          |                                |                  | ECO.                   |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R12 | One source point per bump      | medium   | Bumps modelled as points       | sign-off IR drop | not yet run          |
-|     | gives more drop than the top's |          | across each pad, limit shared  | at both levels   |                      |
-|     | share.                         |          | as 0.5% in the partition and   |                  |                      |
-|     |                                |          | 2.5% in the top                |                  |                      |
+| R12 | One source point per bump      | medium   | Bumps modelled as points       | sign-off IR drop | Run. Five points along |
+|     | gives more drop than the top's |          | across each pad, limit shared  | at both levels   | the M9 strap under     |
+|     | share.                         |          | as 0.5% in the partition and   |                  | each 16 um pad, bumps  |
+|     |                                |          | 2.5% in the top                |                  | 50 um apart per rail,  |
+|     |                                |          |                                |                  | generated from the     |
+|     |                                |          |                                |                  | grid by the project's  |
+|     |                                |          |                                |                  | bump script. Partition |
+|     |                                |          |                                |                  | 0.34% of 0.5%. Top:    |
+|     |                                |          |                                |                  | 7.95% and 9.43% in its |
+|     |                                |          |                                |                  | first run, where the   |
+|     |                                |          |                                |                  | analysis drew each     |
+|     |                                |          |                                |                  | partition's current at |
+|     |                                |          |                                |                  | the centre of its pin  |
+|     |                                |          |                                |                  | rectangles; with the   |
+|     |                                |          |                                |                  | abstract's supply pins |
+|     |                                |          |                                |                  | segmented the second   |
+|     |                                |          |                                |                  | run passes on both     |
+|     |                                |          |                                |                  | rails. Run record: top |
+|     |                                |          |                                |                  | routing and sign-off.  |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 
 2. Findings of the second review
@@ -98,13 +122,20 @@ below in the same form.
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | ID  | Failing case                   | Severity | Fix                            | Covered by       | Result               |
 +=====+================================+==========+================================+==================+======================+
-| S1  | Counted from the clock pin,    | high     | Handled by the timing method.  | sign-off timing  | not yet run          |
-|     | the 500 ps output delay leaves |          | Port budgets count from the    | check at both    |                      |
-|     | 470 ps after the pin edge,     |          | mean clock arrival at the      | levels           |                      |
-|     | while the output registers are |          | registers, so the insertion is |                  |                      |
-|     | clocked at 480 ps, and the     |          | not part of them.              |                  |                      |
-|     | ingress inputs would need      |          |                                |                  |                      |
-|     | about 480 ps of hold delay.    |          |                                |                  |                      |
+| S1  | Counted from the clock pin,    | high     | Handled by the timing method.  | sign-off timing  | Run. Budgets count     |
+|     | the 500 ps output delay leaves |          | Port budgets count from the    | check at both    | from the mean register |
+|     | 470 ps after the pin edge,     |          | mean clock arrival at the      | levels           | arrival                |
+|     | while the output registers are |          | registers, so the insertion is |                  | (-reference_pin).      |
+|     | clocked at 480 ps, and the     |          | not part of them.              |                  | Partition port skew    |
+|     | ingress inputs would need      |          |                                |                  | 38.7 ps at SS of 50,   |
+|     | about 480 ps of hold delay.    |          |                                |                  | slack met after its    |
+|     |                                |          |                                |                  | ECO; top slack met in  |
+|     |                                |          |                                |                  | its second run, but    |
+|     |                                |          |                                |                  | port skew 86.6 ps on   |
+|     |                                |          |                                |                  | the core reset         |
+|     |                                |          |                                |                  | synchronizer's delay   |
+|     |                                |          |                                |                  | branch (open,          |
+|     |                                |          |                                |                  | tb/pending).           |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | S2  | Nothing sets the slot number   | high     | Fixed. The slot number is      | bench ``short``  | passed on the RTL    |
 |     | in c_init, so consecutive      |          | loaded by a commit at the next | (cases           |                      |

@@ -116,3 +116,43 @@ Commit 02e75bc, for the next top run:
   moved to a leaf 78 um away, 56 ps of slew at SS).
 - Repair at global route with margins: slew 20%, capacitance 10%, setup
   10 ps, hold 15 ps.
+
+6. Second run
+=============
+
+The top rebuilt from its floorplan at commit 6174b4c on the views of the
+partition's ECO, with the changes of section 5: ``make gds-calamine_rsic``
+(place 3 minutes, clock 4, global route 14, detailed route 73 at 15.5 GB,
+violations by iteration 20,467, 5,434, 4,955, 518, 72, 10, 4, 4, 0). Global
+route: no overflow, 17.65% usage. Flow report, extracted: setup +18.8 ps at
+SS, hold +7.7 ps at FF; three pins of one ``u_ingress`` net over the slew
+limit (worst 326.8 ps).
+
+The clock stage's rehanging (``clock.rehung.txt``): both core reset
+synchronizer registers on a 19-stage delay branch from the first trunk
+buffer, the root clone removed, the clk_reg synchronizer register moved from
+a leaf 119.6 um away to one 78.2 um away.
+
+Whole sign-off, ``signoff run signoff/calamine_rsic.toml -j 8 --record``:
+
+- Now passing: crossings, slack (30 of 30 items), ir (both rails under
+  2.5% with the segmented partition pins), port buffers.
+- electrical: 3 pins over 320 ps at SS (worst 326.8 ps), one ingress net.
+- clocks: port skew 86.6 ps at SS on the core reset synchronizer, now late
+  (506.8 ps against the port registers' mean of 420.2); clock-pin slew
+  76.6 ps at TT on the clk_reg synchronizer register, on its 78 um leaf.
+  The delay branch was built to the flow's placement-time estimate of the
+  spine's mean arrival, 571 ps; routed, the spine is about 100 ps earlier.
+- mutants: 25 of 30 (open, listed).
+
+Flat clock report (``make clock-report``, slow corner): latest register
+576.8 ps (limit 595); skew 137.1 ps against 100, because the spine's
+registers (439.7 to 536.5 ps) sit 95.8 ps ahead of the partitions' (518.4
+to 576.8 ps), the same estimate error as above; SRAM groups 13 ps ahead of
+their partition's registers.
+
+What the next top run needs: the spine's delay calibrated against routed
+arrivals (about four more 26.7 ps stages of the spine delay chain, and the
+far registers' branch aimed at the port registers' routed mean), a shorter
+clk_reg leaf for the synchronizer register, and the ECO stage for the three
+slew pins.

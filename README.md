@@ -21,9 +21,10 @@ The picture is the routed antenna partition after its ECO (flow of commit
 Nothing is signed off yet. The partition has been through the whole flow to
 GDS, an ECO on its routed database and three whole `signoff run`s; the last
 one, on the ECO's views, reads SIGNOFF OPEN: 27 checks pass and size is open
-(listed in `tb/pending`). The top has had one whole `signoff run`
-(SIGNOFF FAIL, on the partition views before the ECO); its fixes are in
-commit 02e75bc and its second run has no result in this commit. Figures
+(listed in `tb/pending`). The top has had two whole `signoff run`s; the second, on
+the top rebuilt at commit 6174b4c on the ECO'd partition, passes slack, ir
+and crossings and fails electrical (three slew pins) and clocks (port skew
+and one clock-pin slew), both listed in `tb/pending` with their causes. Figures
 name their run; runs are listed in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
@@ -32,7 +33,7 @@ name their run; runs are listed in `runs/`.
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
 | Line and branch coverage | 90% | 99.5% / 98.0% (partition), 99.5% / 98.4% (top) | partition run as above; top run of 9168cf6 |
 | Mutants, all / control (partition run) | 85% / 70% | 93.3% / 90% | partition run after the ECO |
-| Mutants, all (top run) | 85% | 83.3% (25 of 30) | top sign-off run, 9168cf6 (listed) |
+| Mutants, all (top runs) | 85% | 83.3% (25 of 30) | both top sign-off runs (listed) |
 | Partition cells, synthesized | 78,000 (sign-off bar) | 80,905 | partition runs (size, open) |
 | Partition setup / hold, extracted | 0 | +8.4 ps SS / +1.4 ps FF | partition run after the ECO |
 | Partition slew, clock-pin slew | 320 ps, 60 ps at TT | no pin over | same |
@@ -40,10 +41,12 @@ name their run; runs are listed in `runs/`.
 | Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same |
 | Partition power, workload | (estimate 100 to 130 mW block) | 65.3 mW | same |
 | Partition utilization | 54% +- 1 | 48.7% routed (open) | `make check-targets` on the ECO's database, 02e75bc |
-| Top setup / hold | 0 | +0.4 ps SS / -0.9 ps FF | top sign-off run, 9168cf6 |
-| Top IR drop | 2.5% | 7.95% VDD / 9.43% VSS | same; cause and fix in Run record: top routing and sign-off |
-| Clock insertion, flat, SS | 595 ps | 571.6 ps latest register | `make clock-report` on the 9168cf6 top with the ECO'd partition |
-| Register skew, flat, SS | 100 ps | 141.1 ps (two reset synchronizer registers; 72.7 ps without them) | same |
+| Top setup / hold | 0 | passed (slack, 30 of 30 items) | top sign-off run 2, 6174b4c |
+| Top IR drop | 2.5% | passed on both rails (7.95% / 9.43% in run 1) | same; Run record: top routing and sign-off |
+| Top slew | 320 ps | 3 pins over, worst 326.8 ps (listed) | same |
+| Top port skew / clock-pin slew at TT | 50 ps / 60 ps | 86.6 ps / 76.6 ps, one pin each (listed) | same |
+| Clock insertion, flat, SS | 595 ps | 576.8 ps latest register | `make clock-report`, 6174b4c |
+| Register skew, flat, SS | 100 ps | 137.1 ps (spine 95.8 ps ahead of the partitions) | same |
 | Channels between partitions | 10 um | 8.64 um | floorplan check, 08065d4 |
 
 ## Status
@@ -58,20 +61,24 @@ Closed:
   ECO): its slack, slew and clock-slew misses are closed, and its sign-off
   figures are in `runs/signoff.csv`.
 - The top's crossings are listed and pass (`signoff run --only crossings`).
-- Coverage is in `make ci`. The scan flush passes on the routed partition
-  netlist and fails on one with a cut chain.
+- Coverage is in `make ci`. The scan flush passes on the routed netlists of
+  both levels (`make scan-flush`, 8 and 37 chains, 6174b4c) and fails on one
+  with a cut chain.
 
 Open:
 
-- Top: its second whole `signoff run` on the rebuilt top (port buffers,
-  stray clock registers rehung, repair margins, segmented partition supply
-  pins against the 7.95% drop) was not finished in this commit.
-- `make checks` on the first routed pair: reset simulation of the netlists
-  fails on `scan_out` (unknown after reset: the chains end on registers
-  without reset; not a control output, see the interface section 2.1),
-  flat clock skew 141.1 ps (above), flat timing -3.2 ps setup and -2.5 ps
-  hold in shift at FF (partition before its ECO), partition utilization
-  48.7% against 54 +- 1.
+- Top clocks: the spine's delay was set from the flow's placement-time
+  estimate, about 100 ps later than the routed spine; flat register skew is
+  137.1 ps and the core reset synchronizer's branch is 86.6 ps off the port
+  registers' mean. The spine delay must be calibrated on routed arrivals and
+  the top's clock stage run again (Run record: top routing and sign-off,
+  section 6).
+- Top slew: three pins of one ingress net; the top's ECO stage
+  (`make eco-calamine_rsic`) is written and was not run.
+- `make checks`: the reset simulation of the netlists fails on `scan_out`
+  (unknown after reset: the chains end on registers without reset; not a
+  control output, interface section 2.1); the flat clock skew above; the
+  partition utilization 48.7% against 54 +- 1.
 - Mutants at the top: 25 of 30 (listed in `tb/pending`).
 - The partition outline at 54% from the routed area is about 318.9 by
   95.04 um; the flow still uses 347.3 by 95.04 um.
