@@ -156,3 +156,13 @@ arrivals (about four more 26.7 ps stages of the spine delay chain, and the
 far registers' branch aimed at the port registers' routed mean), a shorter
 clk_reg leaf for the synchronizer register, and the ECO stage for the three
 slew pins.
+
+Own checks on this pair (``make -k checks``): reset simulation of the RTL
+passes, of the netlists fails on ``scan_out`` (listed); scan flush passes on
+both levels (8 and 37 chains); bump points equal the committed ones; target
+check passes channels (8.64 um), SLVT share (18.0% of the whole block) and
+hold-buffer area (0.50%) and fails the partition utilization (48.7%); flat
+clock report: insertion 576.8 ps at SS (limit 595), skew 137.1 ps at SS and
+106.2 ps at FF; flat timing: shift passes at both corners, func misses setup
+by 36.6 ps at SS on ``slot_strobe`` and hold by 11.1 ps at FF on
+``wb_data`` outputs, both from the spine's early clock.

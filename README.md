@@ -46,7 +46,9 @@ name their run; runs are listed in `runs/`.
 | Top slew | 320 ps | 3 pins over, worst 326.8 ps (listed) | same |
 | Top port skew / clock-pin slew at TT | 50 ps / 60 ps | 86.6 ps / 76.6 ps, one pin each (listed) | same |
 | Clock insertion, flat, SS | 595 ps | 576.8 ps latest register | `make clock-report`, 6174b4c |
-| Register skew, flat, SS | 100 ps | 137.1 ps (spine 95.8 ps ahead of the partitions) | same |
+| Register skew, flat, SS / FF | 100 ps | 137.1 / 106.2 ps (spine 95.8 ps ahead of the partitions at SS) | same |
+| Flat timing, func, SS setup / FF hold | 0 | -36.6 / -11.1 ps (shift passes) | `make flat-timing`, 6174b4c |
+| SLVT share, hold-buffer area | 32%, 10% | 18.0%, 0.50% | `make check-targets`, 6174b4c |
 | Channels between partitions | 10 um | 8.64 um | floorplan check, 08065d4 |
 
 ## Status
@@ -75,6 +77,8 @@ Open:
   section 6).
 - Top slew: three pins of one ingress net; the top's ECO stage
   (`make eco-calamine_rsic`) is written and was not run.
+- Flat timing in func: setup -36.6 ps at SS and hold -11.1 ps at FF, from
+  the same early spine clock; shift passes.
 - `make checks`: the reset simulation of the netlists fails on `scan_out`
   (unknown after reset: the chains end on registers without reset; not a
   control output, interface section 2.1); the flat clock skew above; the
