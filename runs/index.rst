@@ -32,6 +32,7 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 12  2026-12-24 rsic_antenna  signoff run        +8.4      0.0        +1.4   --       0     12,802       02e75bc [6]
 13  2026-12-24 rsic_antenna  signoff run        +8.4      0.0        +1.4   --       0     12,802       6174b4c [7]
 14  2026-12-24 calamine_rsic final (routed)     +18.8     0.0        +7.7   0        0     --           6174b4c [8]
+15  2026-12-24 calamine_rsic signoff run        +18.8     0.0        +8.6   --       0     4,960        6174b4c [9]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -51,7 +52,11 @@ again after the pending rows were removed: SIGNOFF OPEN (27 passed; size
 open). [8] The top rebuilt from its floorplan on the ECO'd partition's views,
 with the fixes of Run record: top routing and sign-off; its flow report
 leaves three pins of one ``u_ingress`` net over the slew limit (worst
-326.8 ps).
+326.8 ps). [9] SIGNOFF FAIL: 25 passed; failed clocks and electrical (their
+``tb/pending`` rows were written after the run had read the list); open
+mutants and levels (the partition is OPEN); figures written to
+``runs/signoff.csv`` with ``--record``. Run record: top routing and sign-off,
+section 6.
 
 Records:
 

@@ -133,7 +133,20 @@ synchronizer registers on a 19-stage delay branch from the first trunk
 buffer, the root clone removed, the clk_reg synchronizer register moved from
 a leaf 119.6 um away to one 78.2 um away.
 
-Whole sign-off, ``signoff run signoff/calamine_rsic.toml -j 8 --record``:
+Whole sign-off, ``signoff run signoff/calamine_rsic.toml -j 8 --record``,
+92 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL calamine_rsic (not signed off): 25 passed; failed: clocks,
+   electrical; open: mutants, levels; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+The rows for clocks and electrical went into ``tb/pending`` while the run
+was going, after it had read the list. drc passed (0 violations in 315 of
+1,575 windows), lvs, power (275.7 mW), gatesim and routing too; levels is
+open because the partition's verdict is OPEN.
+
 
 - Now passing: crossings, slack (30 of 30 items), ir (both rails under
   2.5% with the segmented partition pins), port buffers.

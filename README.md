@@ -22,9 +22,11 @@ Nothing is signed off yet. The partition has been through the whole flow to
 GDS, an ECO on its routed database and three whole `signoff run`s; the last
 one, on the ECO's views, reads SIGNOFF OPEN: 27 checks pass and size is open
 (listed in `tb/pending`). The top has had two whole `signoff run`s; the second, on
-the top rebuilt at commit 6174b4c on the ECO'd partition, passes slack, ir
-and crossings and fails electrical (three slew pins) and clocks (port skew
-and one clock-pin slew), both listed in `tb/pending` with their causes. Figures
+the top rebuilt at commit 6174b4c on the ECO'd partition, reads SIGNOFF
+FAIL: 25 checks pass (slack, ir, crossings, drc and lvs among them),
+electrical (three slew pins) and clocks (port skew and one clock-pin slew)
+fail and are now listed in `tb/pending` with their causes, and mutants and
+levels are open. Figures
 name their run; runs are listed in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
