@@ -30,7 +30,7 @@ TIME     := /usr/bin/time -f "%e s, %M kB"
 
 .PHONY: all cases lint ci ci-flow clean FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) clock-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) check-$(level))
-.PHONY: abstract-$(PARTITION) $(foreach level,$(LEVELS),eco-$(level))
+.PHONY: abstract-$(PARTITION) views-$(TOP) $(foreach level,$(LEVELS),eco-$(level))
 
 all: place-$(PARTITION) abstract-$(PARTITION) place-$(TOP)
 
@@ -202,6 +202,28 @@ $(ABSTRACT_OUT) &: $(ABSTRACT)/abstract.inputs
 abstract-$(PARTITION): $(ABSTRACT_OUT)
 
 # ----------------------------------------------------------------------------
+# Top hand-off views
+# ----------------------------------------------------------------------------
+# The top's LEF abstract and a Liberty view for each corner, each corner in a
+# session of its own; the GDS, netlist, SPEF and SDC are final.* of the top.
+TOP_VIEWS     := $(BUILD)/$(TOP)/views
+TOP_VIEWS_OUT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+
+$(TOP_VIEWS)/views.inputs: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(ABSTRACT_OUT) $(FLOW_LIB) flow/$(TOP)/views.tcl flow/$(TOP)/setup.tcl flow/sdc/$(TOP).func.sdc FORCE
+	$(stamp)
+
+$(TOP_VIEWS_OUT) &: $(TOP_VIEWS)/views.inputs
+	@for corner in $(CORNERS); do \
+		echo "$(TOP): views $$corner"; \
+		LEVEL=$(TOP) STAGE=views CORNER=$$corner BUILD_DIR=$(BUILD)/$(TOP) \
+			openroad -no_init -no_splash -exit flow/lib/stage.tcl \
+			> $(TOP_VIEWS)/logs/views_$$corner.log 2>&1 \
+			|| { tail -20 $(TOP_VIEWS)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+views-$(TOP): $(TOP_VIEWS_OUT)
+
+# ----------------------------------------------------------------------------
 # Cases and lint
 # ----------------------------------------------------------------------------
 cases:
@@ -275,7 +297,7 @@ checks: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing ch
 # (the partition first: the top's levels check reads its verdict), then the
 # project's own checks.
 .PHONY: signoff bumps bumps-check
-signoff: gds-$(PARTITION) abstract-$(PARTITION) gds-$(TOP)
+signoff: gds-$(PARTITION) abstract-$(PARTITION) gds-$(TOP) views-$(TOP)
 	status=0; \
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \

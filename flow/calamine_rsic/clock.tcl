@@ -95,6 +95,7 @@ proc rehang_stray_registers {roots max_um file} {
         }
         puts $out "# $root: [llength $tree] nets, [llength $leaves] leaf nets"
         set far {}
+        set repeated {}
         foreach net $tree {
             set is_leaf [expr {$net in $leaves}]
             lassign [[net_driver $net] getLocation] dx dy
@@ -120,20 +121,47 @@ proc rehang_stray_registers {roots max_um file} {
                         [[$iterm getInst] getName] [$net getName] [expr {$best_distance / double($dbu)}]]
                     continue
                 }
-                if {$best eq $net} continue
-                if {$is_leaf && $best_distance + 20 * $dbu > $distance} continue
+                if {$best eq $net || ($is_leaf && $best_distance + 20 * $dbu > $distance)} {
+                    if {$distance > 1.5 * $max_distance} {
+                        lappend repeated $iterm
+                    }
+                    continue
+                }
                 $iterm disconnect
                 $iterm connect $best
                 puts $out [format "%s/CLK from %s (%.1f um) to %s (%.1f um)" \
                     [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}] \
                     [$best getName] [expr {$best_distance / double($dbu)}]]
                 incr moved
+                if {$best_distance > 1.5 * $max_distance} {
+                    lappend repeated $iterm
+                }
             }
+        }
+        # A register that stays over 1.5 max_um from its leaf's driver, with
+        # no nearer leaf, gets a repeater midway. On the second routed top a
+        # clk_reg synchronizer register 78 um from its leaf's driver had a
+        # clock slew of 76.6 ps at TT, against 60, and those up to 56 um away
+        # passed (Run record: top routing and sign-off).
+        foreach iterm $repeated {
+            set net [$iterm getNet]
+            lassign [[net_driver $net] getLocation] dx dy
+            lassign [[$iterm getInst] getLocation] x y
+            set name [string map {/ _ \[ _ \] _ \$ _} [[$iterm getInst] getName]]_clock_repeater
+            set repeater [add_clock_buffer $name [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $net \
+                [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]]
+            $iterm disconnect
+            $iterm connect [[$repeater findITerm Y] getNet]
+            puts $out [format "%s/CLK %.1f um from the driver of %s: repeater %s midway" \
+                [[$iterm getInst] getName] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}] \
+                [$net getName] $name]
+            incr moved
         }
         # Registers out of reach of every leaf hang on a delay branch from
         # the nearest of the given source nets (the root's net, the trunk's),
-        # built to the mean arrival of the tree's other registers. A buffer
-        # left without loads goes.
+        # built to the mean arrival of the tree's other registers (for
+        # clk_core, the partitions' register mean, to which the spine is
+        # sized after). A buffer left without loads goes.
         if {[llength $far]} {
             set far_pins [lmap iterm $far {iterm_pin_name $iterm}]
             set others_arrival {}
@@ -143,6 +171,9 @@ proc rehang_stray_registers {roots max_um file} {
                 }
             }
             set target [mean_of $others_arrival]
+            if {$clock eq $::clock_name && [info exists ::far_branch_target]} {
+                set target $::far_branch_target
+            }
             set emptied {}
             foreach iterm $far {
                 lappend emptied [$iterm getNet]
@@ -321,14 +352,28 @@ proc partition_insertion {} {
     }
     return [expr {1.05 * ([lindex $values 0] + [lindex $values 1]) / 2}]
 }
+
+# The tree builder put the two reset synchronizer registers, 350 um west of
+# the spine, on a clone of the spine's root buffer, driven from the delay
+# chain. That wire slowed the whole spine by about 80 ps until the registers
+# were moved to a branch of their own, after the chain had been sized, and
+# the routed spine stood 95.8 ps ahead of the partitions (Run record: top
+# routing and sign-off). Stray registers therefore move first, and the chain
+# is sized after.
 set partition_pins [lmap iterm $partition_iterms {iterm_pin_name $iterm}]
 set pin_mean [mean_arrival $partition_pins $clock_name]
 set inside [partition_insertion]
-set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
 set target [expr {$pin_mean + $inside}]
-puts [format "partition pins %.1f ps + inside %.1f = %.1f; spine registers %.1f" $pin_mean $inside $target $spine_mean]
-# The chain's length is corrected by the measured delay of one stage.
-set stages [llength $::branch_buffers(clk_core_spine_delay)]
+set ::far_branch_target $target
+set trunk_nets [concat [list [$spine_net getName]] [lmap inst $trunk {[[$inst findITerm Y] getNet] getName}]]
+rehang_stray_registers [list [$spine_net getName] $clock_name $trunk_nets \
+    [$register_net getName] clk_reg [list [$register_net getName]]] 40 $report_dir/clock.rehung.txt
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
+
+# Delay of one stage
 add_branch_stages clk_core_spine_delay $center_net $delay_buffer $center $center 1
 global_connect
 detailed_placement
@@ -338,25 +383,31 @@ set step [expr {$next_mean - $spine_mean}]
 if {$step < 5.0} {
     error [format "a spine delay stage moved the spine by %.1f ps" $step]
 }
-set change [expr {int(floor(($target - $next_mean) / $step + 0.5))}]
-puts [format "spine delay: %d stages give %.1f ps, %.1f ps a stage, %+d stages" [expr {$stages + 1}] $next_mean $step $change]
-if {$change > 0} {
-    add_branch_stages clk_core_spine_delay $center_net $delay_buffer $center $center $change
-} elseif {$change < 0} {
-    remove_branch_stages clk_core_spine_delay $center_net [expr {-$change}]
+
+# Chain length
+for {set round 1} {1} {incr round} {
+    set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
+    set stages [llength $::branch_buffers(clk_core_spine_delay)]
+    puts [format "partition pins %.1f ps + inside %.1f = %.1f; spine registers %.1f with %d delay stages (%.1f a stage)" \
+        $pin_mean $inside $target $spine_mean $stages $step]
+    set change [expr {int(floor(($target - $spine_mean) / $step + 0.5))}]
+    if {$change == 0} break
+    if {$round == 3} {
+        error [format "the spine is %.1f ps from its target after %d rounds" [expr {$spine_mean - $target}] $round]
+    }
+    if {$change > 0} {
+        add_branch_stages clk_core_spine_delay $center_net $delay_buffer $center $center $change
+    } elseif {-$change >= $stages} {
+        error "the spine delay chain has $stages stages and would lose [expr {-$change}]"
+    } else {
+        remove_branch_stages clk_core_spine_delay $center_net [expr {-$change}]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
-set spine_mean [mean_of [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]]
-puts [format "spine registers %.1f ps against %.1f with %d delay stages" $spine_mean $target \
-    [llength $::branch_buffers(clk_core_spine_delay)]]
-set trunk_nets [concat [list [$spine_net getName]] [lmap inst $trunk {[[$inst findITerm Y] getNet] getName}]]
-rehang_stray_registers [list [$spine_net getName] $clock_name $trunk_nets \
-    [$register_net getName] clk_reg [list [$register_net getName]]] 40 $report_dir/clock.rehung.txt
-global_connect
-detailed_placement
 write_db $build_dir/5_clock_tree.odb
+
 report_clock_arrivals $report_dir/clock.arrivals_tree.txt $clock_name \
     [list "partition clock pins" $partition_pins]
 
