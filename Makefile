@@ -139,12 +139,10 @@ check-$(1): $(BUILD)/$(1)/4_place.odb
 	@grep -E "^(PASS|FAIL)" $(BUILD)/$(1)/logs/check_floorplan.log
 endef
 
-# The last routed stage of each level. The partition's ECO repairs what the
-# extracted timing of its routed database missed; the top repairs at global
-# route with margins instead, and its ECO stage (eco-calamine_rsic) stands
-# ready for a last fix.
+# The last routed stage of each level. Each level's ECO repairs what the
+# extracted timing of its routed database missed.
 ROUTED_$(PARTITION) := 8_eco
-ROUTED_$(TOP)       := 7_route
+ROUTED_$(TOP)       := 8_eco
 ECO_LIB := flow/lib/eco.tcl
 
 ABSTRACT     := $(BUILD)/$(PARTITION)/abstract

@@ -260,4 +260,6 @@ All twelve passed on the RTL in ``signoff run --only bench`` on commit
 +------------------+------------------------------------------------------------------+----------------------+
 
 The sign-off runs named above (timing, hold at FF and IR drop at both levels)
-have not been made yet, and no bench run has been made on a netlist.
+are recorded in the run records of the partition and top routing, and the
+bench runs also pass on the synthesized netlists of both levels (signoff's
+gatesim).

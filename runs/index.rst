@@ -33,6 +33,8 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 13  2026-12-24 rsic_antenna  signoff run        +8.4      0.0        +1.4   --       0     12,802       6174b4c [7]
 14  2026-12-24 calamine_rsic final (routed)     +18.8     0.0        +7.7   0        0     --           6174b4c [8]
 15  2026-12-24 calamine_rsic signoff run        +18.8     0.0        +8.6   --       0     4,960        6174b4c [9]
+16  2026-12-25 calamine_rsic final (routed)     -0.5      -0.5       +11.7  0        0     5,015        6a8aab2 [10]
+17  2026-12-25 calamine_rsic signoff run        -0.5      -0.5       +11.7  --       0     4,954        6a8aab2 [11]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -57,6 +59,11 @@ leaves three pins of one ``u_ingress`` net over the slew limit (worst
 mutants and levels (the partition is OPEN); figures written to
 ``runs/signoff.csv`` with ``--record``. Run record: top routing and sign-off,
 section 6.
+[10] The top from its clock stage on, with the spine delay sized after the
+stray registers move (Run record: top routing and sign-off, section 7); one
+slew pin over (377 ps). [11] SIGNOFF FAIL: clocks failed only on its stale
+pending row, slack (-0.52 ps, one endpoint) and electrical (one pin) listed,
+mutants and levels open; written to ``runs/signoff.csv`` with ``--record``.
 
 Records:
 

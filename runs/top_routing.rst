@@ -179,3 +179,103 @@ clock report: insertion 576.8 ps at SS (limit 595), skew 137.1 ps at SS and
 106.2 ps at FF; flat timing: shift passes at both corners, func misses setup
 by 36.6 ps at SS on ``slot_strobe`` and hold by 11.1 ps at FF on
 ``wb_data`` outputs, both from the spine's early clock.
+
+7. Third run
+============
+
+Cause of the early spine. The tree builder hangs the two core reset
+synchronizer registers, 350 um west of the spine, on a clone of the spine's
+root buffer, and that clone is driven from the spine's delay chain. The
+clone's long wire loaded the chain's last buffer, so while the delay chain
+was sized the spine's registers were timed about 80 ps later than they were
+once the clock stage had moved the two registers to their own branch and
+removed the clone. The chain was one stage long where it needed four. The
+stage had sized it to 571.0 ps with the clone in place, and its saved tree,
+without the clone, read 492.0 ps in a session of its own. After the fix the
+stage and a session of its own on its saved tree both read 571.8 ps.
+
+Changes at commit 6a8aab2, clock stage and global route of the top only:
+
+- The stray registers move first, with the far branch aimed at the
+  partitions' register mean, and the delay chain is sized after, in up to
+  three rounds.
+- A clock register left more than 60 um from its leaf's driver gets a
+  repeater midway (the clk_reg synchronizer register, 78.3 um).
+- Global route repairs slew once more after the hold repair, with a slew
+  margin of 25% in place of 20% (11 more slew misses repaired there).
+- ``make views-calamine_rsic`` writes the top's LEF abstract and a Liberty
+  view for each corner, each corner in a session of its own, from an SDC
+  without set_driving_cell.
+
+The clock stage then reported the following (``clock.arrivals.txt``, after
+the stage's repair).
+
+.. code-block:: text
+
+   partition pins 323.1 ps + inside 258.4 = 581.5; spine registers 571.8 with 4 delay stages
+   Sinks                          Pins  Earliest    Latest      Mean      Skew
+   registers                      5644     564.7     578.9     571.8      14.2
+
+The run, ``make gds-calamine_rsic views-calamine_rsic`` at 8 threads from the
+clock stage: clock 5 minutes, global route 15 (no overflow, 17.66% usage),
+detailed route 76 at 16.1 GB (0 violations), final and GDS 3. Flow report,
+extracted: setup -0.5 ps at SS (the far branch's reset synchronizer into
+``u_gold_init``), hold +11.7 ps at FF, and one pin over the slew limit
+(``u_ingress/_3112_/Y``, an INVx1 driving a partition's ``cap_index`` pin
+73 um away, 377.0 ps).
+
+.. image:: pictures/top_routed.png
+
+The picture is the routed top (748.2 by 201.15 um) from its final DEF by
+``scripts/layout_picture.py``: the four partitions, the spine in the middle
+and the trunk's channel between the partition rows.
+
+The flat clock report (``make clock-report``) on this pair now passes at both
+corners.
+
+========= ============== ============= ============ ===============
+Corner    Latest (ps)    Skew (ps)     Spine (ps)   Partitions (ps)
+========= ============== ============= ============ ===============
+SS, run 2 576.8          137.1         439.7-536.5  518.4-576.8
+SS, run 3 571.7          55.7          517.5-537.0  516.0-571.7
+FF, run 2 --             106.2         --           --
+FF, run 3 405.0          91.5          313.4-359.8  367.3-405.0
+========= ============== ============= ============ ===============
+
+At FF the earliest register is the core reset synchronizer's, whose branch
+of low-power buffers is faster against the partitions' wire-dominated trees
+than at SS.
+
+Whole sign-off, ``signoff run signoff/calamine_rsic.toml -j 6 --record``,
+106 minutes (drc alone 106, beside the ECO's detailed route):
+
+.. code-block:: text
+
+   SIGNOFF FAIL calamine_rsic (not signed off): 24 passed; failed: slack,
+   clocks; open: mutants, electrical, levels
+
+- clocks: every item passes (port skew 13.8 ps at SS, 36.2 ps at FF; clock-
+  pin slew 54.9 ps at TT); the check failed only because its pending row no
+  longer had a miss under it, and the row is now removed.
+- slack: setup -0.52 ps at SS on one endpoint,
+  ``u_core_reset/u_sync/stage2_reg`` to ``u_gold_init/start_state[24]``
+  (listed). The reset synchronizer's branch is aimed at the partitions'
+  register mean, above the spine's own, and the path crosses the spine.
+- electrical: one pin, ``u_ingress/_3112_/Y`` at 377 ps (listed).
+- Passed: ir (1.16% VDD, 1.02% VSS), drc (0 markers, 258 rules), lvs,
+  power (275.7 mW), gatesim, crossings and the rest; mutants 25 of 30 (open,
+  listed).
+
+Own checks on this pair: flat timing misses func setup at SS by 0.5 ps on
+the same path, and passes func hold at FF (+0.7 ps) and shift at both
+corners; the target check passes channels, SLVT share (18.0%) and hold-buffer
+area (0.47%), and fails the partition utilization (48.7%).
+
+The top's ECO stage then ran on this routed database (``make
+eco-calamine_rsic``, 73 minutes). Its incremental detailed route stopped
+after 12 minutes with DRT-1231 on a scan-enable pin of an untouched register,
+as the partition's had, so the stage now destroys every wire and routes
+again from the incremental global route's guides, which routed clean. With
+the routed database's extraction it repaired four slew pins (three buffers,
+one resize) and the setup path (one threshold-voltage swap), and left setup
++20.9 ps at SS and hold +11.7 ps at FF on its estimate.

@@ -3,14 +3,12 @@
 # Top level: last repairs on the routed database
 # ============================================================================
 
-# The first routed top left 227 pins over the 320 ps slew limit at SS with
-# extracted parasitics, mostly on the long nets of the spine through the
-# channels, and missed hold by 0.9 ps at FF from scan_in[29] into a partition
-# (Run record: top routing). This stage repairs them on the routed database
-# with the extraction of that database (7_route.spef), and routes again only
-# the nets whose pins changed: fill out, incremental global route around the
-# edits, fill back, detailed route. Registers that the tree builder hangs on a
-# branch net go to the nearest leaf, as in the partition.
+# Last slew, setup and hold repairs on the routed top, timed with the
+# extraction of that database (7_route.spef). An incremental detailed route
+# that kept the untouched nets' wires stopped after 12 minutes with DRT-1231
+# (a pin without an access point) on a net that the ECO had not touched, as
+# in the partition, so every wire is destroyed and routed again from the
+# incremental global route's guides.
 
 source $flow_root/flow/lib/route.tcl
 source $flow_root/flow/lib/detail.tcl
@@ -45,6 +43,7 @@ detailed_placement
 eco_unlock_cells
 eco_destroy_changed_wires $report_dir/eco.rerouted.txt
 global_route -end_incremental
+eco_destroy_all_wires
 
 place_fill
 global_connect

@@ -21,37 +21,44 @@ The picture is the routed antenna partition after its ECO (flow of commit
 Nothing is signed off yet. The partition has been through the whole flow to
 GDS, an ECO on its routed database and three whole `signoff run`s; the last
 one, on the ECO's views, reads SIGNOFF OPEN: 27 checks pass and size is open
-(listed in `tb/pending`). The top has had two whole `signoff run`s; the second, on
-the top rebuilt at commit 6174b4c on the ECO'd partition, reads SIGNOFF
-FAIL: 25 checks pass (slack, ir, crossings, drc and lvs among them),
-electrical (three slew pins) and clocks (port skew and one clock-pin slew)
-fail and are now listed in `tb/pending` with their causes, and mutants and
-levels are open. Figures
-name their run; runs are listed in `runs/`.
+(listed in `tb/pending`). The top has had three whole `signoff run`s. The
+third, on the top rebuilt from its clock stage at commit 6a8aab2, reads
+SIGNOFF FAIL: clocks now pass their limits (the check failed only on a
+pending row that no longer had a miss under it, since removed), slack misses
+by 0.52 ps on one endpoint and one pin is over the slew limit, both listed,
+and mutants and levels are open. Figures name their run; runs are listed in
+`runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Slot window, workload | 71,000 cycles | 59,369 | partition sign-off run after the ECO, 02e75bc |
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
-| Line and branch coverage | 90% | 99.5% / 98.0% (partition), 99.5% / 98.4% (top) | partition run as above; top run of 9168cf6 |
+| Line and branch coverage | 90% | 99.5% / 98.0% (partition), 99.5% / 98.4% (top) | partition run as above; top run 3, 6a8aab2 |
 | Mutants, all / control (partition run) | 85% / 70% | 93.3% / 90% | partition run after the ECO |
-| Mutants, all (top runs) | 85% | 83.3% (25 of 30) | both top sign-off runs (listed) |
+| Mutants, all (top runs) | 85% | 83.3% (25 of 30) | all three top sign-off runs (listed) |
 | Partition cells, synthesized | 78,000 (sign-off bar) | 80,905 | partition runs (size, open) |
 | Partition setup / hold, extracted | 0 | +8.4 ps SS / +1.4 ps FF | partition run after the ECO |
 | Partition slew, clock-pin slew | 320 ps, 60 ps at TT | no pin over | same |
 | Partition IR drop | 0.5% | 0.34% | same |
 | Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same |
 | Partition power, workload | (estimate 100 to 130 mW block) | 65.3 mW | same |
-| Partition utilization | 54% +- 1 | 48.7% routed (open) | `make check-targets` on the ECO's database, 02e75bc |
-| Top setup / hold | 0 | passed (slack, 30 of 30 items) | top sign-off run 2, 6174b4c |
-| Top IR drop | 2.5% | passed on both rails (7.95% / 9.43% in run 1) | same; Run record: top routing and sign-off |
-| Top slew | 320 ps | 3 pins over, worst 326.8 ps (listed) | same |
-| Top port skew / clock-pin slew at TT | 50 ps / 60 ps | 86.6 ps / 76.6 ps, one pin each (listed) | same |
-| Clock insertion, flat, SS | 595 ps | 576.8 ps latest register | `make clock-report`, 6174b4c |
-| Register skew, flat, SS / FF | 100 ps | 137.1 / 106.2 ps (spine 95.8 ps ahead of the partitions at SS) | same |
-| Flat timing, func, SS setup / FF hold | 0 | -36.6 / -11.1 ps (shift passes) | `make flat-timing`, 6174b4c |
-| SLVT share, hold-buffer area | 32%, 10% | 18.0%, 0.50% | `make check-targets`, 6174b4c |
-| Channels between partitions | 10 um | 8.64 um | floorplan check, 08065d4 |
+| Partition utilization | 54% +- 1 | 48.7% routed (open) | `make check-targets`, 6a8aab2 |
+| Top setup / hold | 0 | -0.52 ps SS on one endpoint (listed) / met | top sign-off run 3, 6a8aab2 |
+| Top slew | 320 ps | 1 pin over, 377 ps (listed) | same |
+| Top port skew / clock-pin slew at TT | 50 ps / 60 ps | met (clocks: 16 of 17, the 17th the stale pending row) | same |
+| Top IR drop | 2.5% | 1.16% VDD / 1.02% VSS | same |
+| Top power, workload | no limit | 275.7 mW at TT | same |
+| Top DRC, LVS | clean | 0 (258 rules), pass | same |
+| Clock insertion, flat, SS | 595 ps | 571.7 ps latest register | `make clock-report`, 6a8aab2 |
+| Register skew, flat, SS / FF | 100 ps | 55.7 / 91.5 ps | same |
+| Flat timing, func, SS setup / FF hold | 0 | -0.5 ps (the path above) / +0.7 ps; shift passes | `make flat-timing`, 6a8aab2 |
+| SLVT share, hold-buffer area | 32%, 10% | 18.0%, 0.47% | `make check-targets`, 6a8aab2 |
+| Channels between partitions | 10 um | 8.64 um | same |
+
+![Routed top: four partitions, the spine in the middle and the clock trunk's channel](runs/pictures/top_routed.png)
+
+The picture is the routed top of commit 6a8aab2 (748.2 by 201.15 um), drawn
+from its final DEF by `scripts/layout_picture.py`.
 
 ## Status
 
@@ -59,11 +66,16 @@ Closed:
 
 - RTL freeze at the sources of commit 08065d4 (specification, section 1).
 - Both levels through clock tree, routing, extraction and GDS by `make`;
-  hand-off views of the partition (LEF, Liberty for each corner in a session
-  of its own from an SDC without set_driving_cell, netlist, SPEF, SDC).
+  hand-off views of both levels (LEF, Liberty for each corner in a session
+  of its own from an SDC without set_driving_cell, netlist, SPEF, SDC;
+  `make abstract-rsic_antenna`, `make views-calamine_rsic`).
 - The partition's ECO stage (`make eco-rsic_antenna`, Run record: partition
   ECO): its slack, slew and clock-slew misses are closed, and its sign-off
   figures are in `runs/signoff.csv`.
+- Top clocks: the spine's delay chain is sized once stray registers have
+  left the tree's root clone, and port skew, clock-pin slew and the flat
+  register skew now meet their limits (Run record: top routing and sign-off,
+  section 7).
 - The top's crossings are listed and pass (`signoff run --only crossings`).
 - Coverage is in `make ci`. The scan flush passes on the routed netlists of
   both levels (`make scan-flush`, 8 and 37 chains, 6174b4c) and fails on one
@@ -71,24 +83,20 @@ Closed:
 
 Open:
 
-- Top clocks: the spine's delay was set from the flow's placement-time
-  estimate, about 100 ps later than the routed spine; flat register skew is
-  137.1 ps and the core reset synchronizer's branch is 86.6 ps off the port
-  registers' mean. The spine delay must be calibrated on routed arrivals and
-  the top's clock stage run again (Run record: top routing and sign-off,
-  section 6).
-- Top slew: three pins of one ingress net; the top's ECO stage
-  (`make eco-calamine_rsic`) is written and was not run.
-- Flat timing in func: setup -36.6 ps at SS and hold -11.1 ps at FF, from
-  the same early spine clock; shift passes.
+- Top slack and slew: setup -0.52 ps at SS on the core reset synchronizer's
+  path into `u_gold_init`, and one ingress inverter driving a partition pin
+  73 um away at 377 ps. The top's ECO stage (`make eco-calamine_rsic`)
+  repairs both on its estimate; its run and a fourth top sign-off are the
+  next step.
 - `make checks`: the reset simulation of the netlists fails on `scan_out`
   (unknown after reset: the chains end on registers without reset; not a
-  control output, interface section 2.1); the flat clock skew above; the
-  partition utilization 48.7% against 54 +- 1.
-- Mutants at the top: 25 of 30 (listed in `tb/pending`).
+  control output, interface section 2.1); flat func setup -0.5 ps, the path
+  above; the partition utilization 48.7% against 54 +- 1.
+- Mutants at the top: 25 of 30 (listed in `tb/pending`, with what was tried).
 - The partition outline at 54% from the routed area is about 318.9 by
   95.04 um; the flow still uses 347.3 by 95.04 um.
-- CI takes about 40 minutes, over the 20-minute aim.
+- CI takes about 40 minutes, over the 20-minute aim; the top's mutant check
+  alone takes about 15.
 
 ## Using the repository
 
@@ -103,7 +111,7 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place-rsic_antenna`, `make place-calamine_rsic` | The flow through placement of one level |
 | `make pictures` | Floorplan pictures from the placed databases |
-| `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic` | The partition's ECO, the flow to GDS and the partition's views |
+| `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic`, `make views-calamine_rsic` | The partition's ECO, the flow to GDS, and the hand-off views of each level (LEF and a Liberty view for each corner, each written in a session of its own) |
 | `make checks` | The project's own checks of the routed design |
 | `make signoff` | Both levels to GDS, both whole `signoff run`s, then `make checks` |
 
