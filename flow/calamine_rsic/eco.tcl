@@ -14,7 +14,7 @@ source $flow_root/flow/lib/route.tcl
 source $flow_root/flow/lib/detail.tcl
 source $flow_root/flow/lib/eco.tcl
 
-# The same hold margin as at global route.
+# Margins
 set hold_margin 10
 set setup_margin 5
 
@@ -35,7 +35,10 @@ global_route -start_incremental
 # Registers on a branch net go to the nearest leaf buffer of that branch.
 eco_move_branch_registers $report_dir/eco.clock_moves.txt
 
-repair_design -slew_margin 5
+# The full reroute moves other nets' slews as well: after a repair at a 5%
+# margin, three pins that had passed came out at 323 to 331 ps. The margin is
+# therefore 15%, to cover that spread.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $setup_margin -max_iterations 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 eco_lock_cells
