@@ -85,9 +85,11 @@ Open:
 
 - Top slack and slew: setup -0.52 ps at SS on the core reset synchronizer's
   path into `u_gold_init`, and one ingress inverter driving a partition pin
-  73 um away at 377 ps. The top's ECO stage (`make eco-calamine_rsic`)
-  repairs both on its estimate; its run and a fourth top sign-off are the
-  next step.
+  73 um away at 377 ps (sign-off run 3). The top's ECO stage
+  (`make eco-calamine_rsic`) repaired both, but its full reroute left three
+  other pins at 323 to 331 ps in the flow's report; the stage now repairs
+  slew at a 15% margin (commit 2dbc0d1), and its run and a fourth top
+  sign-off are the next step.
 - `make checks`: the reset simulation of the netlists fails on `scan_out`
   (unknown after reset: the chains end on registers without reset; not a
   control output, interface section 2.1); flat func setup -0.5 ps, the path
