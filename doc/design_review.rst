@@ -129,13 +129,15 @@ below in the same form.
 |     | clocked at 480 ps, and the     |          | not part of them.              |                  | Partition port skew    |
 |     | ingress inputs would need      |          |                                |                  | 38.7 ps at SS of 50,   |
 |     | about 480 ps of hold delay.    |          |                                |                  | slack met after its    |
-|     |                                |          |                                |                  | ECO; top slack met in  |
-|     |                                |          |                                |                  | its second run, but    |
-|     |                                |          |                                |                  | port skew 86.6 ps on   |
-|     |                                |          |                                |                  | the core reset         |
-|     |                                |          |                                |                  | synchronizer's delay   |
-|     |                                |          |                                |                  | branch (open,          |
-|     |                                |          |                                |                  | tb/pending).           |
+|     |                                |          |                                |                  | ECO. Top port skew     |
+|     |                                |          |                                |                  | 13.9 ps at SS and      |
+|     |                                |          |                                |                  | slack met in its       |
+|     |                                |          |                                |                  | fourth sign-off run,   |
+|     |                                |          |                                |                  | after the spine delay  |
+|     |                                |          |                                |                  | was sized with the     |
+|     |                                |          |                                |                  | stray registers moved. |
+|     |                                |          |                                |                  | Run record: top        |
+|     |                                |          |                                |                  | routing and sign-off.  |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | S2  | Nothing sets the slot number   | high     | Fixed. The slot number is      | bench ``short``  | passed on the RTL    |
 |     | in c_init, so consecutive      |          | loaded by a commit at the next | (cases           |                      |

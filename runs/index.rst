@@ -35,6 +35,8 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 15  2026-12-24 calamine_rsic signoff run        +18.8     0.0        +8.6   --       0     4,960        6174b4c [9]
 16  2026-12-25 calamine_rsic final (routed)     -0.5      -0.5       +11.7  0        0     5,015        6a8aab2 [10]
 17  2026-12-25 calamine_rsic signoff run        -0.5      -0.5       +11.7  --       0     4,954        6a8aab2 [11]
+18  2026-12-25 calamine_rsic ECO, final         +20.7     0.0        +4.4   0        0     5,015        2dbc0d1 [12]
+19  2026-12-25 calamine_rsic signoff run        +20.7     0.0        +4.4   --       0     4,955        2dbc0d1 [13]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -64,6 +66,10 @@ stray registers move (Run record: top routing and sign-off, section 7); one
 slew pin over (377 ps). [11] SIGNOFF FAIL: clocks failed only on its stale
 pending row, slack (-0.52 ps, one endpoint) and electrical (one pin) listed,
 mutants and levels open; written to ``runs/signoff.csv`` with ``--record``.
+[12] The top's ECO stage on the routed database of row 16, at a 15% slew
+margin, every wire routed again from the guides (Run record: top routing and
+sign-off, section 8). [13] SIGNOFF OPEN: 27 passed; open mutants (25 of 30)
+and levels; written to ``runs/signoff.csv`` with ``--record``.
 
 Records:
 

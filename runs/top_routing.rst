@@ -224,12 +224,6 @@ extracted: setup -0.5 ps at SS (the far branch's reset synchronizer into
 (``u_ingress/_3112_/Y``, an INVx1 driving a partition's ``cap_index`` pin
 73 um away, 377.0 ps).
 
-.. image:: pictures/top_routed.png
-
-The picture is the routed top (748.2 by 201.15 um) from its final DEF by
-``scripts/layout_picture.py``: the four partitions, the spine in the middle
-and the trunk's channel between the partition rows.
-
 The flat clock report (``make clock-report``) on this pair now passes at both
 corners.
 
@@ -279,3 +273,59 @@ again from the incremental global route's guides, which routed clean. With
 the routed database's extraction it repaired four slew pins (three buffers,
 one resize) and the setup path (one threshold-voltage swap), and left setup
 +20.9 ps at SS and hold +11.7 ps at FF on its estimate.
+
+8. Fourth run
+=============
+
+The routed database of the third run through the top's ECO stage again, at
+commit 2dbc0d1 (``make gds-calamine_rsic views-calamine_rsic``). The first
+ECO run, with a slew margin of 5%, had repaired the slew pin and the setup
+path, but its full reroute left three other pins over the limit in the flow's
+report (``_514_/A`` 331.2 ps, ``pwr_im_q[35]/SI`` 323.5 ps and
+``max_pass_q[21]/QN`` 322.9 ps). At a 15% margin the stage repaired 12 slew
+pins (19 buffers in 11 nets, one resize) and the setup path (one
+threshold-voltage swap), destroyed every wire and routed again from the
+incremental global route's guides: 61 minutes, 17.3 GB, 0 violations.
+
+.. code-block:: text
+
+   worst slack max 20.7     (final.timing.txt, SS)
+   worst slack min 4.4      (FF)
+   max slew                 no pin over
+
+.. image:: pictures/top_routed.png
+
+The picture is the routed top after this ECO (748.2 by 201.15 um) from its
+final DEF by ``scripts/layout_picture.py``: the four partitions, the spine in
+the middle and the trunk's channel between the partition rows.
+
+Whole sign-off, ``signoff run signoff/calamine_rsic.toml -j 12 --record``,
+79 minutes (drc 66):
+
+.. code-block:: text
+
+   SIGNOFF OPEN calamine_rsic (not signed off): 27 passed; open: mutants,
+   levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The results are listed below against the third run.
+
+=========================== ==================== ====================
+Item                        Run 3 (6a8aab2)      Run 4 (2dbc0d1)
+=========================== ==================== ====================
+Setup at SS                 -0.52 ps             +20.7 ps
+Hold at FF                  +11.7 ps             +4.4 ps
+Slew pins over 320 ps       1 (377 ps)           0 (worst 297.7 ps)
+Port skew clk_core at SS    13.8 ps              13.9 ps
+Clock-pin slew at TT        54.9 ps              54.1 ps
+IR drop VDD / VSS           1.16% / 1.02%        1.16% / 1.02%
+DRC markers, LVS            0, pass              0, pass
+Power, workload at TT       275.7 mW             275.7 mW
+Mutants                     25 of 30             25 of 30
+=========================== ==================== ====================
+
+The hold slack fell from 11.7 to 4.4 ps at FF with the full reroute, the
+one figure that moved the wrong way. Flat timing on this pair (``make
+checks``) passes func at SS (setup +8.4 ps, hold +22.4 ps) and at FF (setup
++158.2 ps, hold +0.7 ps); the flat clock report gives a latest register of
+571.9 ps at SS and a register skew of 55.9 ps at SS and 91.7 ps at FF. The
+flat hold margin of 0.7 ps at FF is thin.

@@ -21,21 +21,19 @@ The picture is the routed antenna partition after its ECO (flow of commit
 Nothing is signed off yet. The partition has been through the whole flow to
 GDS, an ECO on its routed database and three whole `signoff run`s; the last
 one, on the ECO's views, reads SIGNOFF OPEN: 27 checks pass and size is open
-(listed in `tb/pending`). The top has had three whole `signoff run`s. The
-third, on the top rebuilt from its clock stage at commit 6a8aab2, reads
-SIGNOFF FAIL: clocks now pass their limits (the check failed only on a
-pending row that no longer had a miss under it, since removed), slack misses
-by 0.52 ps on one endpoint and one pin is over the slew limit, both listed,
-and mutants and levels are open. Figures name their run; runs are listed in
-`runs/`.
+(listed in `tb/pending`). The top has had four whole `signoff run`s. The
+fourth, on the top of commit 2dbc0d1 after its own ECO, reads SIGNOFF OPEN:
+27 checks pass (slack, electrical, clocks, ir, drc and lvs among them), and
+mutants (25 of 30, listed) and levels (the partition is OPEN) are open.
+Figures name their run; runs are listed in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Slot window, workload | 71,000 cycles | 59,369 | partition sign-off run after the ECO, 02e75bc |
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
-| Line and branch coverage | 90% | 99.5% / 98.0% (partition), 99.5% / 98.4% (top) | partition run as above; top run 3, 6a8aab2 |
+| Line and branch coverage | 90% | 99.5% / 98.0% (partition), 99.5% / 98.4% (top) | partition run as above; top run 4, 2dbc0d1 |
 | Mutants, all / control (partition run) | 85% / 70% | 93.3% / 90% | partition run after the ECO |
-| Mutants, all (top runs) | 85% | 83.3% (25 of 30) | all three top sign-off runs (listed) |
+| Mutants, all (top runs) | 85% | 83.3% (25 of 30) | all four top sign-off runs (listed) |
 | Partition cells, synthesized | 78,000 (sign-off bar) | 80,905 | partition runs (size, open) |
 | Partition setup / hold, extracted | 0 | +8.4 ps SS / +1.4 ps FF | partition run after the ECO |
 | Partition slew, clock-pin slew | 320 ps, 60 ps at TT | no pin over | same |
@@ -43,22 +41,22 @@ and mutants and levels are open. Figures name their run; runs are listed in
 | Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same |
 | Partition power, workload | (estimate 100 to 130 mW block) | 65.3 mW | same |
 | Partition utilization | 54% +- 1 | 48.7% routed (open) | `make check-targets`, 6a8aab2 |
-| Top setup / hold | 0 | -0.52 ps SS on one endpoint (listed) / met | top sign-off run 3, 6a8aab2 |
-| Top slew | 320 ps | 1 pin over, 377 ps (listed) | same |
-| Top port skew / clock-pin slew at TT | 50 ps / 60 ps | met (clocks: 16 of 17, the 17th the stale pending row) | same |
+| Top setup / hold | 0 | +20.7 ps SS / +4.4 ps FF | top sign-off run 4, 2dbc0d1 |
+| Top slew, capacitance | 320 ps | no pin over (worst 297.7 ps SS) | same |
+| Top port skew / clock-pin slew at TT | 50 ps / 60 ps | 13.9 ps SS / 54.1 ps | same |
 | Top IR drop | 2.5% | 1.16% VDD / 1.02% VSS | same |
 | Top power, workload | no limit | 275.7 mW at TT | same |
 | Top DRC, LVS | clean | 0 (258 rules), pass | same |
-| Clock insertion, flat, SS | 595 ps | 571.7 ps latest register | `make clock-report`, 6a8aab2 |
-| Register skew, flat, SS / FF | 100 ps | 55.7 / 91.5 ps | same |
-| Flat timing, func, SS setup / FF hold | 0 | -0.5 ps (the path above) / +0.7 ps; shift passes | `make flat-timing`, 6a8aab2 |
+| Clock insertion, flat, SS | 595 ps | 571.9 ps latest register | `make checks`, 2dbc0d1 |
+| Register skew, flat, SS / FF | 100 ps | 55.9 / 91.7 ps | same |
+| Flat timing, func, SS setup / FF hold | 0 | +8.4 ps / +0.7 ps; shift passes at SS | `make checks`, 2dbc0d1 |
 | SLVT share, hold-buffer area | 32%, 10% | 18.0%, 0.47% | `make check-targets`, 6a8aab2 |
 | Channels between partitions | 10 um | 8.64 um | same |
 
 ![Routed top: four partitions, the spine in the middle and the clock trunk's channel](runs/pictures/top_routed.png)
 
-The picture is the routed top of commit 6a8aab2 (748.2 by 201.15 um), drawn
-from its final DEF by `scripts/layout_picture.py`.
+The picture is the routed top of commit 2dbc0d1 after its ECO (748.2 by
+201.15 um), drawn from its final DEF by `scripts/layout_picture.py`.
 
 ## Status
 
@@ -74,26 +72,23 @@ Closed:
   figures are in `runs/signoff.csv`.
 - Top clocks: the spine's delay chain is sized once stray registers have
   left the tree's root clone, and port skew, clock-pin slew and the flat
-  register skew now meet their limits (Run record: top routing and sign-off,
-  section 7).
+  register skew meet their limits (Run record: top routing and sign-off,
+  sections 7 and 8).
+- The top's ECO stage (`make eco-calamine_rsic`): slack and slew misses of
+  its routed database are closed, and its fourth sign-off run reads OPEN
+  with only mutants and levels open.
 - The top's crossings are listed and pass (`signoff run --only crossings`).
 - Coverage is in `make ci`. The scan flush passes on the routed netlists of
-  both levels (`make scan-flush`, 8 and 37 chains, 6174b4c) and fails on one
+  both levels (`make scan-flush`, 8 and 37 chains, 2dbc0d1) and fails on one
   with a cut chain.
 
 Open:
 
-- Top slack and slew: setup -0.52 ps at SS on the core reset synchronizer's
-  path into `u_gold_init`, and one ingress inverter driving a partition pin
-  73 um away at 377 ps (sign-off run 3). The top's ECO stage
-  (`make eco-calamine_rsic`) repaired both, but its full reroute left three
-  other pins at 323 to 331 ps in the flow's report; the stage now repairs
-  slew at a 15% margin (commit 2dbc0d1), and its run and a fourth top
-  sign-off are the next step.
-- `make checks`: the reset simulation of the netlists fails on `scan_out`
-  (unknown after reset: the chains end on registers without reset; not a
-  control output, interface section 2.1); flat func setup -0.5 ps, the path
-  above; the partition utilization 48.7% against 54 +- 1.
+- `make checks` on the pair of 2dbc0d1: the reset simulation of the
+  netlists fails on `scan_out` (unknown after reset: the chains end on
+  registers without reset; not a control output, interface section 2.1);
+  the partition utilization is 48.7% against 54 +- 1. Flat timing, the flat
+  clock report and the scan flush pass; flat func hold at FF has 0.7 ps.
 - Mutants at the top: 25 of 30 (listed in `tb/pending`, with what was tried).
 - The partition outline at 54% from the routed area is about 318.9 by
   95.04 um; the flow still uses 347.3 by 95.04 um.
