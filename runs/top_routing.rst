@@ -328,4 +328,7 @@ one figure that moved the wrong way. Flat timing on this pair (``make
 checks``) passes func at SS (setup +8.4 ps, hold +22.4 ps) and at FF (setup
 +158.2 ps, hold +0.7 ps); the flat clock report gives a latest register of
 571.9 ps at SS and a register skew of 55.9 ps at SS and 91.7 ps at FF. The
-flat hold margin of 0.7 ps at FF is thin.
+flat hold margin of 0.7 ps at FF is thin. Shift passes at both corners, the
+scan flush passes on both levels (8 and 37 chains), the reset simulation of
+the netlists fails on ``scan_out`` only (listed), and the target check fails
+only the partition utilization (48.7%, listed).

@@ -49,7 +49,7 @@ Figures name their run; runs are listed in `runs/`.
 | Top DRC, LVS | clean | 0 (258 rules), pass | same |
 | Clock insertion, flat, SS | 595 ps | 571.9 ps latest register | `make checks`, 2dbc0d1 |
 | Register skew, flat, SS / FF | 100 ps | 55.9 / 91.7 ps | same |
-| Flat timing, func, SS setup / FF hold | 0 | +8.4 ps / +0.7 ps; shift passes at SS | `make checks`, 2dbc0d1 |
+| Flat timing, func, SS setup / FF hold | 0 | +8.4 ps / +0.7 ps; shift passes at both corners | `make checks`, 2dbc0d1 |
 | SLVT share, hold-buffer area | 32%, 10% | 18.0%, 0.47% | `make check-targets`, 6a8aab2 |
 | Channels between partitions | 10 um | 8.64 um | same |
 
