@@ -1,6 +1,6 @@
 .. ============================================================================
 .. top_routing.rst
-.. The top level from the clock tree to GDS, and its first full sign-off
+.. The top level from the clock tree to GDS, and its sign-off runs
 .. ============================================================================
 
 =================================
