@@ -209,9 +209,12 @@ reset, because a write that meets the reset may or may not survive it.
 rising edge, ``slot_strobe`` high in a sampled cycle after being low in the
 sampled cycle before. It may stay high for any number of cycles, and must be
 low for at least one cycle between strobes. A rising edge during a core reset
-is not seen. The edge detector restarts from 0 when the reset ends, so a
-``slot_strobe`` that is still high then is taken as a strobe. Strobes are
-taken from the fourth ``clk_core`` cycle after ``rst_core_n`` rises.
+is not seen. The edge detector holds 1 through the reset, so a strobe counts
+only when ``slot_strobe`` is sampled low after the reset ends and high in a
+later cycle. A ``slot_strobe`` that rose during the reset and is still high
+when it ends is not a strobe, because it was presented while the logic
+behind the port was in reset. Strobes are taken from the fourth ``clk_core``
+cycle after ``rst_core_n`` rises.
 
 ``slot_done`` is a one-cycle pulse from a port register. It is given once for
 each slot that completes, and never for an abandoned slot. For a slot without
@@ -454,8 +457,8 @@ address or resource, or states that their order is free.
 +-------------------------------------+--------------------------------------------+
 | Strobe during a core reset          | The edge is ignored and the slot number    |
 |                                     | does not step. A ``slot_strobe`` still     |
-|                                     | high when the reset ends is taken as a     |
-|                                     | strobe (section 4).                        |
+|                                     | high when the reset ends is not a strobe;  |
+|                                     | it must fall and rise again (section 4).   |
 +-------------------------------------+--------------------------------------------+
 | Strobe during a register reset      | Handled as in any other cycle              |
 +-------------------------------------+--------------------------------------------+

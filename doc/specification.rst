@@ -31,19 +31,21 @@ failing test, named in its commit and in the run records.
 1.1 Levels and sizes
 --------------------
 
-The planned sizes are listed below. The flow's synthesis gave about three
-times the planned cells for the partition, most of the excess in flop storage,
-and nearly three times for the spine. The counts are given in section 13 and
-the cause in section 12.8.
+The planned sizes are listed below. They were first set at 26,000 cells a
+partition and 11,000 in the spine, and were corrected to the trial synthesis
+of the flow (Run record: trial placement, round 2), which gave 80,905 logic
+cells in the partition and 29,999 cells in the spine, most of the excess in
+flop storage (section 12.8). The sign-off size bars are twice the planned
+sizes, 162,000 and 60,000 cells.
 
 ==============  ==========================  ===================  ======
 Level           Module and instances        Planned cells        SRAMs
 ==============  ==========================  ===================  ======
-Top (spine)     ``calamine_rsic``           11,000 of its own    0
-Partition       ``u_antenna0`` to           26,000 each          4 each
+Top (spine)     ``calamine_rsic``           30,000 of its own    0
+Partition       ``u_antenna0`` to           81,000 each          4 each
                 ``u_antenna3``
                 (``rsic_antenna``)
-Whole block                                 115,000              16
+Whole block                                 354,000              16
 ==============  ==========================  ===================  ======
 
 The transform length ``TRANSFORM_LENGTH`` (N below) in the package
@@ -367,6 +369,11 @@ F\ :sub:`w`    93+64w
 I\ :sub:`w`    64w-3     w from 2 to 25
 F25            1,693     last frame, output ends at cycle 1,770
 =============  ========  =============================================
+
+The engine takes samples only in the cycles of these frames. Its input valid
+is 0 in every ``rst`` cycle and from the end of ``rst`` until the first frame
+of the next pass, so no sample enters the pipeline between a reset and a
+pass start.
 
 The inverse frame of window w + 1 starts at least N cycles before the forward
 frame of window w, and the first corrected word of window w leaves the engine
@@ -773,6 +780,17 @@ balanced tree serves the registers, and a separate, shorter branch serves the
 four SRAM clock pins. The ``rst`` and ``clk_enable`` input registers are on
 the ungated clock (section 8.2).
 
+Each partition's clock runs only while the partition has work. With
+``scan_en`` low, the gate passes the clock edge that follows every cycle in
+which the partition's ``rst`` or ``clk_enable`` register is high, and no
+other. The sequencer sets ``clk_enable`` when a slot with work starts, at
+least 3 cycles before arm, and clears it when it gives ``slot_done``. The
+gated clock therefore runs in every cycle from arm to ``slot_done`` and is
+stopped in phase idle, from the fourth cycle after ``slot_done`` until the
+next slot with work starts, except during a core reset. A slot abandoned by a
+strobe keeps it running into the slot that replaces it, and a slot without
+work leaves it stopped.
+
 7.3 Insertion budget
 --------------------
 
@@ -860,7 +878,9 @@ their OR, so a gated partition is reopened by the reset. SRAM contents are not
 cleared, and none is read before it is written in a slot.
 
 During a core reset no port behind it accepts a transfer. REs are ignored,
-strobe edges are ignored, ``wb_valid`` and ``slot_done`` are 0,
+strobe edges are ignored (a ``slot_strobe`` still high when the reset ends is
+not a strobe, Calamine-RSIC Interface, section 4), ``wb_valid`` and
+``slot_done`` are 0,
 and a register access waits. A slot in progress is lost without ``slot_done``,
 and write-backs not yet accepted are dropped. The ``clk_reg`` side keeps
 running. Calamine-RSIC Interface, section 3.3 gives the outcome of a register

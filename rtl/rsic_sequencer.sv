@@ -119,10 +119,12 @@ module rsic_sequencer
   logic strobe_event;
   logic in_capture;
 
+  // The edge detector holds 1 through reset, so a strobe that rose during
+  // the reset is not taken. An edge counts only after a low sample.
   always_ff @(posedge clk) begin
     if (rst) begin
-      strobe_port  <= 1'b0;
-      strobe_last  <= 1'b0;
+      strobe_port  <= 1'b1;
+      strobe_last  <= 1'b1;
       strobe_event <= 1'b0;
     end else begin
       strobe_port  <= slot_strobe;

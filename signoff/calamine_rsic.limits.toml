@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 22000
+# Planned size from trial synthesis: 30,000 cells in the spine
+cells = 60000
 
 [limits]
 ir_drop_pct = 2.5
@@ -66,3 +67,8 @@ max = 2000
 [[goal]]
 figure = "bench_max_handoff_cycles"
 max = 8
+
+# Outline at 54% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 140500

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+# Planned size from trial synthesis: 81,000 cells per partition
+cells = 162000
 
 [limits]
 ir_drop_pct = 0.5
@@ -23,3 +24,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 54% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30700

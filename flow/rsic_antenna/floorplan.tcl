@@ -14,12 +14,16 @@ read_flow_constraints
 # The height holds the SRAM row and its halo with the core inset by four rows.
 # It is 95.04 um, a multiple of 8.64 um, the common multiple of the row
 # (0.27) and of the M4 and M6 pitches (0.048, 0.064), so that the copies
-# stacked at the top keep their pins on track and the top's rows whole. The width is the SRAM row plus the area that the
-# synthesized cells need at the target utilization after the expected growth
-# from scan, tree and repair, never below the first estimate of 190.08 um. It
-# is rounded up to 1.728 um, the common multiple of the site (0.054) and the
-# vertical track pitches (0.036, 0.048, 0.064), so that the mirrored copies
-# at the top stay on track.
+# stacked at the top keep their pins on track and the top's rows whole.
+#
+# The width gives the target utilization as the project measures it
+# (scripts/check_targets.tcl): standard-cell area of the routed partition,
+# taps included, over the core area less the four SRAMs. The routed area is
+# the synthesized area times the growth from scan, tree and repair, set in
+# setup.tcl from a routed run. The width is rounded up to 1.728 um, the
+# common multiple of the site (0.054) and the vertical track pitches (0.036,
+# 0.048, 0.064), so that the mirrored copies at the top stay on track, and is
+# never below the first estimate of 190.08 um.
 set die_height  95.04
 set core_margin 1.08
 set grid_x      1.728
@@ -34,16 +38,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set sram_master  [[ord::get_db] findMaster $kit_sram]
 set sram_width   [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_area    [expr {4.0 * [$sram_master getWidth] * [$sram_master getHeight] / $dbu / $dbu}]
 set sram_row     [expr {4 * $sram_width + 3 * $sram_gap + $sram_halo_x}]
 set core_height  [expr {$die_height - 2 * $core_margin}]
-set logic_width  [expr {$cell_area * $cell_growth / $utilization_target / $core_height}]
-set die_width    [expr {$grid_x * ceil(($logic_width + $sram_row + 2 * $core_margin) / $grid_x)}]
+set core_width   [expr {($cell_area * $cell_growth / $utilization_target + $sram_area) / $core_height}]
+set die_width    [expr {$grid_x * ceil(($core_width + 2 * $core_margin) / $grid_x)}]
 set die_width    [expr {max($die_width, 190.08)}]
+if {$die_width - 2 * $core_margin < $sram_row + 20.0} {
+    error "outline of $die_width um leaves less than 20 um of logic beside the SRAM row"
+}
 
 set handle [open $report_dir/outline.txt w]
 puts $handle [format "%-24s %10.1f" cell_area_um2 $cell_area]
 puts $handle [format "%-24s %10.2f" cell_growth $cell_growth]
 puts $handle [format "%-24s %10.2f" utilization_target $utilization_target]
+puts $handle [format "%-24s %10.1f" sram_area_um2 $sram_area]
 puts $handle [format "%-24s %10.3f" sram_row_um $sram_row]
 puts $handle [format "%-24s %10.3f" die_width_um $die_width]
 puts $handle [format "%-24s %10.3f" die_height_um $die_height]

@@ -27,10 +27,12 @@ set supply_pin_layer        M6
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Utilization is standard-cell area over the core area less the SRAM area.
-# Scan, tree and repair have added 8 to 24% to the synthesized area on ASAP7.
+# Utilization is standard-cell area, taps included, over the core area less
+# the SRAM area. The growth from the synthesized area to the routed area is
+# that of the routed partition of commit 02e75bc (Run record: partition
+# routing): 11,686.1 um2 synthesized, 12,874 um2 routed, 1.102.
 set utilization_target 0.54
-set cell_growth        1.15
+set cell_growth        1.102
 
 # ----------------------------------------------------------------------------
 # SRAM row
