@@ -16,6 +16,71 @@ set_dont_use [get_lib_cells $resizer_dont_use]
 global_placement -density 0.75
 
 # ----------------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------------
+# The placer pulls each reset synchronizer to its reset pin on the west edge,
+# about 350 um from the spine, where the tree builder gives it a clock branch
+# of its own that sets the flat skew at FF. Both resets are asynchronous and
+# bounded by a set_max_delay, so the long wire belongs on the reset input.
+# The synchronizer registers go to the centre of the registers of their
+# clock in the spine column, and the legaliser finds them a site.
+proc move_synchronizers {pattern clock_port file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set spine_low  0
+    set spine_high [[$block getDieArea] xMax]
+    set middle [expr {$spine_high / 2}]
+    foreach copy [macro_instances] {
+        set box [$copy getBBox]
+        if {[$box xMax] <= $middle} {
+            set spine_low [expr {max($spine_low, [$box xMax])}]
+        } else {
+            set spine_high [expr {min($spine_high, [$box xMin])}]
+        }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set synchronizers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net} continue
+        if {[string match $pattern [$inst getName]]} {
+            lappend synchronizers $inst
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x < $spine_low || $x > $spine_high} continue
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {[llength $synchronizers] == 0 || $count == 0} {
+        error "no synchronizer ($pattern) or no other register on $clock_port"
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    set out [open $file a]
+    foreach inst $synchronizers {
+        lassign [$inst getLocation] old_x old_y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts $out [format "%-48s %s from (%.1f, %.1f) to (%.1f, %.1f), centre of %d registers" \
+            [$inst getName] $clock_port [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count]
+    }
+    close $out
+}
+
+set file $report_dir/place.synchronizers.txt
+file delete $file
+move_synchronizers u_core_reset* clk_core $file
+move_synchronizers u_reg_reset* clk_reg $file
+
+# ----------------------------------------------------------------------------
 # Scan enable and chains
 # ----------------------------------------------------------------------------
 join_scan_enable
