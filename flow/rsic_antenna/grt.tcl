@@ -4,13 +4,40 @@
 # ============================================================================
 
 source $flow_root/flow/lib/route.tcl
-set hold_margin 10
+
+# Margins over the global route's estimate. The partition repaired here
+# without them left 52 pins over the 320 ps slew limit at SS once extracted
+# (worst 352 ps), setup at -3.2 ps and hold at -2.0 ps at FF (Run record:
+# partition routing), which took an ECO with a second detailed route of the
+# whole partition. The margins are those of the top's global route.
+set hold_margin  15
+set setup_margin 10
+set slew_margin  25
+set cap_margin   10
 
 load_routed_stage 5_clock
 route_globally grt 0.25
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
-repair_at_global_route $hold_margin
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_iterations 200
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Slew and capacitance again, on the routes that the timing repair moved
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+global_connect
 
 estimate_parasitics -global_routing
 check_placement -verbose
