@@ -7,12 +7,22 @@
 
 module reset_xcheck_tb;
 
-  localparam realtime CORE_PERIOD     = 1.0;
-  localparam realtime REGISTER_PERIOD = 5.0;
-  localparam realtime REGISTER_PHASE  = 1.3;
-  localparam realtime RESET_LENGTH    = 40.0;
-  localparam realtime WATCH_LENGTH    = 500.0;
-  localparam int      ITEMS           = 32;
+  // Timing
+  // Both resets are held for the minimum length of Calamine-RSIC
+  // Specification, section 8.5. A synchronized reset acts within 3 cycles of
+  // its pin falling (section 8.1), which is when the outputs that are 0 during
+  // a reset must be known.
+  localparam realtime CORE_PERIOD           = 1.0;
+  localparam realtime REGISTER_PERIOD       = 5.0;
+  localparam realtime REGISTER_PHASE        = 1.3;
+  localparam realtime CORE_RESET_LENGTH     = 40.0;
+  localparam realtime REGISTER_RESET_LENGTH = 40.0;
+  localparam realtime CORE_RESET_ACTS       = 3 * CORE_PERIOD;
+  localparam realtime REGISTER_RESET_ACTS   = 3 * REGISTER_PERIOD;
+  localparam realtime RESET_END             = CORE_RESET_LENGTH > REGISTER_RESET_LENGTH ?
+                                              CORE_RESET_LENGTH : REGISTER_RESET_LENGTH;
+  localparam realtime WATCH_END             = RESET_END + 500.0;
+  localparam int      ITEMS                 = `WATCH_ITEMS;
 
   logic         clk_core = 1'b0;
   logic         clk_reg  = 1'b0;
@@ -50,7 +60,9 @@ module reset_xcheck_tb;
 
   // Stimulus
   // Data inputs stay unknown throughout, because no control output may
-  // depend on data while its valid or request is low.
+  // depend on data while its valid or request is low. wb_ready is held low,
+  // so that a write-back port register without reset keeps its unknown value
+  // instead of being cleared by the first ready cycle.
   initial begin
     rst_core_n    = 1'b0;
     rst_reg_n     = 1'b0;
@@ -63,89 +75,77 @@ module reset_xcheck_tb;
     re_data       = 'x;
     re_symbol     = 'x;
     re_subcarrier = 'x;
-    wb_ready      = '1;
+    wb_ready      = '0;
     scan_en       = 1'b0;
     scan_in       = '0;
-    #(RESET_LENGTH);
+  end
+
+  initial begin
+    #(CORE_RESET_LENGTH);
     rst_core_n = 1'b1;
-    rst_reg_n  = 1'b1;
+  end
+
+  initial begin
+    #(REGISTER_RESET_LENGTH);
+    rst_reg_n = 1'b1;
   end
 
   // Watched outputs
-  logic    watching = 1'b0;
+  // Every signal starts unknown. An output passes when it is known from its
+  // required time to the end, and known_since gives when it last became known.
   string   label [ITEMS];
+  realtime required [ITEMS];
+  logic    watching [ITEMS];
   realtime first_unknown [ITEMS];
-  realtime last_known [ITEMS];
+  realtime known_since [ITEMS];
   logic    unknown_now [ITEMS];
   string   first_value [ITEMS];
 
   initial begin
     for (int index = 0; index < ITEMS; index++) begin
       first_unknown[index] = -1.0;
+      known_since[index]   = -1.0;
+      unknown_now[index]   = 1'b1;
     end
   end
 
   task automatic note(input int index, input logic unknown, input string value);
-    unknown_now[index] = unknown;
-    if (watching && unknown && first_unknown[index] < 0) begin
-      first_unknown[index] = $realtime;
-      first_value[index] = value;
+    if (!unknown && unknown_now[index]) begin
+      known_since[index] = $realtime;
     end
-    if (watching && !unknown) begin
-      last_known[index] = $realtime;
+    unknown_now[index] = unknown;
+    if (unknown && watching[index] === 1'b1 && first_unknown[index] < 0) begin
+      first_unknown[index] = $realtime;
+      first_value[index]   = value;
     end
   endtask
 
-  `define WATCH(index, name, signal) \
-    initial label[index] = name; \
-    always @(signal or watching) note(index, $isunknown(signal), $sformatf("%0d'b%b", $bits(signal), signal));
+  `define WATCH(index, name, signal, from) \
+    initial begin \
+      label[index]    = name; \
+      required[index] = from; \
+      #(from); \
+      watching[index] = 1'b1; \
+      note(index, $isunknown(signal), $sformatf("%0d'b%b", $bits(signal), signal)); \
+    end \
+    always @(signal) note(index, $isunknown(signal), $sformatf("%0d'b%b", $bits(signal), signal));
 
-  `WATCH(0,   "reg_ack",                      reg_ack)
-  `WATCH(1,   "slot_done",                    slot_done)
-  `WATCH(2,   "wb_valid",                     wb_valid)
-  `WATCH(3,   "scan_out",                     scan_out)
-  `WATCH(4,   "u_antenna0.done",              dut.u_antenna0.done)
-  `WATCH(5,   "u_antenna0.wb_valid",          dut.u_antenna0.wb_valid)
-  `WATCH(6,   "u_antenna0.stat_closed",       dut.u_antenna0.stat_closed)
-  `WATCH(7,   "u_antenna0.stat_damaged",      dut.u_antenna0.stat_damaged)
-  `WATCH(8,   "u_antenna0.stat_max_pass",     dut.u_antenna0.stat_max_pass)
-  `WATCH(9,   "u_antenna0.stat_max_handoff",  dut.u_antenna0.stat_max_handoff)
-  `WATCH(10,  "u_antenna0.stat_wb_busy",      dut.u_antenna0.stat_wb_busy)
-  `WATCH(11,  "u_antenna1.done",              dut.u_antenna1.done)
-  `WATCH(12,  "u_antenna1.wb_valid",          dut.u_antenna1.wb_valid)
-  `WATCH(13,  "u_antenna1.stat_closed",       dut.u_antenna1.stat_closed)
-  `WATCH(14,  "u_antenna1.stat_damaged",      dut.u_antenna1.stat_damaged)
-  `WATCH(15,  "u_antenna1.stat_max_pass",     dut.u_antenna1.stat_max_pass)
-  `WATCH(16,  "u_antenna1.stat_max_handoff",  dut.u_antenna1.stat_max_handoff)
-  `WATCH(17,  "u_antenna1.stat_wb_busy",      dut.u_antenna1.stat_wb_busy)
-  `WATCH(18,  "u_antenna2.done",              dut.u_antenna2.done)
-  `WATCH(19,  "u_antenna2.wb_valid",          dut.u_antenna2.wb_valid)
-  `WATCH(20,  "u_antenna2.stat_closed",       dut.u_antenna2.stat_closed)
-  `WATCH(21,  "u_antenna2.stat_damaged",      dut.u_antenna2.stat_damaged)
-  `WATCH(22,  "u_antenna2.stat_max_pass",     dut.u_antenna2.stat_max_pass)
-  `WATCH(23,  "u_antenna2.stat_max_handoff",  dut.u_antenna2.stat_max_handoff)
-  `WATCH(24,  "u_antenna2.stat_wb_busy",      dut.u_antenna2.stat_wb_busy)
-  `WATCH(25,  "u_antenna3.done",              dut.u_antenna3.done)
-  `WATCH(26,  "u_antenna3.wb_valid",          dut.u_antenna3.wb_valid)
-  `WATCH(27,  "u_antenna3.stat_closed",       dut.u_antenna3.stat_closed)
-  `WATCH(28,  "u_antenna3.stat_damaged",      dut.u_antenna3.stat_damaged)
-  `WATCH(29,  "u_antenna3.stat_max_pass",     dut.u_antenna3.stat_max_pass)
-  `WATCH(30,  "u_antenna3.stat_max_handoff",  dut.u_antenna3.stat_max_handoff)
-  `WATCH(31,  "u_antenna3.stat_wb_busy",      dut.u_antenna3.stat_wb_busy)
+  // Written by reset_xcheck from its list of checked outputs
+  `include "reset_xcheck_watch.svh"
 
   // Report
   initial begin
-    #(RESET_LENGTH);
-    watching = 1'b1;
-    #(WATCH_LENGTH);
+    #(WATCH_END);
     for (int index = 0; index < ITEMS; index++) begin
       if (first_unknown[index] < 0) begin
-        $display("ITEM %s known %0.3f %0.3f", label[index], RESET_LENGTH, RESET_LENGTH + WATCH_LENGTH);
+        $display("ITEM %s known %0.3f %0.3f %0.3f", label[index], required[index], WATCH_END,
+                 known_since[index]);
       end else if (unknown_now[index]) begin
-        $display("ITEM %s unknown %0.3f %s end", label[index], first_unknown[index], first_value[index]);
+        $display("ITEM %s unknown %0.3f %0.3f %s end", label[index], required[index],
+                 first_unknown[index], first_value[index]);
       end else begin
-        $display("ITEM %s unknown %0.3f %s %0.3f", label[index], first_unknown[index], first_value[index],
-                 last_known[index]);
+        $display("ITEM %s unknown %0.3f %0.3f %s %0.3f", label[index], required[index],
+                 first_unknown[index], first_value[index], known_since[index]);
       end
     end
     $display("END");
