@@ -37,7 +37,8 @@ proc eco_record_pins {} {
 
 # Registers that the tree builder hung on a branch net, beside the leaf
 # buffers that the net drives, go to the nearest of those buffers' outputs.
-proc eco_move_branch_registers {file} {
+# With apply at 0 they are only listed and counted.
+proc eco_move_branch_registers {file {apply 1}} {
     set out [open $file w]
     puts $out "# register clock pins moved from a branch net to a leaf net"
     set moved 0
@@ -76,17 +77,19 @@ proc eco_move_branch_registers {file} {
                 }
             }
             set leaf [[$best findITerm Y] getNet]
-            $iterm disconnect
-            $iterm connect $leaf
+            if {$apply} {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
             puts $out [format "%s/CLK from %s to %s (%s, %.1f um away)" \
                 [[$iterm getInst] getName] [$net getName] [$leaf getName] \
                 [$best getName] [expr {$best_distance / 1000.0}]]
             incr moved
         }
     }
-    puts $out "# $moved moved"
+    puts $out [format "# %d %s" $moved [expr {$apply ? "moved" : "found, not moved"}]]
     close $out
-    puts "eco: $moved register clock pins moved to leaf nets"
+    puts [format "eco: %d register clock pins on branch nets%s" $moved [expr {$apply ? ", moved to leaf nets" : ""}]]
     return $moved
 }
 
@@ -163,4 +166,213 @@ proc eco_destroy_all_wires {} {
     }
     puts "eco: wires of $count nets destroyed"
     return $count
+}
+
+# ----------------------------------------------------------------------------
+# Repairs that keep every wire
+# ----------------------------------------------------------------------------
+# A cell swapped for its twin of another threshold flavour keeps its
+# outline and pin shapes in ASAP7, so the routed wires stay as they are and
+# the extracted parasitics still hold. Flavours from slow to fast:
+set eco_flavours {R L SL}
+
+proc eco_flavour_twin {master_name step} {
+    global eco_flavours
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch $eco_flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $eco_flavours]} {
+        return ""
+    }
+    set twin $stem[lindex $eco_flavours $index]
+    if {[get_lib_cells -quiet */$twin] eq ""} {
+        return ""
+    }
+    return $twin
+}
+
+# Swap one instance for its twin, after checking in the database that the
+# twin has the same size and pins.
+proc eco_swap_flavour {inst twin out reason} {
+    set db [ord::get_db]
+    set master [$inst getMaster]
+    set new [$db findMaster $twin]
+    if {$new eq "NULL"} {
+        error "eco: no master $twin"
+    }
+    if {[$new getWidth] != [$master getWidth] || [$new getHeight] != [$master getHeight]
+        || [lsort [lmap term [$new getMTerms] {$term getName}]] ne [lsort [lmap term [$master getMTerms] {$term getName}]]} {
+        error "eco: $twin differs from [$master getName] in size or pins"
+    }
+    puts $out [format "%-56s %-28s -> %-28s %s" [$inst getName] [$master getName] $twin $reason]
+    replace_cell [$inst getName] $twin
+}
+
+proc eco_is_clock_pin {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return 1
+    }
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" || [$net getSigType] eq "CLOCK"}]
+}
+
+# Path ends and their paths are freed when a swap changes the timing, so
+# each path is first read into names: slack in ps, endpoint, and the output
+# pins of the data path from the endpoint back to the launch register.
+proc eco_path_records {path_ends} {
+    set records {}
+    foreach path_end $path_ends {
+        set pins {}
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" || [eco_is_clock_pin $pin]} continue
+            lappend pins [get_full_name $pin]
+            if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isSequential]} break
+        }
+        lappend records [list [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]] $pins]
+    }
+    return $records
+}
+
+# Setup: every data-path cell of each path under the margin goes one flavour
+# faster while its hold slack stays above the guard. The resizer's own
+# vt_swap move stops with a segmentation fault in a session without a
+# global route.
+proc eco_setup_by_flavour {setup_margin hold_guard max_rounds file} {
+    set out [open $file a]
+    set swaps 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        sta::find_timing_cmd 1
+        set records [eco_path_records [find_timing_paths -path_delay max -group_path_count 500 \
+            -endpoint_path_count 1 -slack_max $setup_margin]]
+        set done {}
+        set round_swaps 0
+        foreach record $records {
+            lassign $record slack endpoint pins
+            foreach name $pins {
+                set pin [get_pins $name]
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                if {[lsearch -exact $done $inst] >= 0} continue
+                set twin [eco_flavour_twin [[$inst getMaster] getName] 1]
+                if {$twin ne "" && [get_property $pin slack_min] > $hold_guard} {
+                    eco_swap_flavour $inst $twin $out [format "setup %.1f ps at %s" $slack $endpoint]
+                    lappend done $inst
+                    incr round_swaps
+                }
+            }
+        }
+        incr swaps $round_swaps
+        puts "eco: setup round $round, [llength $records] endpoints under $setup_margin ps, $round_swaps swaps"
+        if {$round_swaps == 0} break
+    }
+    sta::find_timing_cmd 1
+    close $out
+    return $swaps
+}
+
+# Hold: on each path under the margin, the data-path cell with the most
+# setup slack above the guard goes one flavour slower. Launch registers
+# count, since many short paths have no gate between two flops.
+proc eco_hold_by_flavour {hold_margin setup_guard max_rounds file} {
+    set out [open $file a]
+    set swaps 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        sta::find_timing_cmd 1
+        set records [eco_path_records [find_timing_paths -path_delay min -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max $hold_margin]]
+        set done {}
+        set round_swaps 0
+        foreach record $records {
+            lassign $record slack endpoint pins
+            set best ""
+            set best_slack $setup_guard
+            foreach name $pins {
+                set pin [get_pins $name]
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                set setup_slack [get_property $pin slack_max]
+                if {$setup_slack > $best_slack && [lsearch -exact $done $inst] < 0
+                    && [eco_flavour_twin [[$inst getMaster] getName] -1] ne ""} {
+                    set best $inst
+                    set best_slack $setup_slack
+                }
+            }
+            if {$best eq ""} continue
+            eco_swap_flavour $best [eco_flavour_twin [[$best getMaster] getName] -1] $out \
+                [format "hold %.1f ps at %s, setup slack %.1f ps" $slack $endpoint $best_slack]
+            lappend done $best
+            incr round_swaps
+        }
+        incr swaps $round_swaps
+        puts "eco: hold round $round, [llength $records] endpoints under $hold_margin ps, $round_swaps swaps"
+        if {$round_swaps == 0} break
+    }
+    sta::find_timing_cmd 1
+    close $out
+    return $swaps
+}
+
+# Slew and capacitance: the driver of each pin over its limit goes one
+# flavour faster while its hold slack stays above the guard.
+proc eco_limit_violators {} {
+    set pins {}
+    foreach check {-max_slew -max_capacitance} {
+        tee -variable ::eco_report -quiet [list report_check_types $check -violators]
+        set text $::eco_report
+        foreach line [split $text "\n"] {
+            if {[string match "*(VIOLATED)*" $line]} {
+                lappend pins [lindex $line 0]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc eco_slew_by_flavour {hold_guard file} {
+    set out [open $file a]
+    set swaps 0
+    set done {}
+    foreach name [eco_limit_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "eco: violating pin $name not found"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[lsearch -exact $done $inst] >= 0} continue
+            set twin [eco_flavour_twin [[$inst getMaster] getName] 1]
+            set driver [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$twin eq "" || [get_property $driver slack_min] < $hold_guard} continue
+            eco_swap_flavour $inst $twin $out "limit at $name"
+            lappend done $inst
+            incr swaps
+        }
+    }
+    sta::find_timing_cmd 1
+    close $out
+    return $swaps
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc eco_report {file} {
+    sta::find_timing_cmd 1
+    file delete $file
+    tee -file $file -append -quiet {report_worst_slack -max -digits 1}
+    tee -file $file -append -quiet {report_worst_slack -min -digits 1}
+    tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -violators}
+}
+
+# Setup at or above 0 at SS, hold at or above 0 at FF, and no pin over its
+# slew or capacitance limit
+proc eco_closed {} {
+    sta::find_timing_cmd 1
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set limits [llength [eco_limit_violators]]
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over a limit" $setup $hold $limits]
+    return [expr {$setup >= 0.0 && $hold >= 0.0 && $limits == 0}]
 }
