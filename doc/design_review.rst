@@ -76,21 +76,29 @@ has been made yet.
 |     |                                |          | partition has about three      |                  | area.                |
 |     |                                |          | times its planned cells.       |                  |                      |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R11 | A 50 ps SRAM clock offset      | medium   | About 80 ps of offset at SS    | hold at FF on    | Run. Flat at SS the    |
-|     | shrinks to about 18 ps at FF   |          | with a 260 ps register tree,   | the SRAM inputs, | SRAM clock pins stand  |
-|     | and leaves no hold margin on   |          | hold cells for the rest within | partition alone  | 13 ps ahead of their   |
-|     | 552 SRAM inputs.               |          | the 10% limit                  | and flat, in the | partition's registers, |
-|     |                                |          |                                | routed sign-off  | not 80: the tree's     |
-|     |                                |          |                                | run              | root is mid-partition. |
-|     |                                |          |                                |                  | Hold at FF on the SRAM |
-|     |                                |          |                                |                  | inputs is met in the   |
-|     |                                |          |                                |                  | partition's sign-off   |
-|     |                                |          |                                |                  | runs (worst hold +1.4  |
-|     |                                |          |                                |                  | ps after the ECO, not  |
-|     |                                |          |                                |                  | on an SRAM input). Run |
-|     |                                |          |                                |                  | records: partition     |
-|     |                                |          |                                |                  | clock tree, partition  |
-|     |                                |          |                                |                  | ECO.                   |
+| R11 | A 50 ps SRAM clock offset      | medium   | Planned: about 80 ps of offset | hold at FF on    | Run on the partition |
+|     | shrinks to about 18 ps at FF   |          | at SS with a 260 ps register   | the SRAM inputs, | of commit 02e75bc.   |
+|     | and leaves no hold margin on   |          | tree, hold cells for the rest  | partition alone  | SRAM clock pins 13.0 |
+|     | 552 SRAM inputs.               |          | within the 10% limit. Built:   | with extracted   | ps ahead of the      |
+|     |                                |          | the fastest branch from the    | parasitics;      | registers at SS and  |
+|     |                                |          | tree's root gives 13 ps, so    | hold-buffer      | 3.2 ps at FF, not    |
+|     |                                |          | hold buffers cover the SRAM    | census (``make   | 80, because the root |
+|     |                                |          | inputs.                        | check-targets``) | is in the middle of  |
+|     |                                |          |                                |                  | the partition and    |
+|     |                                |          |                                |                  | the SRAMs at its     |
+|     |                                |          |                                |                  | east edge. Hold met  |
+|     |                                |          |                                |                  | on all 552 SRAM      |
+|     |                                |          |                                |                  | inputs at FF, worst  |
+|     |                                |          |                                |                  | +11.6 ps (estimate,  |
+|     |                                |          |                                |                  | typical SRAM view),  |
+|     |                                |          |                                |                  | 549 of them through  |
+|     |                                |          |                                |                  | 409 hold buffers.    |
+|     |                                |          |                                |                  | Hold buffers 1.72%   |
+|     |                                |          |                                |                  | of the partition's   |
+|     |                                |          |                                |                  | cell area, 1.82% of  |
+|     |                                |          |                                |                  | the whole block. Run |
+|     |                                |          |                                |                  | record: partition    |
+|     |                                |          |                                |                  | clock tree.          |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | R12 | One source point per bump      | medium   | Bumps modelled as points       | sign-off IR drop | Run. Five points along |
 |     | gives more drop than the top's |          | across each pad, limit shared  | at both levels   | the M9 strap under     |

@@ -96,6 +96,12 @@ the fast corner.
 | Static IR drop                        | 3% per rail, at 3 mW per SRAM macro   |
 +---------------------------------------+---------------------------------------+
 
+Hold buffers are the cells that hold repair inserts, found by their instance
+name (``hold`` and a number, at any level of the hierarchy), and the kit's
+``HB`` delay cells. Their area is taken over the standard-cell area of
+section 12.4, for each level and for the whole block with its four
+partitions.
+
 2. Function
 ===========
 
@@ -817,12 +823,46 @@ report gives insertion and skew per instance and per SRAM group.
 7.4 SRAM branch offset
 ----------------------
 
-The SRAM clock pins arrive about 80 ps before the registers beside them at SS.
-The offset is one value built into the shared partition abstract, so it must
-suit every copy at SS and FF. The offset helps hold at the SRAM inputs and
-the read path, and costs the write path, as derived in section 12.5. SRAM
-inputs that do not meet hold at FF unaided get hold cells, which count toward
-the 10% hold-buffer limit.
+The four SRAM clock pins have a branch of their own. The clock stage takes
+them off the pass clock before the register tree is built, then taps the
+tree and drives each pin (25 fF) from a ``BUFx8`` leaf buffer beside it. The
+plan puts them about 80 ps ahead of the registers at SS, so that the SRAM
+inputs gain hold margin at FF (section 12.5). The offset is one value built
+into the shared partition abstract, so it must suit every copy at SS and FF.
+
+The built branch does not reach that offset. The clock gate and the root
+buffer of the pass-clock tree stand 136 um from the partition's west edge,
+and the SRAM clock pins lie along the north end of the SRAM row at the east
+edge, 180 to 240 um from the root. No clock net below the root buffer
+arrives early enough to leave room for a stage before the target, so the
+branch taps the root buffer's output, which arrives at 165 ps at SS. The
+distance then takes a repeater, a buffer at the SRAM row and the leaf
+buffers. At the clock stage the target was 251 ps (the register mean of
+331 ps less 80 ps), and the fastest branch arrived at 337 ps. The stage
+keeps the fastest branch with a warning in that case instead of stopping,
+so the SRAM clock pins arrive close to the register mean.
+
+The arrivals on the routed partition of commit 02e75bc are listed below.
+They are mean late arrivals of the rising ``clk_core`` edge from the
+partition clock pin in ``func`` mode, with the partition's extracted
+parasitics and 5% OCV, each corner timed in a session of its own. The last
+row takes the offset against the 141 registers that launch into the SRAM
+inputs.
+
+===============================================  ==================  ==================
+Sinks                                            SS                  FF
+===============================================  ==================  ==================
+Registers (12,296), mean                         308.3 ps            201.0 ps
+Registers, earliest to latest                    277.9 to 327.5 ps   180.0 to 212.5 ps
+SRAM clock pins (4), mean                        295.3 ps            197.8 ps
+SRAM clock pins, earliest to latest              290.0 to 299.3 ps   193.0 to 201.5 ps
+Offset from the registers                        -13.0 ps            -3.2 ps
+Offset from the registers driving SRAM inputs    -22.7 ps            -10.0 ps
+===============================================  ==================  ==================
+
+Hold at the SRAM inputs is therefore closed by the flow's hold repair, as at
+every other endpoint, and its buffers count toward the 10% hold-buffer
+limit. Section 12.5 gives the slacks and the buffer count.
 
 7.5 Port budgets
 ----------------
@@ -1101,26 +1141,72 @@ and rounded up to whole rows, give a core 198.99 um high, and the die is
 ------------------------------------
 
 The planned insertion to the registers is 480 ps, 115 ps inside the 595 ps
-limit. The SRAM clock pins arrive at 400 ps, 80 ps before the registers of
-their partition.
+limit, and the SRAM clock pins were planned at 400 ps, 80 ps before the
+registers of their partition. The SRAM's timing view is typical only and is
+derated by 10%, so its 50 ps hold becomes 55 ps, and with 8 ps of
+uncertainty an SRAM input needs 63 ps of hold. At FF the cells run at about
+0.58 of their SS delay, so the partition's planned 260 ps and 180 ps
+branches become 151 and 104 ps. The 5% OCV derate is taken against the
+offset (register branch early, SRAM branch late), which leaves
+143.3 - 109.6 = 34 ps. A scan flop's clock-to-output at FF is 30 to 45 ps,
+so with the planned offset an SRAM input would meet hold with a slack of +1
+to +16 ps before its wire delay.
 
-The SRAM's timing view is typical only and is derated by 10%, so its 50 ps
-hold becomes 55 ps, and with 8 ps of uncertainty an SRAM input needs 63 ps of
-hold. At FF the cells run at about 0.58 of their SS delay, so the partition's
-260 ps and 180 ps branches become 151 and 104 ps. The 5% OCV derate is taken
-against the offset (register branch early, SRAM branch late), which leaves
-143.3 - 109.6 = 34 ps. A scan flop's clock-to-output at FF is 30 to 45 ps, so
-an SRAM input meets hold with a slack of +1 to +16 ps before its wire delay.
-Most inputs meet hold unaided, and the rest get hold cells. Hold inside the
-partition is closed with a few picoseconds of margin, because the flat
-analysis reads it slightly worse than the partition alone.
+The routed partition of commit 02e75bc has a mean register insertion of
+308 ps at SS, and its SRAM clock pins stand 13.0 ps ahead of the registers
+at SS and 3.2 ps at FF (section 7.4). At FF the registers that drive the
+SRAM inputs are clocked at 179.2 ps on average at their early arrival, and
+the SRAM clock pins at 197.8 ps at their late arrival. The SRAM's capture
+edge thus follows the launch by about 19 ps before the common-path credit,
+and an SRAM input gets its hold from hold buffers. The flow repairs hold at
+FF to a margin of 10 ps above the 8 ps uncertainty after the clock tree, at
+global route and in the ECO, with ``BUFx2_ASAP7_75t_R`` buffers of about
+15 ps each at FF. The margin is kept because the flat analysis reads hold
+inside a partition slightly worse than the partition alone.
 
-At SS the read path gains the offset. Data leaves the SRAM at 400 + 240 ps
-(218 ps derated) and the reading register is clocked at 480 ps, leaving
-1,000 + 80 - 240 - 30 = 810 ps for wire and setup. The write path loses it.
-Data launched at 480 ps must reach the SRAM inputs by
-400 + 1,000 - 55 - 30 = 1,315 ps, which leaves 835 ps for clock-to-output and
-wire. Both have ample margin.
+The SRAM inputs of that database, timed at FF in ``func`` mode with its
+extracted parasitics, are listed below. The slacks rest on the SRAM's
+typical-only view and are estimates. The last row subtracts the delay of the
+hold buffers on each worst hold path from its slack and ignores the change
+in load, so it is a rough estimate too.
+
+================================================  ==============================
+Figure                                            Value at FF
+================================================  ==============================
+SRAM inputs                                       552
+Worst hold slack                                  +11.6 ps (``wd_in[30]`` of the
+                                                  second SRAM)
+Mean hold slack                                   +40.6 ps
+Inputs with hold buffers on the worst path        549, with 1 to 3 buffers each
+Hold buffers in the fan-in of the SRAM inputs     409 (29.8 um², 0.23% of the
+                                                  standard-cell area)
+Inputs below 0 ps without those buffers' delay    281, the worst at -30.7 ps
+================================================  ==============================
+
+The three inputs without a hold buffer are ``ce_in`` pins, at +14.2 to
++20.2 ps. At SS the worst hold slack at an SRAM input is +85.8 ps, and the
+missing offset costs the write and read paths little: the SRAM inputs keep
+at least 532.4 ps of setup slack and the paths from the SRAM outputs at
+least 563.2 ps.
+
+The hold-buffer area of each stage's database is listed below, counted as
+section 1.2 states. No later stage removes, resizes or renames a hold
+buffer, so each figure is the sum of the buffers that hold repair inserted up
+to that stage. ``7_route.odb`` matches ``6_grt.odb``, and ``final.odb``
+matches ``8_eco.odb``. The partition is that of commit 02e75bc, and the top
+that of commit 2dbc0d1.
+
+=================  ==============================  ==============================
+Database           Partition                       Top
+=================  ==============================  ==============================
+``5_clock.odb``    2,778 cells, 202.5 um², 1.58%   1,364 cells, 99.4 um², 2.01%
+``6_grt.odb``      2,880 cells, 210.0 um², 1.63%   1,903 cells, 138.7 um², 2.77%
+``8_eco.odb``      3,042 cells, 221.8 um², 1.72%   1,903 cells, 138.7 um², 2.77%
+=================  ==============================  ==============================
+
+With four partitions, the whole block has 14,071 hold buffers in its final
+databases, 1,025.8 um² or 1.82% of its 56,512.1 um² of standard cells,
+against the limit of 10%.
 
 12.6 Port budgets
 -----------------

@@ -86,9 +86,15 @@ proc box_area {block box} {
 
 # Cell census of one block. Standard cells are every CORE master, taps,
 # tree, repair and hold buffers included, with fill and decap left out.
-# Hold buffers are the instances that repair_timing -hold names hold*, and
-# every instance of the kit's HB delay cells. Taps are counted in the area
-# but not among the cells of the SLVT share, since they carry no logic.
+# Taps are counted in the area but not among the cells of the SLVT share,
+# since they carry no logic.
+#
+# Hold buffers are the instances that repair_timing -hold creates, whose
+# leaf name is hold followed by a number, and every instance of the kit's
+# HB delay cells. The resizer puts a buffer in the module of the pin it
+# drives, so most of them sit below a hierarchy level (u_tap_filter/hold12).
+# A prefix match on the whole name would miss those, and one on the leaf
+# would also take registers such as u_tap_filter/hold_bank.
 proc census {block} {
     set result [dict create cells 0 slvt 0 area 0.0 hold_area 0.0 hold_cells 0 sram_area 0.0 srams 0]
     foreach inst [$block getInsts] {
@@ -105,7 +111,7 @@ proc census {block} {
         if {[string match FILLER* $name] || [string match DECAP* $name]} continue
         set area [square_microns $block [expr {double([$master getWidth]) * [$master getHeight]}]]
         dict set result area [expr {[dict get $result area] + $area}]
-        if {[string match hold* [$inst getName]] || [string match HB* $name]} {
+        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] || [string match HB* $name]} {
             dict incr result hold_cells
             dict set result hold_area [expr {[dict get $result hold_area] + $area}]
         }
@@ -199,10 +205,10 @@ if {[catch {
     # ------------------------------------------------------------------------
     # SLVT share and hold-buffer area
     # ------------------------------------------------------------------------
-    set total [dict create cells 0 slvt 0 area 0.0 hold_area 0.0]
+    set total [dict create cells 0 slvt 0 area 0.0 hold_area 0.0 hold_cells 0]
     foreach {level multiple} [list $design 1 $partition [llength $partition_instances]] {
         if {![info exists counts($level)]} continue
-        foreach key {cells slvt area hold_area} {
+        foreach key {cells slvt area hold_area hold_cells} {
             dict set total $key [expr {[dict get $total $key] + $multiple * [dict get $counts($level) $key]}]
         }
     }
@@ -222,10 +228,18 @@ if {[catch {
         set share [expr {$cells ? 100.0 * [dict get $figures slvt] / $cells : 100.0}]
         item [limit_verdict [expr {$cells && $share <= $slvt_limit}]] "$label SLVT share" \
             [format "%.1f%% of %d cells, limit %.0f" $share $cells $slvt_limit]
+        # Both levels close hold with a margin after the tree, so a routed
+        # level without a hold buffer means the census no longer finds them.
         set area [dict get $figures area]
+        set hold_cells [dict get $figures hold_cells]
         set hold [expr {$area > 0 ? 100.0 * [dict get $figures hold_area] / $area : 100.0}]
-        item [limit_verdict [expr {$area > 0 && $hold < $hold_limit}]] "$label hold-buffer area" \
-            [format "%.2f%% (%.1f of %.1f um2), limit %.0f" $hold [dict get $figures hold_area] $area $hold_limit]
+        set detail [format "%.2f%% (%d cells, %.1f of %.1f um2), limit %.0f" \
+            $hold $hold_cells [dict get $figures hold_area] $area $hold_limit]
+        if {!$hold_cells} {
+            append detail ", no hold buffer found"
+        }
+        item [limit_verdict [expr {$area > 0 && $hold_cells > 0 && $hold < $hold_limit}]] \
+            "$label hold-buffer area" $detail
     }
     if {[array size counts] < 2} {
         item FAIL "whole block" "both databases are needed"
