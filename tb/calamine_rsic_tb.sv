@@ -44,6 +44,8 @@ module calamine_rsic_tb;
   // Stimulus timing
   localparam int  INGRESS_START_CYCLES = 20;
   localparam int  STROBE_HIGH_CYCLES   = 2;
+  localparam int  STROBE_PAST_RESET    = 16;
+  localparam int  GAP_INDEX            = 5;
   localparam real REG_PERIOD_NS        = 4.994;
   localparam real REG_PHASE_NS         = 1.237;
   localparam real MIN_RESET_NS         = 40.0;
@@ -619,6 +621,7 @@ module calamine_rsic_tb;
   int ingress_lines_driven = 0;
   bit ingress_cut          = 1'b0;
   bit [3:0] ingress_cut_done = '0;
+  bit [3:0] gap_antennas [0:3] = '{default: '0};
   int strobe_cycle         = 0;
   bit replay_active        = 1'b0;
   int replay_index         = 0;
@@ -629,6 +632,7 @@ module calamine_rsic_tb;
     int symbol;
     int subcarrier;
     int cut_slot;
+    int gap_slot;
 
     re_valid = '0;
     if (ingress_active && cycle >= ingress_start_cycle) begin
@@ -642,16 +646,21 @@ module calamine_rsic_tb;
         re_data       = line[127:0];
         for (int a = 0; a < 4; a++) begin
           re_valid[a] = line[192 + a];
+          symbol      = int'(line[176 + 4 * a +: 4]);
+          subcarrier  = int'(line[128 + 12 * a +: 12]);
           // Short symbol: every RE of the antenna from the last comb RE of the last slot on is withheld
           if (ingress_cut && line[192 + a]) begin
-            cut_slot   = case_symbol_count - 1;
-            symbol     = int'(line[176 + 4 * a +: 4]);
-            subcarrier = int'(line[128 + 12 * a +: 12]);
+            cut_slot = case_symbol_count - 1;
             if (symbol == case_symbols[cut_slot] && subcarrier >= last_comb_subcarrier(cut_slot))
               ingress_cut_done[a] = 1'b1;
             if (ingress_cut_done[a])
               re_valid[a] = 1'b0;
           end
+          // Gap: comb RE GAP_INDEX of symbol slot k is withheld at the antennas of gap_antennas[k]
+          gap_slot = slot_of_symbol(symbol);
+          if (gap_slot >= 0 && gap_antennas[gap_slot][a] &&
+              subcarrier == case_first_subcarrier + case_comb_offset[gap_slot] + 4 * GAP_INDEX)
+            re_valid[a] = 1'b0;
         end
         ingress_lines_driven = index + 1;
       end
@@ -1604,19 +1613,37 @@ module calamine_rsic_tb;
         check_rw(ADDR_BAND, 32'h0456_0123);
       end
     join
+    // The strobe rises before the synchronized reset can end, so it is never a strobe
     wait_cycles(EMPTY_SLOT_CYCLES);
-    if (done_count == done_before + 1) begin
-      $display("reset_core: the strobe in the first cycle after reset was taken (empty slot)");
-      model_strobe(STROBE_IDLE);
-      expect_register(ADDR_STATUS, 32'h0000_2000, "STATUS after the first strobe");
-    end else if (done_count == done_before) begin
-      $display("reset_core: the strobe in the first cycle after reset was ignored");
-      expect_register(ADDR_STATUS, 32'h0, "STATUS after the first strobe");
-    end else begin
-      fail($sformatf("reset_core: %0d slot_done pulses after one strobe", done_count - done_before));
-    end
+    if (done_count != done_before)
+      fail($sformatf("reset_core: %0d slot_done pulses after a strobe raised in the first cycle after rst_core_n rose", done_count - done_before));
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after the first strobe");
     expect_register(ADDR_SLOT_COUNT, 32'(model_slots), "SLOT_COUNT after the first strobe");
     expect_register(ADDR_SLOT_NUMBER, 32'(model_slot_used), "SLOT_NUMBER after the first strobe");
+
+    // A strobe raised in reset and held past its end
+    section("A strobe raised in reset and held past its end");
+    done_before = done_count;
+    fork
+      core_reset(core_reset_ns);
+      begin
+        wait_cycles(10);
+        slot_strobe = 1'b1;
+        model_strobe(STROBE_IN_RESET);
+      end
+    join
+    wait_cycles(STROBE_PAST_RESET);
+    slot_strobe = 1'b0;
+    wait_cycles(EMPTY_SLOT_CYCLES);
+    if (done_count != done_before)
+      fail($sformatf("reset_core: %0d slot_done pulses after a strobe held high across the end of the reset", done_count - done_before));
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after a strobe held across the end of the reset");
+    expect_register(ADDR_SLOT_COUNT, 32'(model_slots), "SLOT_COUNT after a strobe held across the end of the reset");
+    expect_register(ADDR_SLOT_NUMBER, 32'(model_slot_used), "SLOT_NUMBER after a strobe held across the end of the reset");
+
+    // The next rising edge follows a low sample, so it is taken
+    run_empty_slot("first strobe after a low sample");
+    expect_register(ADDR_SLOT_NUMBER, 32'(model_slot_used), "SLOT_NUMBER of the first strobe after a low sample");
 
     // A good slot
     section("A good slot");
@@ -1829,12 +1856,63 @@ module calamine_rsic_tb;
   // Run: damage
   // ==========================================================================
 
+  // The case's own damage plus a gap in every symbol slot that it leaves whole,
+  // each at another antenna, so that no symbol is processed
+  task automatic run_all_damaged(input string name, input string label);
+    logic [31:0] damage_map;
+    bit [3:0] configured;
+    int done_before;
+    int antenna;
+    int window_cycles;
+
+    load_case(name);
+    write_config(1'b1);
+    configured = 4'((1 << case_symbol_count) - 1);
+    damage_map = expected_values[2];
+    for (int k = 0; k < case_symbol_count; k++) begin
+      gap_antennas[k] = '0;
+      if (expected_values[3][k])
+        continue;
+      antenna                     = (k + 2) % 4;
+      gap_antennas[k][antenna]    = 1'b1;
+      damage_map[4 * antenna + k] = 1'b1;
+    end
+
+    // No write-back, no rank and no processed symbol
+    expected_count     = 0;
+    expected_values[0] = 32'h0;
+    expected_values[1] = 32'h0;
+    expected_values[2] = damage_map;
+    expected_values[3] = 32'(configured);
+    expected_values[6] = 32'h0;
+    arm_expectations(WB_EXACT);
+    done_before = done_count;
+    begin_slot(STROBE_IDLE, 1'b0);
+    wait_slot_done(done_before, label);
+    foreach (gap_antennas[k])
+      gap_antennas[k] = '0;
+    check_slot(label, 1'b1, 1'b0, 1'b0, 1'b0);
+
+    if (last_max_pass != 0 || last_max_handoff != 0)
+      fail($sformatf("%s: MAX_PASS %0d and MAX_HANDOFF %0d, expected 0 with no symbol processed", label, last_max_pass, last_max_handoff));
+    window_cycles = done_cycle - (ingress_start_cycle + case_last_comb_line);
+    if (last_slot_cycles != window_cycles)
+      fail($sformatf("%s: SLOT_CYCLES %0d, but the ports show %0d cycles from the last comb RE to slot_done",
+                     label, last_slot_cycles, window_cycles));
+    $display("%s: window %0d cycles at the ports", label, window_cycles);
+  endtask
+
   task automatic test_damage();
     watchdog_cycles = 200000;
     power_on_reset();
     // review R9: missing RE and duplicate, then reversal, excess index and a missing last RE
     section("review R9: missing RE and duplicate, then reversal, excess index and a missing last RE");
     run_case("damage_a", 1'b1, 1'b1, "damage_a");
+
+    // Every configured symbol damaged, so the slot has no work by damage alone
+    section("Every configured symbol damaged");
+    run_all_damaged("damage_a", "damage_a with every symbol damaged");
+
     run_case("damage_b", 1'b1, 1'b1, "damage_b");
   endtask
 
