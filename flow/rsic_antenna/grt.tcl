@@ -9,8 +9,12 @@ source $flow_root/flow/lib/route.tcl
 # without them left 52 pins over the 320 ps slew limit at SS once extracted
 # (worst 352 ps), setup at -3.2 ps and hold at -2.0 ps at FF (Run record:
 # partition routing), which took an ECO with a second detailed route of the
-# whole partition. The margins are those of the top's global route.
-set hold_margin  15
+# whole partition. Slew, capacitance and setup take the top's margins. Hold
+# stays at 10 ps: at 15 ps, 3,108 endpoints were under the margin and the
+# repair on global-route parasitics ran for over 25 minutes, adding area that
+# the outline does not allow for. The ECO repairs hold on the routed
+# extraction by flavour swaps.
+set hold_margin  10
 set setup_margin 10
 set slew_margin  25
 set cap_margin   10
