@@ -46,10 +46,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Each level's stages run at a thread count of their own, so that a run
+# repeats exactly. The partition's detailed route takes 31 GB at 8 threads;
+# the top runs beside the partition's sign-off at 10.
+THREADS_$(PARTITION) ?= $(THREADS)
+THREADS_$(TOP)       ?= 10
+
 # $(call openroad_stage,level,stage,number)
 define openroad_stage
 	@echo "$(1): $(2)"
-	@LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) $(TIME) -o $(BUILD)/$(1)/logs/$(3)_$(2).time \
+	@LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS_$(1)) $(TIME) -o $(BUILD)/$(1)/logs/$(3)_$(2).time \
 		openroad -no_init -no_splash -exit flow/lib/stage.tcl > $(BUILD)/$(1)/logs/$(3)_$(2).log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/$(3)_$(2).log; exit 1; }
 	@cat $(BUILD)/$(1)/logs/$(3)_$(2).time
@@ -236,9 +242,17 @@ lint:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The function checks of both levels and the flow through placement run side
+# by side on the 15 cores.
+.PHONY: ci-function-top ci-function-partition
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) ci-flow
+	$(MAKE) -j 3 ci-function-top ci-function-partition ci-flow THREADS=6
+
+ci-function-top:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_top
+
+ci-function-partition:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/signoff/ci_partition
 
 ci-flow: place-$(PARTITION) synth-$(TOP)
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/4_place.odb
@@ -265,8 +279,8 @@ scan-flush:
 	scripts/scan_flush $(TOP) $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v
 
 clock-report:
-	scripts/clock_report TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
-		TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef
+	@$(MAKE) --no-print-directory $(CLOCK_REPORT)
+	@verdict=$$(tail -n 1 $(CLOCK_REPORT)); echo "$$verdict"; [[ $$verdict == PASS* ]]
 
 flat-timing:
 	scripts/flat_timing TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
@@ -291,16 +305,37 @@ checks: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing ch
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels from the checkout to GDS, signoff's whole run of each level
-# (the partition first: the top's levels check reads its verdict), then the
-# project's own checks.
-.PHONY: signoff bumps bumps-check
-signoff: gds-$(PARTITION) abstract-$(PARTITION) gds-$(TOP) views-$(TOP)
-	status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k checks || status=1; \
-	exit $$status
+# Both levels from the checkout to GDS, signoff's whole run of each level and
+# the project's own checks, then the hand-off. The partition's sign-off runs
+# beside the top's flow, and the own checks beside the top's sign-off, which
+# comes after the partition's because its levels check reads that verdict.
+# Each part leaves its exit status, so that one miss stops none of the
+# others, and the times of the phases go to signoff/times.txt.
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-flow bumps bumps-check
+SIGNOFF_LOG := $(BUILD)/signoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/*.status
+	@date -u +"%F %T start" > $(SIGNOFF_LOG)/times.txt
+	$(MAKE) -j 2 signoff-partition signoff-flow
+	@date -u +"%F %T partition signed, top flow done" >> $(SIGNOFF_LOG)/times.txt
+	$(MAKE) -j 2 signoff-top signoff-checks
+	@date -u +"%F %T top signed, own checks done" >> $(SIGNOFF_LOG)/times.txt
+	$(MAKE) handoff || echo 1 > $(SIGNOFF_LOG)/handoff.status
+	@date -u +"%F %T hand-off done" >> $(SIGNOFF_LOG)/times.txt
+	@grep -H . $(SIGNOFF_LOG)/*.status
+	@! grep -qv '^0$$' $(SIGNOFF_LOG)/*.status
+
+signoff-partition: gds-$(PARTITION) abstract-$(PARTITION)
+	status=0; signoff run signoff/$(PARTITION).toml -j 5 || status=$$?; echo $$status > $(SIGNOFF_LOG)/partition.status
+
+signoff-flow: gds-$(TOP) views-$(TOP)
+
+signoff-top:
+	status=0; signoff run signoff/$(TOP).toml -j 10 || status=$$?; echo $$status > $(SIGNOFF_LOG)/top.status
+
+signoff-checks:
+	status=0; $(MAKE) -k checks || status=$$?; echo $$status > $(SIGNOFF_LOG)/checks.status
 
 # Floorplan pictures of the placed levels, for the run records
 PICTURE_LEFS := $(foreach flavour,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -314,8 +349,68 @@ pictures: place-$(PARTITION) place-$(TOP)
 	done
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff/ci_function
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff/ci_top $(BUILD)/signoff/ci_partition
 
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The views of both levels for chip integration, copied or written into
+# build/handoff with a manifest, and the flat clock report beside them. The
+# stamps hash the final databases and views without naming them as
+# prerequisites, so that a hand-off never starts a layout stage, and they
+# fail where a view is missing or empty.
+.PHONY: handoff
+
+HANDOFF       := $(BUILD)/handoff
+CLOCK_REPORT  := $(HANDOFF)/clock_report/clock_report.txt
+HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/final.,odb gds v spef)) \
+	$(ABSTRACT_OUT) $(ABSTRACT)/abstract.inputs $(TOP_VIEWS_OUT) $(TOP_VIEWS)/views.inputs \
+	$(BUILD)/$(TOP)/final.inputs
+CLOCK_VIEWS   := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+
+# $(call view_stamp,views)
+define view_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do [ -s $$file ] || { echo "$$file is missing or empty"; exit 1; }; done
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(HANDOFF)/handoff.inputs: scripts/handoff scripts/checks.tcl flow/lib/handoff.tcl flow/lib/common.tcl flow/lib/kit.tcl \
+		$(foreach level,$(LEVELS),flow/$(level)/setup.tcl flow/sdc/$(level).func.sdc flow/sdc/$(level).shift.sdc) FORCE
+	$(call view_stamp,$(HANDOFF_VIEWS))
+
+$(HANDOFF)/clock_report/clock.inputs: scripts/clock_report scripts/clock_report.tcl scripts/flat_design.tcl \
+		scripts/checks.tcl flow/lib/kit.tcl flow/sdc/$(TOP).func.sdc flow/sdc/$(TOP).shift.sdc FORCE
+	$(call view_stamp,$(CLOCK_VIEWS))
+
+# A missed limit leaves the report in place for the hand-off, and the target
+# clock-report fails on its verdict. A report that could not be written fails
+# here.
+$(CLOCK_REPORT): $(HANDOFF)/clock_report/clock.inputs
+	@status=0; SCRATCH=$(HANDOFF) scripts/clock_report \
+		TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
+		TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef \
+		|| status=$$?; [ $$status -le 1 ]
+
+$(HANDOFF)/manifest.txt: $(HANDOFF)/handoff.inputs $(CLOCK_REPORT)
+	scripts/handoff BUILD=$(BUILD) OUT=$(HANDOFF)
+
+handoff: $(HANDOFF)/manifest.txt
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+# The port-budget and handoff tables of the integration notes, timed flat on
+# the routed pair. PAIR names the pair in the tables.
+.PHONY: port-budgets
+
+PAIR ?= the routed pair in $(BUILD)
+
+port-budgets:
+	scripts/port_budgets "PAIR=$(PAIR)" TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
+		TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef

@@ -3,9 +3,9 @@
 .. The antenna partition from the clock tree to GDS, and its first full sign-off
 .. ============================================================================
 
-=======================================
+==========================================
 Run record: partition routing and sign-off
-=======================================
+==========================================
 
 1. Purpose
 ==========

@@ -3,9 +3,9 @@
 .. The top level from the clock tree to GDS, and its sign-off runs
 .. ============================================================================
 
-=================================
+====================================
 Run record: top routing and sign-off
-=================================
+====================================
 
 1. Purpose
 ==========

@@ -3,13 +3,12 @@
 # Flat clk_core insertion and skew by instance and SRAM group
 # ============================================================================
 
-# Run under sta with CORNER set; see flat_design.tcl for the rest. Arrivals
-# are the late arrivals of the rising clk_core edge, derates included, from
-# the clk_core port.
+# Run under sta with MODE and CORNER set; see flat_design.tcl for the rest.
+# Arrivals are the late arrivals of the rising clk_core edge, derates
+# included, from the clk_core port.
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set check clock_report
-set mode func
 set report_dir [setting REPORT_DIR /var/cache/rsic/scripts/clock_report]
 file mkdir $report_dir
 
@@ -25,25 +24,45 @@ check_annotation $check
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
+# The latest path to a pin from the rising edge of a clock at its source, by
+# the pin's own edge (rise, fall): a dict of edge to the path, for the caller
+# to read before the next search. A tag that is neither unclocked nor read
+# fails the check, since its arrival would otherwise be lost unseen.
+proc clock_paths {pin clock {edges rise}} {
+    global check
+    set found {}
+    foreach vertex [$pin vertices] {
+        if {$vertex eq "NULL"} continue
+        foreach edge $edges {
+            set paths [$vertex path_iterator $edge max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set tag [$path tag]
+                if {[regexp {^\d+ \S+ [v^](?:min|max) unclocked } $tag]} continue
+                if {![regexp {^\d+ \S+ [v^](?:min|max) (\S+) ([v^]) (\(clock (?:prop|ideal)\))?} \
+                          $tag -> name mark clock_tag]} {
+                    $paths finish
+                    abort $check "arrival tag not understood at [get_full_name $pin]: $tag"
+                }
+                if {$clock_tag eq "" || $name ne $clock || $mark ne "^"} continue
+                if {![dict exists $found $edge] || [$path arrival] > [[dict get $found $edge] arrival]} {
+                    dict set found $edge $path
+                }
+            }
+            $paths finish
+        }
+    }
+    return $found
+}
+
 # Late arrival in ps of the clock's rising edge at a clock pin, or "" where
 # the clock does not reach it upright.
 proc late_arrival {pin clock} {
-    set latest ""
-    foreach vertex [$pin vertices] {
-        if {$vertex eq "NULL"} continue
-        set paths [$vertex path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark]} continue
-            if {$name ne $clock || $mark ne "^"} continue
-            set time [sta::time_sta_ui [$path arrival]]
-            if {$latest eq "" || $time > $latest} {
-                set latest $time
-            }
-        }
-        $paths finish
+    set found [clock_paths $pin $clock]
+    if {![dict exists $found rise]} {
+        return ""
     }
-    return $latest
+    return [sta::time_sta_ui [[dict get $found rise] arrival]]
 }
 
 proc group_of {name} {
@@ -58,6 +77,19 @@ proc group_of {name} {
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The entry of a list of {name time} nearest a time.
+proc nearest {entries time} {
+    set best ""
+    foreach entry [lsort -index 0 $entries] {
+        set distance [expr {abs([lindex $entry 1] - $time)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $entry
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 sta::worst_slack_cmd max
@@ -102,7 +134,7 @@ foreach instance [get_cells -hierarchical -quiet -filter "ref_name == $sram_cell
 }
 
 # ----------------------------------------------------------------------------
-# Figures
+# Limits
 # ----------------------------------------------------------------------------
 if {[llength $unclocked]} {
     item FAIL "clock pins without clock" "[llength $unclocked], first [join [lrange $unclocked 0 4] { }]"
@@ -114,7 +146,7 @@ set all_times {}
 set all_pins {}
 foreach group [concat spine $partition_instances] {
     if {![dict exists $registers $group]} {
-        item FAIL "$group registers" "none found on $clock_name"
+        item FAIL "$group registers" "empty group, none reached by $clock_name"
         continue
     }
     foreach entry [dict get $registers $group] {
@@ -153,69 +185,184 @@ if {$sram_latest eq ""} {
         [format "%.1f ps at %s, limit %.0f" $sram_latest $sram_latest_pin $insertion_limit]
 }
 
-# Per instance and per SRAM group
+# ----------------------------------------------------------------------------
+# Instances and SRAM groups
+# ----------------------------------------------------------------------------
+# Each row: group, sinks, pins, earliest, mean, latest, offset, reference.
 set rows {}
 array set group_mean {}
+array set typical {}
 foreach group [concat spine $partition_instances] {
     if {![dict exists $registers $group]} continue
-    set times [lmap entry [dict get $registers $group] {lindex $entry 1}]
+    set entries [dict get $registers $group]
+    set times [lmap entry $entries {lindex $entry 1}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set group_mean($group) [mean $times]
+    set typical($group,registers) [lindex [nearest $entries $group_mean($group)] 0]
     set offset [expr {$group_mean($group) - $overall_mean}]
-    lappend rows [list $group registers [llength $times] $low $high $group_mean($group) $offset "all registers"]
-    item INFO "$group registers" [format "%d pins, %.1f to %.1f ps, spread %.1f, offset %+.1f" \
-        [llength $times] $low $high [expr {$high - $low}] $offset]
+    lappend rows [list $group registers [llength $times] $low $group_mean($group) $high $offset "all registers"]
+    item INFO "$group registers" [format "%d pins, %.1f / %.1f / %.1f ps, skew %.1f, offset %+.1f" \
+        [llength $times] $low $group_mean($group) $high [expr {$high - $low}] $offset]
 }
+
+array set sram_mean {}
 foreach group $partition_instances {
+    set found [expr {[info exists sram_count($group)] ? $sram_count($group) : 0}]
     if {![dict exists $srams $group]} {
-        set found [expr {[info exists sram_count($group)] ? $sram_count($group) : 0}]
-        item FAIL "$group SRAM group" "$found $sram_cell found, none reached by $clock_name"
+        item FAIL "$group SRAM group" "empty group: $found $sram_cell found, none reached by $clock_name"
         continue
     }
-    set times [lmap entry [dict get $srams $group] {lindex $entry 1}]
+    set entries [dict get $srams $group]
+    set times [lmap entry $entries {lindex $entry 1}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    set average [mean $times]
-    set offset [expr {[info exists group_mean($group)] ? $average - $group_mean($group) : 0.0}]
-    lappend rows [list $group SRAMs [llength $times] $low $high $average $offset "$group registers"]
-    set verdict [expr {$sram_count($group) == $srams_per_group ? "INFO" : "FAIL"}]
-    item $verdict "$group SRAM group" [format "%d pins, %.1f to %.1f ps, spread %.1f, offset %+.1f" \
-        [llength $times] $low $high [expr {$high - $low}] $offset]
+    set sram_mean($group) [mean $times]
+    set typical($group,SRAMs) [lindex [nearest $entries $sram_mean($group)] 0]
+    set offset [expr {[info exists group_mean($group)] ? $sram_mean($group) - $group_mean($group) : 0.0}]
+    lappend rows [list $group SRAMs [llength $times] $low $sram_mean($group) $high $offset "$group registers"]
+    set verdict [expr {$found == $srams_per_group && [llength $times] == $srams_per_group ? "INFO" : "FAIL"}]
+    item $verdict "$group SRAM group" [format "%d of %d pins, %.1f / %.1f / %.1f ps, skew %.1f, offset %+.1f" \
+        [llength $times] $srams_per_group $low $sram_mean($group) $high [expr {$high - $low}] $offset]
+}
+
+# ----------------------------------------------------------------------------
+# Clock paths
+# ----------------------------------------------------------------------------
+# The path from the clk_core port to the register nearest each group's mean
+# and to the SRAM clock pin nearest its group's mean. Its first pin inside a
+# partition gives the copy's entry arrival.
+set paths {}
+array set entry_arrival {}
+foreach key [concat {*}[lmap group [concat spine $partition_instances] {list $group,registers $group,SRAMs}]] {
+    if {![info exists typical($key)]} continue
+    lassign [split $key ,] group kind
+    set name $typical($key)
+    set pin [sta::find_pin $name]
+    set found [clock_paths $pin $clock_name]
+    if {![dict exists $found rise]} {
+        abort $check "no $clock_name path to $name"
+    }
+    set stages {}
+    set instances {}
+    set previous 0.0
+    foreach stage_pin [lreverse [[dict get $found rise] pins]] {
+        set stage_name [get_full_name $stage_pin]
+        set time ""
+        dict for {pin_edge path} [clock_paths $stage_pin $clock_name {rise fall}] {
+            set arrival [sta::time_sta_ui [$path arrival]]
+            if {$time eq "" || $arrival > $time} {
+                set time $arrival
+                set edge $pin_edge
+            }
+        }
+        if {$time eq ""} {
+            abort $check "no $clock_name arrival at $stage_name on the path to $name"
+        }
+        set cell port
+        if {![$stage_pin is_top_level_port]} {
+            set cell [[[$stage_pin instance] cell] name]
+            lappend instances [get_full_name [$stage_pin instance]]
+        }
+        lappend stages [list $time [expr {$time - $previous}] [expr {$edge eq "rise" ? "^" : "v"}] $cell $stage_name]
+        set previous $time
+        if {$group ne "spine" && $kind eq "registers" && ![info exists entry_arrival($group)]
+            && [string match $group/* $stage_name]} {
+            set entry_arrival($group) $time
+        }
+    }
+    lappend paths [list $group $kind $name $stages [expr {[llength [lsort -unique $instances]] - 1}]]
+}
+
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+# All four copies are one mirrored abstract, so whatever differs between them
+# comes from the top's tree up to each partition clock pin.
+set copies {}
+foreach group $partition_instances {
+    if {![info exists entry_arrival($group)] || ![info exists sram_mean($group)]} continue
+    lappend copies [list $group $entry_arrival($group) $group_mean($group) \
+        [expr {$group_mean($group) - $entry_arrival($group)}] $sram_mean($group) \
+        [expr {$sram_mean($group) - $entry_arrival($group)}] [expr {$sram_mean($group) - $group_mean($group)}]]
+}
+set spreads {}
+if {[llength $copies] == [llength $partition_instances]} {
+    foreach column {1 2 3 4 5 6} {
+        set values [lmap copy $copies {lindex $copy $column}]
+        lappend spreads [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    }
+    item INFO "copies apart" [format "entry %.1f, registers %.1f, SRAMs %.1f ps (max - min of the four)" \
+        [lindex $spreads 0] [lindex $spreads 1] [lindex $spreads 3]]
+} else {
+    item FAIL "copies apart" "only [llength $copies] of [llength $partition_instances] copies measured"
 }
 
 # ----------------------------------------------------------------------------
 # Report file
 # ----------------------------------------------------------------------------
-set file $report_dir/clock_report.$corner.txt
+set corner_label [dict get {slow SS fast FF} $corner]
+set file $report_dir/clock_report.$mode.$corner.txt
 set handle [open $file w]
-puts $handle "Flat $clock_name insertion at the $corner corner, late arrivals in ps from the $clock_name port"
+puts $handle "Flat $clock_name insertion, mode $mode, corner $corner_label"
+puts $handle "Late arrivals in ps from the $clock_name port, derates included"
 puts $handle ""
-puts $handle [format "%-12s %-10s %6s %9s %9s %9s %9s %9s  %s" \
-    Instance Sinks Pins Earliest Latest Spread Mean Offset "Offset from"]
+puts $handle "Insertion and skew by instance and SRAM group"
+puts $handle [format "%-12s %-10s %5s %9s %9s %9s %9s %9s  %s" \
+    Instance Sinks Pins Earliest Mean Latest Skew Offset "Offset from"]
 foreach row $rows {
-    lassign $row group kind count low high average offset reference
-    puts $handle [format "%-12s %-10s %6d %9.1f %9.1f %9.1f %9.1f %+9.1f  %s" \
-        $group $kind $count $low $high [expr {$high - $low}] $average $offset $reference]
+    lassign $row group kind count low average high offset reference
+    puts $handle [format "%-12s %-10s %5d %9.1f %9.1f %9.1f %9.1f %+9.1f  %s" \
+        $group $kind $count $low $average $high [expr {$high - $low}] $offset $reference]
 }
 puts $handle ""
-puts $handle [format "%-40s %9.1f" "Register skew" $skew]
-puts $handle [format "%-40s %9.1f" "Latest register insertion" $latest]
-puts $handle [format "%-40s %9.1f" "Latest SRAM insertion" [expr {$sram_latest eq "" ? 0 : $sram_latest}]]
+puts $handle "Copies of the partition: entry is the arrival at the first pin inside the copy"
+puts $handle [format "%-12s %9s %9s %9s %9s %9s %9s" \
+    Copy Entry "Reg mean" Inside "SRAM mean" Inside "SRAM off"]
+foreach copy $copies {
+    puts $handle [format "%-12s %9.1f %9.1f %9.1f %9.1f %9.1f %+9.1f" {*}$copy]
+}
+if {[llength $spreads]} {
+    puts $handle [format "%-12s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" "Max - min" {*}$spreads]
+}
+puts $handle ""
+puts $handle [format "%-32s %9.1f  limit %.0f" "Register skew" $skew $skew_limit]
+puts $handle [format "%-32s %9.1f  limit %.0f" "Latest register insertion" $latest $insertion_limit]
+if {$sram_latest ne ""} {
+    puts $handle [format "%-32s %9.1f  limit %.0f" "Latest SRAM insertion" $sram_latest $insertion_limit]
+}
 puts $handle ""
 puts $handle "Earliest registers"
-foreach entry [lrange $sorted 0 9] {
-    puts $handle [format "  %9.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+foreach pin_entry [lrange $sorted 0 9] {
+    puts $handle [format "  %9.1f  %s" [lindex $pin_entry 1] [lindex $pin_entry 0]]
 }
 puts $handle "Latest registers"
-foreach entry [lreverse [lrange $sorted end-9 end]] {
-    puts $handle [format "  %9.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+foreach pin_entry [lreverse [lrange $sorted end-9 end]] {
+    puts $handle [format "  %9.1f  %s" [lindex $pin_entry 1] [lindex $pin_entry 0]]
 }
 puts $handle "SRAM clock pins"
-foreach entry [lsort -index 0 [concat {*}[dict values $srams]]] {
-    puts $handle [format "  %9.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+foreach pin_entry [lsort -index 0 [concat {*}[dict values $srams]]] {
+    puts $handle [format "  %9.1f  %s" [lindex $pin_entry 1] [lindex $pin_entry 0]]
+}
+foreach path $paths {
+    lassign $path group kind name stages cells
+    puts $handle ""
+    puts $handle "Clock path to the $group [expr {$kind eq "SRAMs" ? "SRAM clock pin" : "register"}] nearest its group mean, through $cells cells"
+    puts $handle [format "  %9s %7s %4s  %-24s %s" Arrival Incr Edge Cell Pin]
+    foreach stage $stages {
+        puts $handle [format "  %9.1f %7.1f %4s  %-24s %s" {*}$stage]
+    }
 }
 close $handle
 item INFO "report" $file
+
+# Figures for the driver's summary, one Tcl dict
+set misses [llength [lsearch -all -exact $verdicts FAIL]]
+set handle [open $report_dir/clock_report.$mode.$corner.summary w]
+puts $handle [list mode $mode corner $corner latest $latest skew $skew \
+    sram_latest [expr {$sram_latest eq "" ? "none" : $sram_latest}] \
+    copies_apart [expr {[llength $spreads] ? [lindex $spreads 1] : "none"}] \
+    entry_apart [expr {[llength $spreads] ? [lindex $spreads 0] : "none"}] misses $misses]
+close $handle
 
 finish $check
