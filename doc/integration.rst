@@ -7,144 +7,577 @@ Calamine-RSIC Integration Notes
 
 Calamine-RSIC is a hard block in ASAP7 that cancels neighbor-cell CSI-RS and
 TRS interference on one component carrier. The modem places two of them, one
-per carrier. Each contains four copies of one hardened antenna partition and
-a spine, as described in the Calamine-RSIC Specification, section 1. The
-chip sees only the top level, ``calamine_rsic``.
+per carrier. Each contains four copies of one hardened antenna partition
+(``rsic_antenna``, instances ``u_antenna0`` to ``u_antenna3``) and a spine,
+as described in the Calamine-RSIC Specification, section 1. The chip sees
+only the top level, ``calamine_rsic``, which runs from one supply and two
+clocks.
 
-The block is 748.2 by 201.2 um as placed today, against about 420 by 190 um in
-the plan, because the partition holds about three times its planned cells.
-The outline is fixed at RTL freeze from the routed cell area (Calamine-RSIC
-Specification, section 12.4), so the size given here can still change.
+The block is not signed off. The figures below come from the routed pair of
+commit 2dbc0d1 (the top after its ECO) on the partition of commit 02e75bc
+(after its ECO), unless a row names another run. The partition outline is
+being narrowed to 54% utilization in a rebuild of both levels, which changes
+the outline and the pin positions but not the pin order, layers, clocks,
+budgets or protocols. Figures that the rebuild changes are given both as
+measured on the earlier pair and as the flow's outline formula gives them,
+and the timing figures will be measured again on the rebuilt pair.
 
-2. Clocks
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The die is a wide rectangle with the spine as a vertical column in the middle
+and two partitions on each side (Calamine-RSIC Specification, section 6.1).
+The left partitions are mirrored, so every partition has its pins toward the
+spine and its SRAMs toward the outer edge.
+
+The partition width is set in the partition's floorplan from its synthesized
+cell area A. With the growth g = 1.102 from synthesis to the routed area
+(measured on the partition of 02e75bc), the utilization of 0.54, the four
+SRAMs of 5,617.9 um² and the core height of 92.88 um, the core is
+(A · g / 0.54 + 5,617.9) / 92.88 wide. The outline adds the two core margins
+of 1.08 um and is rounded up to 1.728 um. The synthesized area of the
+partition of 02e75bc, 11,686.1 um², gives a core of 317.25 um and an outline
+of 319.68 um. The spine is the top's cell area (4,400.9 um²) times 1.15 over
+0.54 and the core height of 198.99 um, plus the two partition halos of
+1.08 um, rounded up to 1.728 um: 50.112 um. The die is as wide as two
+partitions, the spine and two margins of 1.728 um. Its height holds the south
+offset of 1.152 um, two partitions and the 8.64 um channel, rounded up to
+whole rows, and the north margin of 1.08 um.
+
+The outline figures are listed below.
+
+==============================  ====================  ====================
+Figure                          Pair of 2dbc0d1       Rebuild, by formula
+==============================  ====================  ====================
+Die                             748.224 x 201.15 um   692.928 x 201.15 um
+Die area                        150,505 um²           139,382 um²
+Partition outline               347.328 x 95.04 um    319.68 x 95.04 um
+Partition core                  345.168 x 92.88 um    317.52 x 92.88 um
+Spine width                     50.112 um             50.112 um
+Channel between partitions      8.64 um               8.64 um
+Core inset, east and west       1.728 um              1.728 um
+Core inset, south and north     1.08 um               1.08 um
+==============================  ====================  ====================
+
+The rebuild's figures hold if its synthesized partition area rounds to the
+same 1.728 um step. The routed partition cells of 02e75bc (12,874 um²) give
+53.9% on the new core.
+
+2.2 Pins
+--------
+
+The pins lie on three edges of the top level, as listed below. Their order
+and pitch are in the Calamine-RSIC Specification, section 6.3. The positions
+of the pair of 2dbc0d1 are the first and last pin centres in its LEF. The
+rebuild moves the south and north pins with the spine, and the floorplan
+spreads them over the spine's width less 0.5 um at each end, the span given
+in the last column.
+
+=========================  =====  ========================================  =======================  =======================
+Edge                       Layer  Ports                                     Pair of 2dbc0d1          Rebuild, by formula
+=========================  =====  ========================================  =======================  =======================
+South, southwest corner    M7     ``clk_core``                              x 1.552 um               x 1.552 um
+West, at the left channel  M4     ``clk_reg``, ``rst_reg_n``, ``reg_*``,    y 96.732 to 104.316 um   y 96.732 to 104.316 um
+                                  ``rst_core_n``, ``slot_strobe``,
+                                  ``slot_done``, from south to north
+South, below the spine     M5     ``re_*`` of antennas 0 and 1,             x 349.692 to 398.556 um  x 321.908 to 371.020 um
+                                  ``scan_en``, ``scan_in``, ``re_*`` of
+                                  antennas 3 and 2, from west to east
+North, above the spine     M5     ``wb_*`` of antennas 0 and 1,             x 349.692 to 398.556 um  x 321.908 to 371.020 um
+                                  ``scan_out``, ``wb_*`` of antennas 3
+                                  and 2, from west to east
+=========================  =====  ========================================  =======================  =======================
+
+The east edge has no pins. The west pins depend only on the heights, which
+the rebuild keeps.
+
+3. Layers and keep-outs
+=======================
+
+The layers are used as listed below (``flow/*/setup.tcl`` and
+``flow/*/pdn.tcl``).
+
+=======  ==================================================  ==================================================
+Layer    Signals                                             Power
+=======  ==================================================  ==================================================
+M1       Cell pins only, routing starts at M2                Followpins of the rows, both levels
+M2, M3   Both levels                                         M2 followpins
+M4       Both levels, partition pins, clocks from M4 up      SRAM supply rails inside the macros
+M5       Both levels, top pins on the south and north        Straps at 4.896 um (partition), 5.4 um (top)
+M6       Both levels, the partition's top routing layer      Straps at 5.4 um, the partition's supply pins
+M7       Top only, with the ``clk_core`` pin and trunk       Straps at 10.8 um, joined to the partitions' M6
+M8       None                                                Straps at 21.6 um, 1.6 um wide
+M9       None                                                Straps at 21.6 um, 1.6 um wide, the block's
+                                                             supply pins
+=======  ==================================================  ==================================================
+
+No chip wire may cross the block on any layer, and the chip's supply reaches
+it only on M9. The top's LEF of 2dbc0d1 obstructs M1 to M9 from x 0 to
+746.496 um, the east edge of the core, which leaves the east margin of
+1.728 um unobstructed. The chip must keep out of the whole outline all the
+same. The core is inset from the die edge by 1.728 um east and west and
+1.08 um south and north, so no supply rail of the block lies on its edge.
+
+Inside the block every partition has a placement halo of 1.08 um, in which
+the rows are cut, and soft blockages keep placed cells out of both channels
+except the clock trunk and the west-port repeaters. These are the block's own
+and ask nothing of the chip.
+
+4. Power
+========
+
+4.1 Hookup
+----------
+
+The block runs from one supply, VDD and VSS, at 0.7 V at TT (0.63 V at SS,
+0.77 V at FF). Its supply pins are the M9 straps, VDD and VSS in pairs at a
+pitch of 21.6 um across the whole die. The chip's bumps land on them. The
+top's M9 and M8 straps take the current down to M7, which joins the
+partitions' M6 supply pins through via arrays.
+
+The block drew 275.7 mW at TT on the workload activity of the top sign-off
+run of 2dbc0d1, 261.1 mW of it in the four partitions, with each SRAM counted
+at 3 mW. That is about 394 mA on each rail.
+
+4.2 Feed-point model
+--------------------
+
+The top's static drop is analyzed with sources at the bump positions, about
+50 um apart for each rail. Each bump is modelled as five points along the M9
+strap under its 16 um pad, never as a whole strap. The points are generated
+from the top's grid by ``scripts/bump_sources.tcl`` into
+``signoff/calamine_rsic.bumps.toml``: 60 VDD bumps (300 points) and 56 VSS
+bumps (280 points) on the die of 2dbc0d1. The narrower die of the rebuild
+gets its points again from its own grid (``make bumps``). A chip bump plan
+with fewer or farther bumps over the block changes the top's drop, which must
+then be analyzed again.
+
+4.3 IR-drop split
+-----------------
+
+The drops of the two levels add, so the 3% limit per rail is shared as 2.5%
+in the top and 0.5% in each partition (Calamine-RSIC Specification, section
+12.7). The measured drops are listed below.
+
+=========  ======  ===============================  ==========================================
+Level      Limit   Measured                         Run
+=========  ======  ===============================  ==========================================
+Top        2.5%    1.16% VDD (8.09 mV), 1.02% VSS   Top sign-off run 4, commit 2dbc0d1
+Partition  0.5%    0.34% (2.40 mV)                  Partition sign-off on the views of its
+                                                    ECO, commit 02e75bc
+Sum        3%      1.50%                            Worst rail of each level
+=========  ======  ===============================  ==========================================
+
+A partition is analyzed fed from its M6 pins. Both figures rest on the SRAM
+power of 3 mW per macro (section 11).
+
+5. Clocks
 =========
+
+5.1 Clock pins
+--------------
 
 The block takes two clocks, listed below.
 
-=============  ===============================  ===========  ==========  ==============
-Clock pin      Source                           ``func``     ``shift``   Pin position
-=============  ===============================  ===========  ==========  ==============
-``clk_core``   Modem clock controller           1.0 GHz      100 MHz     South edge,
-                                                                         southwest
+=============  ===============================  ===========  ==========  ============================
+Clock pin      Source                           ``func``     ``shift``   Pin
+=============  ===============================  ===========  ==========  ============================
+``clk_core``   Modem clock controller           1.0 GHz      100 MHz     M7, south edge, southwest
                                                                          corner
-``clk_reg``    Register bus clock               200 MHz      100 MHz     West edge, at
-                                                                         the left
+``clk_reg``    Register bus clock               200 MHz      100 MHz     M4, west edge, at the left
                                                                          channel
-=============  ===============================  ===========  ==========  ==============
+=============  ===============================  ===========  ==========  ============================
 
 ``clk_reg`` is asynchronous to ``clk_core``, and the block synchronizes
-between them itself. The insertion from the ``clk_core`` pin to the block's
-registers is planned at 480 ps at SS, with a limit of 595 ps. The chip's clock
-tree must treat the ``clk_core`` pin as a sink whose internal insertion is the
-mean clock arrival at the block's registers, so that those registers are
-clocked together with the modem's. The measured mean arrival at each corner
-is delivered with the views (section 8). The same holds for ``clk_reg``.
+between them itself (Calamine-RSIC Specification, section 7.6).
 
-3. Resets
-=========
+5.2 Insertion
+-------------
 
-Both resets are asynchronous, active low, and synchronized inside the block.
-They may be applied alone or together, in either order, and must each be held
-low for at least 40 ns. A core reset clears the configuration, so software
-must write and commit it again afterwards. Strobes are taken from the fourth
-``clk_core`` cycle after ``rst_core_n`` rises, and a ``slot_strobe`` that is
-still high when the core reset ends counts as a strobe. The behaviour of each reset is
-in the Calamine-RSIC Specification, section 8, and at the register port in
-the Calamine-RSIC Interface, section 3.3. Both resets must be applied after
-scan shift before functional use.
+``clk_core`` enters at the southwest corner, where the modem's clock
+controller sits. Inside, the trunk runs north on M7 over ``u_antenna0`` to the
+left channel, east through it with five repeaters to the die centre, and from
+there by a symmetric H to the four partition clock pins. The spine's own tree
+hangs behind a delay chain sized to the partitions' inside insertion
+(Calamine-RSIC Specification, section 7.2).
 
-4. Port budgets
+The chip's clock tree must treat the ``clk_core`` pin as a sink whose
+insertion is the mean arrival at the block's registers, so that those
+registers are clocked together with the modem's. The figures of the pair of
+2dbc0d1 are listed below, from the flat clock report and from the port-budget
+run of section 7.
+
+=============================================  =========  =========  ================================
+Figure                                         SS         FF         Run
+=============================================  =========  =========  ================================
+``clk_core`` mean register arrival, late       547.8 ps   387.4 ps   ``scripts/port_budgets``, 2dbc0d1
+``clk_core`` mean register arrival, early      475.7 ps   337.3 ps   same
+``clk_core`` latest register (limit 595 ps)    571.9 ps   405.1 ps   ``make checks``, 2dbc0d1
+Register skew, spine and partitions            55.9 ps    91.7 ps    same
+SRAM groups ahead of their partition           13.0 ps    3.2 ps     same
+``clk_reg`` mean register arrival              242.6 ps   173.4 ps   Top sign-off run 4, 2dbc0d1
+=============================================  =========  =========  ================================
+
+The ``clk_reg`` figure is the mean of early and late arrivals over its 83
+registers, as sign-off measures it. The clock-tree-path arcs of ``clk_core``
+in the top's Liberty views are not the insertion to balance against: on the
+views of 2dbc0d1 they read 230.8 to 261.0 ps at SS, and at TT the minimum
+arc exceeds the maximum. The flat figures above are the ones to use.
+
+6. Port timing
+==============
+
+Every port budget of the block is an input or output delay counted from the
+mean clock arrival at the block's registers of the port's clock, not from the
+clock pin (Calamine-RSIC Specification, section 7.5). The budgets are listed
+in the Calamine-RSIC Interface, section 2.4. The minimum delays are 0.
+
+The convention asks the following of the chip:
+
+- The clock pins are balanced as in section 5.2. The mean register arrival
+  is then the modem's own clock edge, and the modem's registers see the
+  budgets directly. Any error in that balance is taken from the budgets.
+- An input launched by the modem's register on an edge arrives at the pin no
+  later than its budget after that edge (450 ps for ``re_*``, 500 ps for
+  ``slot_strobe`` and ``wb_ready``, 2.0 ns for ``reg_*``). It may change
+  from 0 ps after the edge, so no hold delay is needed outside the block.
+- An output may change from 0 ps after the edge and is stable from the
+  period less its budget on. The modem has the budget (500 ps for
+  ``slot_done`` and ``wb_*``, 2.0 ns for ``reg_*``) for its wire and its
+  register's setup, and its own wire for hold.
+- Each input is driven like a ``BUFx4_ASAP7_75t_L`` and each output carries
+  no more than 5 fF. A heavier load needs a buffer at the pin.
+- ``rst_core_n`` and ``rst_reg_n`` are asynchronous and have no budget
+  (section 9).
+
+The block's port registers sit beside their pins and close to the mean: the
+top's port skew was 13.9 ps at SS in its sign-off run 4 (2dbc0d1). Flat
+timing of that pair with these budgets (``make checks``) met setup by
++8.4 ps at SS and hold by +0.7 ps at FF in ``func``, and passed ``shift`` at
+both corners.
+
+7. Partition port budgets
+=========================
+
+7.1 Method
+----------
+
+Every partition port is registered on both sides, so each crossing path runs
+from a register in one level to a register in the other within one cycle.
+The partition's SDC gives each port an input or output delay, counted from
+the mean clock arrival at the partition's registers, for the share outside
+the partition. The rest of the period less the 30 ps setup uncertainty is the
+share inside (Calamine-RSIC Specification, section 12.6). Sign-off holds the
+partition to the same budgets (``[[timing.port]]`` of
+``signoff/rsic_antenna.toml``), and ``scripts/port_budgets.tcl`` fails when
+the two differ.
+
+``scripts/port_budgets.tcl`` times the pair flat, as ``scripts/flat_timing``
+does: both netlists, the top's SPEF, the partition's SPEF on each of the four
+copies, and the top's SDC of the mode, one corner in each ``sta`` session. For
+each port group and copy it reports the worst setup and hold slack of the
+paths through the group's partition pins, and the largest share of the setup
+budget used on each side. The share outside is the arrival at the first pin
+inside the partition (for an input) or what the required time at the
+partition's output driver leaves of the period (for an output), counted from
+the copy's mean late register arrival. The crossing wire is counted outside
+in both directions. The share inside is the rest. A group whose slack is
+negative, or whose use exceeds either share, fails the check, as does a
+missing file, a port group that matches no port, a port in no group, or a
+line of the SDC or of the sign-off configuration that it cannot read.
+
+``make port-budgets`` runs it in four sessions (``func`` and ``shift`` at SS
+and FF), and the last of them writes the tables below. The tables of section
+7.2 and the handoff tables of section 8 were generated by
+``scripts/port_budgets`` in the same way, on copies of the netlists and SPEF
+of the pair of 2dbc0d1 and 02e75bc. The four sessions took 28 minutes at two
+threads and 5.2 GB. The tables will be generated again on the rebuilt pair.
+
+7.2 Budgets and slack
+---------------------
+
+.. Generated by scripts/port_budgets.tcl (scripts/port_budgets), one flat sta
+.. session per mode and corner, on the routed pair of commit 2dbc0d1 (top) and 02e75bc (partition)
+.. Session func slow: 2026-12-25 07:39 UTC, 481 s.
+.. Session func fast: 2026-12-25 07:47 UTC, 410 s.
+.. Session shift slow: 2026-12-25 07:54 UTC, 361 s.
+.. Session shift fast: 2026-12-25 08:00 UTC, 429 s.
+
+The partition's inputs are listed below by group, worst over the four copies.
+
+===================  ====================  ======================  =============  ==========  ============  ==========
+Group                Budget out / in (ps)  Used out / in, SS (ps)  Setup SS (ps)  Copy        Hold FF (ps)  Copy
+===================  ====================  ======================  =============  ==========  ============  ==========
+``rst``              300 / 670             204.2 / 411.9           370.9          u_antenna1  82.6          u_antenna0
+``clk_enable``       300 / 670             196.8 / 163.9           627.7          u_antenna1  84.2          u_antenna0
+``cap_*``            300 / 670             241.4 / 312.4           435.3          u_antenna3  28.4          u_antenna0
+``cmd_*``            300 / 670             255.4 / 294.8           451.2          u_antenna1  51.5          u_antenna2
+``cfg_*``            300 / 670             255.2 / 268.2           481.0          u_antenna0  48.5          u_antenna1
+``wb_ready``         300 / 670             181.3 / 273.0           529.6          u_antenna2  45.7          u_antenna3
+``scan_in`` (func)   400 / 570             330.4 / 306.3           369.6          u_antenna3  37.3          u_antenna0
+``scan_in`` (shift)  2500 / 7470           2107.4 / 306.3          7592.6         u_antenna3  12.1          u_antenna0
+``scan_en``          --                    --                      --             --          --            --
+===================  ====================  ======================  =============  ==========  ============  ==========
+
+The partition's outputs are listed below by group, worst over the four copies.
+
+====================  ====================  ======================  =============  ==========  ============  ==========
+Group                 Budget out / in (ps)  Used out / in, SS (ps)  Setup SS (ps)  Copy        Hold FF (ps)  Copy
+====================  ====================  ======================  =============  ==========  ============  ==========
+``done``              300 / 670             161.2 / 164.3           674.4          u_antenna1  71.3          u_antenna2
+``pwr_*``             300 / 670             125.6 / 141.9           712.7          u_antenna3  36.9          u_antenna0
+``stat_*``            300 / 670             181.6 / 170.2           654.7          u_antenna3  28.0          u_antenna2
+``wb_*``              300 / 670             202.4 / 321.2           526.0          u_antenna0  103.8         u_antenna3
+``scan_out`` (func)   400 / 570             316.8 / 235.9           456.5          u_antenna2  60.3          u_antenna3
+``scan_out`` (shift)  2500 / 7470           2139.7 / 235.9          7633.5         u_antenna2  85.5          u_antenna3
+====================  ====================  ======================  =============  ==========  ============  ==========
+
+The mean clock arrival of each group of registers from the ``clk_core`` pin is
+given below.
+
+===================  =====  =============  =============  ==============  ==============
+Registers            Count  Late, SS (ps)  Late, FF (ps)  Early, SS (ps)  Early, FF (ps)
+===================  =====  =============  =============  ==============  ==============
+``u_antenna0``       12296  550.5          391.2          477.3           340.2
+``u_antenna1``       12296  553.1          393.6          479.6           342.3
+``u_antenna2``       12296  546.4          387.6          473.7           336.9
+``u_antenna3``       12296  551.8          392.5          478.4           341.3
+``spine``            5644   525.1          354.0          461.7           311.9
+all (top reference)  54828  547.8          387.4          475.7           337.3
+===================  =====  =============  =============  ==============  ==============
+
+Every group meets both shares at SS and both slacks. The top uses at most
+255.4 ps of its 300 ps (``cmd_*``), and the partition at most 411.9 ps of
+its 670 ps (``rst``, which also clears the valid input registers directly).
+The least hold slack at FF is 12.1 ps on ``scan_in`` in ``shift`` and
+28.0 ps on ``stat_*`` in ``func``.
+
+``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in
+``shift``), so it has no budget and no timed path. The scan ports are wired
+straight to the top's pins, so their budget is the top's scan budget plus an
+allowance for the top-level wire: 400 ps in ``func`` and 2,500 ps in
+``shift``. In ``shift`` the functional groups keep their ``func`` budgets,
+which are loose at 10 ns, and their slack is that of ``scripts/flat_timing``.
+
+8. Beam handoff
 ===============
 
-The port budgets are listed in the Calamine-RSIC Interface, section 2.4. Each
-is counted from the mean clock arrival at the block's registers of the port's
-clock, not from the clock pin. With the clock pin balanced as in section 2,
-that mean arrival is the modem's own clock reference, so the modem's
-registers see the budgets directly. Every input is assumed to be driven by a
-``BUFx4_ASAP7_75t_L`` and every output to carry 5 fF. The port registers of
-each interface sit beside its pins.
+The beam handoff runs from a partition's ``done`` through the sequencer to
+the first SRAM read of the next pass, at most 8 cycles (Calamine-RSIC
+Specification, section 1.2). ``done`` is high in cycle 0 at the partition's
+output register, and each stage below loads one register a cycle later, six
+in all (Calamine-RSIC Specification, section 12.1). The SRAM samples its pin
+registers at the end of cycle 6. The top's bench measured 6 cycles on the
+workload run (``handoff_cycles``, top sign-off run 4, 2dbc0d1).
 
-5. Pins
-=======
+.. Generated by scripts/port_budgets.tcl in the same run as the tables of
+.. section 7.2.
 
-The pins lie on three edges, as below. Their order, counts and pitches are in
-the Calamine-RSIC Specification, section 6.3.
+The stages of the beam handoff are listed below with the slack (ps) of the
+paths into each, worst over the four copies.
 
-==========================  =====  ==========================================
-Edge                        Layer  Ports
-==========================  =====  ==========================================
-South, southwest corner     M7     ``clk_core``
-West, at the left channel   M4     ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,
-                                   ``reg_*``, ``slot_strobe``, ``slot_done``
-South, below the spine      M5     ``re_*``, ``scan_in``, ``scan_en``
-North, above the spine      M5     ``wb_*``, ``scan_out``
-==========================  =====  ==========================================
+=====  ===============================  =======================================================  ========  =======  ========  =======
+Cycle  Stage                            Register loaded (worst copy at SS)                       Setup SS  Hold SS  Setup FF  Hold FF
+=====  ===============================  =======================================================  ========  =======  ========  =======
+1      done into the spine (channel)    ``done_q[1]``                                            674.4     121.4    781.3     71.3
+2      sequencer                        ``u_sequencer/running``                                  631.0     179.6    802.5     85.0
+3      command register                 ``u_sequencer/cmd_valid``                                614.5     216.4    779.5     110.3
+4      command into the copy (channel)  ``u_antenna0/cmd_valid_q``                               544.7     229.5    773.6     77.9
+5      pass controller                  ``u_antenna1/u_pass_control/prefetch_active_q``          527.8     234.7    722.4     119.1
+6      SRAM pin registers               ``u_antenna0/u_symbol_store/chip_enable_q[0]``           591.4     240.9    777.3     119.7
+6      SRAM read at its end             ``u_antenna0/u_symbol_store/g_macro[3].u_sram/u_macro``  614.6     90.8     755.5     18.7
+=====  ===============================  =======================================================  ========  =======  ========  =======
 
-The east edge has no pins. The top routes signals on M1 to M7, so chip
-routing over the block is limited to M8 and above, which carry the block's
-power.
+The port registers that face each other across the channels in the handoff
+are listed below with their slack (ps).
 
-6. Power
+=============  ==============  =========================  ==========================  ========  =======  ========  =======
+Port           Copy            Launch register            Capture register            Setup SS  Hold SS  Setup FF  Hold FF
+=============  ==============  =========================  ==========================  ========  =======  ========  =======
+``done``       ``u_antenna0``  ``u_antenna0/done_q``      ``done_q[0]``               710.5     121.4    807.7     71.7
+``done``       ``u_antenna1``  ``u_antenna1/done_q``      ``done_q[1]``               674.4     155.0    781.3     97.8
+``done``       ``u_antenna2``  ``u_antenna2/done_q``      ``done_q[2]``               710.8     122.2    810.8     71.3
+``done``       ``u_antenna3``  ``u_antenna3/done_q``      ``done_q[3]``               682.8     144.0    793.7     84.9
+``cmd_valid``  ``u_antenna0``  ``u_sequencer/cmd_valid``  ``u_antenna0/cmd_valid_q``  544.7     248.3    773.6     96.8
+``cmd_valid``  ``u_antenna1``  ``u_sequencer/cmd_valid``  ``u_antenna1/cmd_valid_q``  563.0     230.3    791.9     79.0
+``cmd_valid``  ``u_antenna2``  ``u_sequencer/cmd_valid``  ``u_antenna2/cmd_valid_q``  545.1     248.7    774.4     96.6
+``cmd_valid``  ``u_antenna3``  ``u_sequencer/cmd_valid``  ``u_antenna3/cmd_valid_q``  564.2     229.5    793.2     77.9
+=============  ==============  =========================  ==========================  ========  =======  ========  =======
+
+The command's other bits (``cmd_kind``, ``cmd_slot`` and ``cmd_state``) cross
+with ``cmd_valid`` and are in the ``cmd_*`` row of section 7.2. The SRAM read
+at the end of cycle 6 rests on the SRAM's typical-only view (section 11).
+
+9. Resets
+=========
+
+Both resets are asynchronous, active low, and synchronized inside the block,
+each in its own domain. They may be applied alone or together, in either
+order, and the order in which they end is free. Each must be held low for at
+least the time listed below (Calamine-RSIC Specification, section 8.5).
+
+==============  ========  ====================================================
+Reset           Minimum   Covers
+==============  ========  ====================================================
+``rst_core_n``  40 ns     The synchronizer, the partitions' ``rst`` of at
+                          least 4 cycles, and the withdrawal of a register
+                          request acknowledged just before the reset
+``rst_reg_n``   40 ns     The synchronizer and the bridge's handshake state
+==============  ========  ====================================================
+
+A core reset clears the configuration, so software must write and commit it
+again afterwards. During a core reset no port accepts a transfer,
+``wb_valid`` and ``slot_done`` are 0, and a register access waits. Strobes
+are taken from the fourth ``clk_core`` cycle after ``rst_core_n`` rises, and
+a ``slot_strobe`` that rose during the reset and is still high when it ends
+is not a strobe: it counts only once it has been seen low after the reset
+(Calamine-RSIC Interface, section 4). This rule came with the RTL of commit
+691beef, which the rebuild carries. On the pair of 2dbc0d1 such a strobe
+still starts a slot. The outcome of an access that meets
+either reset is in the Calamine-RSIC Interface, section 3.3. Both resets
+must be applied after scan shift before functional use.
+
+10. Scan
 ========
 
-The block runs from one supply of 0.7 V at TT (0.63 V at SS, 0.77 V at FF).
-It draws an estimated 100 to 130 mW, of which 48 mW is in the 16 SRAMs at
-3 mW each, about 0.9 W/mm² over the die as placed. Power enters from the
-chip's bumps on M9. The top's M9 and M8 straps carry it down to M7, which
-joins the partitions' M6 supply pins.
+Every flop is a scan flop, and there are two modes. In ``func``,
+``scan_en`` is 0. In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz
+(10 ns), the test enable of every clock gate is held open and every flop
+shifts. No capture mode is specified. The chains are listed below with their
+lengths on the pair of 2dbc0d1. The rebuild's RTL changes only two reset
+values, so the flop counts stay.
 
-The top's static drop is analyzed with the bumps about 50 um apart for each
-rail, each bump modelled as several points across its 16 um pad, and never
-as a whole strap. The 3% drop per rail is shared as 2.5% in the top and 0.5%
-in each partition. A chip bump plan that places fewer or farther bumps over
-the block changes the top's drop, which must then be analyzed again.
+=================  ======  ============  ======================  ==========
+Chains             Count   Clock         Ports                   Flops each
+=================  ======  ============  ======================  ==========
+``u_antenna<a>``   8 each  ``clk_core``  ``scan_in/out[8a+c]``,  1,537
+                                         chain c = 0 to 7
+Spine              4       ``clk_core``  ``scan_in/out[35:32]``  1,411
+Spine              1       ``clk_reg``   ``scan_in/out[36]``     83
+=================  ======  ============  ======================  ==========
 
-7. Scan
-=======
+A shift loads or unloads every chain in 1,537 cycles, 15.37 us at 10 ns.
+The chains' scan flops have only an inverted output, and each chain returns
+its input inverted. The scan flush of both levels (``make scan-flush``,
+2dbc0d1) passed through all 37 chains with 1,601 shift cycles.
 
-The scan ports are ``scan_en``, ``scan_in[36:0]`` and ``scan_out[36:0]``,
-mapped to chains as in the Calamine-RSIC Interface, section 2.3. There are two
-modes. In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1, both
-clocks run at 100 MHz and every flop shifts. Chain 36 is on ``clk_reg`` and
-all others on ``clk_core``. The scan flops have only an inverted output, so
-each chain inverts. The chain lengths come with the netlist. No capture mode
-is specified.
+The scan inputs and outputs of chains 0 to 35 have 200 ps in ``func`` and
+2.0 ns in ``shift`` against ``clk_core``, and those of chain 36 have 2.0 ns
+against ``clk_reg`` in both modes, counted as in section 6. Each
+``scan_out`` bit is the last register of its chain, which has no reset, so
+it is unknown after a reset in ``func`` until that register is first loaded
+(Calamine-RSIC Interface, section 2.1).
+Nothing may be sampled from ``scan_out`` outside ``shift``. SRAM contents
+are not kept across a shift.
 
-8. Hand-off views
-=================
-
-The views below are the hand-off of the top level and of the partition. They
-are build output and are not kept in the repository.
-
-==============  ===================================================================
-View            Content
-==============  ===================================================================
-GDS             Layout of each level
-LEF             Abstract of each level, pins and obstructions
-Liberty         Timing model of each level, one file per corner (SS and FF), each
-                written in a session of its own
-Netlist         Verilog of each level, scan stitched
-SPEF            Extracted parasitics of each level, per corner
-SDC             Constraints of each level, one set per mode (``func``, ``shift``)
-==============  ===================================================================
-
-These views are not built yet. The one view that exists is the partition's
-abstract, which ``make abstract-rsic_antenna`` writes from the placed
-database: a LEF and one Liberty file per corner (SS, TT and FF), with ideal
-clocks and placement parasitics. It serves only the top level's own
-placement and is not a hand-off view. No level has been routed, so no GDS,
-netlist of a finished level, SPEF or extracted timing exists, and the
-Makefile has no target for them yet.
-
-9. Estimates
-============
+11. Estimates
+=============
 
 The SRAM macro has a typical-only timing view, which is derated by 10% in
-every analysis. Every figure that rests on it is an estimate: the SRAM read
-and write paths, hold at the SRAM inputs, the SRAM clock offset and any
-Liberty arc of the block through them. The SRAM power of 3 mW per macro and
-the block's power are estimates too. The figures that later runs will give
-are listed in the Calamine-RSIC Specification, section 13. So far the cell
-counts, the placed timing with ideal clocks, the placed utilization and the
-testbench's cycle figures on the RTL have been measured. No clock tree,
-routing, hold, IR drop or power figure exists yet.
+every analysis at both corners. Every figure that rests on it is an
+estimate:
+
+- the setup and hold slack at the SRAM pins, among them the SRAM read of the
+  beam handoff (section 8, at the end of cycle 6) and hold at the SRAM
+  inputs at FF;
+- the SRAM read paths into the read registers;
+- the SRAM clock offset of section 5.2 (13.0 ps at SS, 3.2 ps at FF), which
+  is measured on the clock tree but judged against the SRAM's typical
+  checks;
+- every Liberty arc of the partition and top views that passes an SRAM.
+
+The SRAM power of 3 mW per macro is the specification's assumption, so the
+block's power (section 4.1) and both IR drops (section 4.3) are estimates
+too. The kit has no layout of the SRAM, so its cell is empty in both GDS
+files.
+
+12. Open items
+==============
+
+The items listed in ``tb/pending`` are the following.
+
+====================================  ====================================================================
+Item                                  Figure and cause
+====================================  ====================================================================
+``calamine_rsic:mutants:all``         25 of 30 caught, 26 needed (top sign-off run of commit 691beef).
+                                      The five survivors change nothing that the specification defines
+                                      at the ports (listed below).
+``checks:check_targets:utilization``  48.7% of the partition of 02e75bc against 54 +- 1, which the
+                                      rebuild addresses with the narrower outline of section 2.1
+====================================  ====================================================================
+
+The surviving mutants are listed below: the top's ``all`` draw from the run
+of 691beef as ``tb/pending`` gives it, the top's ``control`` draw from its
+run 4 at 2dbc0d1, and the partition's from its run on the views of 02e75bc.
+The partition's survivors are within its bars (28 of 30 and 18 of 20
+caught), and so are the top's control survivors (16 of 20, 14 needed).
+
+=========  =======  ====================================================================================
+Level      Draw     Mutant
+=========  =======  ====================================================================================
+Top        all      ``rsic_gold_init.sv:285``, ``remainder_index`` cleared in ``ENGINE_FACTOR`` instead
+                    of ``ENGINE_SEED``
+Top        all      ``rsic_capture.sv:105``, ``armed_q`` of ``u_antenna0`` stuck at 1
+Top        all      ``rsic_clock_gate.sv:13``, ``enable`` of ``u_antenna0`` stuck at 1
+Top        all      ``rsic_pass_control.sv:383``, ``engine_valid_q`` of ``u_antenna1`` reset to 1
+Top        all      ``rsic_sequencer.sv:497``, capture ended one cycle early when every slot closes
+                    within 17 cycles of the strobe
+Top        control  ``rsic_capture.sv:73``, ``place`` inverted in the logic of ``fresh``
+Top        control  ``rsic_reg_bridge.sv:149``, ``request_rise`` inverted in the logic of
+                    ``access_addr``
+Top        control  ``rsic_transform.sv:212``, the reset value of ``stage[0].result_valid`` inverted
+Top        control  ``rsic_sequencer.sv:522``, a constant bit inverted in the logic of ``wait_count``
+Partition  all      ``rsic_beam_power.sv:210``, a constant bit inverted in the logic of
+                    ``stage1_valid_q``
+Partition  all      ``rsic_antenna.sv:234``, the reset value of ``wb_ready_q`` inverted
+Partition  control  ``rsic_sequence_stepper.sv:86``, ``record`` stuck at 1 in the logic of
+                    ``replay_q``
+Partition  control  ``rsic_capture.sv:71``, ``!pack_flush_q`` stuck at 1 in the logic of
+                    ``pack_open``
+=========  =======  ====================================================================================
+
+The line numbers of the older runs are those of their RTL, before the
+change of ``rsic_sequencer.sv`` in 691beef.
+
+The flat hold margin of +0.7 ps at FF on the pair of 2dbc0d1 is thin, and the
+rebuilt pair must be timed flat again before hand-off.
+
+13. Hand-off views
+==================
+
+The views below are built by ``make handoff`` into ``build/handoff``, one
+folder for each level, with ``manifest.txt`` giving each file's level, view,
+make target, stage and SHA-256. ``make handoff`` starts no layout stage: it
+copies the views of the final databases and writes the constraints and the
+LVS netlist in sessions of its own. The views are build output and are not
+kept in the repository.
+
+==================  ==============================  ===================================================
+View                Make target                     Stage
+==================  ==============================  ===================================================
+GDS                 ``gds-rsic_antenna``,           GDS stream (``scripts/stream_gds.sh``)
+                    ``gds-calamine_rsic``
+LEF                 ``abstract-rsic_antenna``,      Abstract (``flow/lib/abstract.tcl``), top views
+                    ``views-calamine_rsic``         (``flow/calamine_rsic/views.tcl``)
+Liberty SS, TT, FF  ``abstract-rsic_antenna``,      As the LEF, each corner written in a session of its
+                    ``views-calamine_rsic``         own, from an SDC without ``set_driving_cell``
+Netlist, timing     ``final-rsic_antenna``,         Final stage (``flow/lib/final.tcl``)
+                    ``final-calamine_rsic``
+Netlist, LVS        ``handoff``                     Hand-off (``flow/lib/handoff.tcl``), every
+                                                    instance with its supply pins
+SPEF                ``final-rsic_antenna``,         Final stage, one file from the kit's single set of
+                    ``final-calamine_rsic``         extraction rules, read at SS and FF alike
+SDC ``func``,       ``handoff``                     Hand-off (``flow/lib/handoff.tcl``), written from
+``shift``                                           the mode's SDC with its reference pins resolved on
+                                                    the routed tree
+Flat clock report   ``clock-report``                ``scripts/clock_report``, insertion and skew per
+                                                    instance and per SRAM group, in
+                                                    ``build/handoff/clock_report``
+==================  ==============================  ===================================================
+
+The SRAM's LEF, Liberty and model are the kit's and are named in the
+manifest, not copied. Flat timing of the block needs both netlists, the top's
+SPEF and the partition's SPEF read on each of the four copies.
