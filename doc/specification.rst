@@ -630,7 +630,7 @@ write-backs is free.
 6.1 Die and partitions
 ----------------------
 
-The die is a wide rectangle of 748.2 by 201.2 um, with the spine as a vertical
+The die is a wide rectangle of about 692.9 by 201.2 um, with the spine as a vertical
 column in the middle and two partitions on each side. The arrangement is
 shown below, north at the top.
 
@@ -660,8 +660,8 @@ multiple of the row height (0.27 um) and the M4 and M6 pitches, so that the
 north partitions keep their pins on track and the rows stay whole. A channel
 of the full 10 um would break both grids. The spine is as wide as its cells
 need at 54% utilization after 15% growth, over the core height, plus the two
-partition keep-outs of 1.08 um, rounded up to 1.728 um. It is 50.1 um wide
-today. The die size is derived in section 12.4.
+partition keep-outs of 1.08 um, rounded up to 1.728 um. It was 50.1 um wide in
+the last top floorplan. The die size is derived in section 12.4.
 
 Partitions route on M1 to M6, and the top on M1 to M7. M8 and M9 carry power
 only.
@@ -669,19 +669,19 @@ only.
 6.2 Partition
 -------------
 
-The partition is 347.3 by 95.04 um today, with its ports on its west edge and
+The partition is 319.68 by 95.04 um, with its ports on its west edge and
 its four SRAMs in one row along its east edge. The height is fixed at
 95.04 um, a multiple of 8.64 um, so that the four stacked and mirrored copies
 keep their pins on track and the top's rows whole. It holds the SRAM row and
 its keep-out, with the core inset by 1.08 um on every side.
 
-The width is set at each floorplan from the synthesized cell area. It is the
-SRAM row (76.9 um) plus that area times 1.15 over 0.54 and over the core
-height of 92.88 um, plus the two core margins, rounded up to 1.728 um and never
-less than 190.08 um. The factor 1.15 allows for the growth from scan, tree and
-repair, and 1.728 um is the common multiple of the site (0.054 um) and the
-vertical track pitches, so that mirrored copies stay on track. The outline is
-fixed at RTL freeze (section 12.4).
+The width is set at each floorplan from the synthesized cell area. The core
+area is the SRAM area plus that cell area times 1.102 over 0.54, the core
+width is that over the core height of 92.88 um, and the outline adds the two
+core margins, rounded up to 1.728 um and never less than 190.08 um. The factor
+1.102 is the growth from scan, tree and repair measured on a routed partition
+(section 12.4), and 1.728 um is the common multiple of the site (0.054 um) and
+the vertical track pitches, so that mirrored copies stay on track.
 
 The SRAMs (16.72 by 84.0 um each, pins on the left edge in M4) stand flush
 with the east edge of the core, in R0 so that their pins face the logic, with
@@ -1121,21 +1121,23 @@ cells and about 6,300 um² of routed cell area. The flow's synthesis gave about
 three times as many cells, most of the excess in flop storage (section 12.8),
 so the outline grew to the size that section 6.2 gives.
 
-The placed partition has 12,261 um² of standard cells. Its core of
-345.2 by 92.88 um less the SRAMs is 26,441 um², so its utilization by the rule
-above is 46.4% (Run record: trial placement). At 54% the same cells need
-5,618 + 12,261/0.54 = 28,323 um² of core, about 305 um wide at the core height
-of 92.88 um, or an outline of about 307 by 95.04 um. The flow's outline is
-larger because its factor of 1.15 allows for growth that routing has not yet
-added. The outline is fixed at RTL freeze from the routed cell area by the
-same rule.
+The first routed partition (commit 02e75bc, Run record: partition routing and
+sign-off) stood in an outline of 347.3 by 95.04 um that an assumed growth of
+1.15 had set. It routed with 12,874 um² of standard cells from 11,686.1 um²
+synthesized, a growth of 1.102, and its utilization by the rule above was
+48.7%. The outline is therefore set from that growth. The same synthesized
+area gives 5,618 + 11,686.1 × 1.102 / 0.54 = 29,466 um² of core, 317.25 um
+wide at the core height of 92.88 um, and an outline of 319.68 by 95.04 um
+(30,382 um²) after the margins and the rounding. Scan, tree and repair at the
+higher density may grow the area by a different factor, so the utilization
+of each routed partition is measured again (section 13).
 
 The die follows from the partition. Two partitions of 95.04 um and the
 8.64 um channel, placed from the first M4 and M6 track position in the core
 and rounded up to whole rows, give a core 198.99 um high, and the die is
-201.2 um high with the 1.08 um margins. Two partitions of 347.3 um and the
-50.1 um spine give a core 744.8 um wide, and the die is 748.2 um wide with the
-1.728 um margins.
+201.2 um high with the 1.08 um margins. Two partitions of 319.68 um and a spine
+of about 50.1 um give a core of about 689.5 um, and the die is about 692.9 um
+wide with the 1.728 um margins, about 139,400 um².
 
 12.5 Clock insertion and hold offset
 ------------------------------------
