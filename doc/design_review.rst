@@ -8,8 +8,8 @@ Calamine-RSIC Design Review
 The plan was reviewed before design work by working concrete cases through it.
 The findings and their fixes are listed below. Every fix is part of the
 Calamine-RSIC Specification. The bench runs are named by their ``+test``
-argument. Every bench run passes on the RTL (section 4), and no sign-off run
-has been made yet.
+argument. Every bench run passes on the RTL (section 4). Rows covered by a
+layout or sign-off run name that run.
 
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | ID  | Failing case                   | Severity | Fix                            | Covered by       | Result               |
@@ -66,15 +66,19 @@ has been made yet.
 |     | stale lane is written over a   |          | back                           |                  |                      |
 |     | good RE.                       |          |                                |                  |                      |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R10 | The 170 by 92 um partition is  | medium   | Outline by the rule SRAM area  | Run record:      | Run. Utilization     |
-|     | nearly full before scan, tree  |          | plus cell area over 0.54,      | trial placement  | 46.4% placed,        |
-|     | and repair add 8 to 24%.       |          | checked at the trial placement |                  | implied core area    |
-|     |                                |          | and fixed at RTL freeze from   |                  | 28,323 um², about    |
-|     |                                |          | the routed area. The first     |                  | 305 um wide. Outline |
-|     |                                |          | guess of 190 by 92 um is now   |                  | fixed at RTL freeze  |
-|     |                                |          | 347.3 by 95.04 um, because the |                  | from the routed      |
-|     |                                |          | partition has about three      |                  | area.                |
-|     |                                |          | times its planned cells.       |                  |                      |
+| R10 | The 170 by 92 um partition is  | medium   | Outline by the rule SRAM area  | Run record:      | Run. Outline 319.68  |
+|     | nearly full before scan, tree  |          | plus cell area over 0.54,      | trial placement  | by 95.04 um from the |
+|     | and repair add 8 to 24%.       |          | checked at the trial placement |                  | growth of the first  |
+|     |                                |          | and fixed at RTL freeze from   |                  | routed partition     |
+|     |                                |          | the routed area. The first     |                  | (1.102). The rebuilt |
+|     |                                |          | guess of 190 by 92 um is now   |                  | partition routes at  |
+|     |                                |          | 319.68 by 95.04 um, because    |                  | 53.94% utilization   |
+|     |                                |          | the partition has about three  |                  | (make check-targets  |
+|     |                                |          | times its planned cells.       |                  | on the partition of  |
+|     |                                |          |                                |                  | commit 66f950c). Run |
+|     |                                |          |                                |                  | record: partition    |
+|     |                                |          |                                |                  | rebuild at the 54%   |
+|     |                                |          |                                |                  | outline.             |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | R11 | A 50 ps SRAM clock offset      | medium   | Planned: about 80 ps of offset | hold at FF on    | Run on the partition |
 |     | shrinks to about 18 ps at FF   |          | at SS with a 260 ps register   | the SRAM inputs, | of commit 02e75bc.   |
