@@ -14,8 +14,26 @@ set hold_guard   5
 set setup_guard  20
 
 load_routed_stage 7_route
+
+# ----------------------------------------------------------------------------
+# Repeater names
+# ----------------------------------------------------------------------------
+# The clock stage names a clock repeater after its register and leaves the
+# escape backslashes of the register's brackets in the name, which the SPEF
+# reader refuses (STA-1670 on 7_route.spef). Those repeaters and their nets
+# are renamed, and the routed database is extracted again in this session.
+set renamed 0
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    set name [$object getName]
+    if {[string match *_clock_repeater* $name] && [string first "\\" $name] >= 0} {
+        $object rename [string map [list "\\" ""] $name]
+        incr renamed
+    }
+}
+puts "eco: $renamed clock repeaters and nets renamed"
+extract_and_write 8_eco_input
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/7_route.spef
+    read_spef -corner $corner $build_dir/8_eco_input.spef
 }
 eco_report $report_dir/eco.before.txt
 eco_record_pins
