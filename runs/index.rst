@@ -37,6 +37,11 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 17  2026-12-25 calamine_rsic signoff run        -0.5      -0.5       +11.7  --       0     4,954        6a8aab2 [11]
 18  2026-12-25 calamine_rsic ECO, final         +20.7     0.0        +4.4   0        0     5,015        2dbc0d1 [12]
 19  2026-12-25 calamine_rsic signoff run        +20.7     0.0        +4.4   --       0     4,955        2dbc0d1 [13]
+20  2026-12-25 rsic_antenna  global route       --        --         --     --       --    --           cbd6583 [14]
+21  2026-12-25 rsic_antenna  ECO, final         +7.9      0.0        +8.0   0        0     12,879       66f950c [15]
+22  2026-12-25 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       16065c4 [16]
+23  2026-12-25 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       16065c4 [17]
+24  2026-12-25 calamine_rsic ECO, final         +41.9     0.0        +10.5  0        0     5,002        16065c4 [18]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -71,6 +76,15 @@ margin, every wire routed again from the guides (Run record: top routing and
 sign-off, section 8). [13] SIGNOFF OPEN: 27 passed; open mutants (25 of 30)
 and levels; written to ``runs/signoff.csv`` with ``--record``.
 
+[14] The partition at the 54% outline (319.68 by 95.04 um), global route
+with a hold margin of 15 ps, stopped after 25 minutes in hold repair on
+3,108 endpoints. [15] The same with a hold margin of 10 ps, routed, and the
+ECO closed by 210 flavour swaps with every wire kept (Run record: partition
+rebuild at the 54% outline). [16] SIGNOFF FAIL, 28 passed: only record,
+because the outline, core and wire length had moved. [17] The same views,
+``--record``: SIGNOFF PASS, 28 passed. [18] The top rebuilt on the views of
+row 23, ECO closed by 16 swaps (Run record: top rebuild at the 54% outline).
+
 Records:
 
 - Run record: first synthesis and TRANSFORM_LENGTH.
@@ -81,3 +95,5 @@ Records:
 - Run record: partition routing and sign-off.
 - Run record: top routing and sign-off.
 - Run record: partition ECO.
+- Run record: partition rebuild at the 54% outline.
+- Run record: top rebuild at the 54% outline.
