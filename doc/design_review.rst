@@ -104,25 +104,29 @@ layout or sign-off run name that run.
 |     |                                |          |                                |                  | record: partition    |
 |     |                                |          |                                |                  | clock tree.          |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R12 | One source point per bump      | medium   | Bumps modelled as points       | sign-off IR drop | Run. Five points along |
-|     | gives more drop than the top's |          | across each pad, limit shared  | at both levels   | the M9 strap under     |
-|     | share.                         |          | as 0.5% in the partition and   |                  | each 16 um pad, bumps  |
-|     |                                |          | 2.5% in the top                |                  | 50 um apart per rail,  |
-|     |                                |          |                                |                  | generated from the     |
-|     |                                |          |                                |                  | grid by the project's  |
-|     |                                |          |                                |                  | bump script. Partition |
-|     |                                |          |                                |                  | 0.34% of 0.5%. Top:    |
-|     |                                |          |                                |                  | 7.95% and 9.43% in its |
-|     |                                |          |                                |                  | first run, where the   |
-|     |                                |          |                                |                  | analysis drew each     |
-|     |                                |          |                                |                  | partition's current at |
-|     |                                |          |                                |                  | the centre of its pin  |
-|     |                                |          |                                |                  | rectangles; with the   |
-|     |                                |          |                                |                  | abstract's supply pins |
-|     |                                |          |                                |                  | segmented the second   |
-|     |                                |          |                                |                  | run passes on both     |
-|     |                                |          |                                |                  | rails. Run record: top |
-|     |                                |          |                                |                  | routing and sign-off.  |
+| R12 | One source point per bump      | medium   | Bumps modelled as points       | sign-off IR drop | Run. Five points     |
+|     | gives more drop than the top's |          | across each pad, limit shared  | at both levels   | along the M9 strap   |
+|     | share.                         |          | as 0.5% in the partition and   |                  | under each 16 um     |
+|     |                                |          | 2.5% in the top                |                  | pad, bumps 50 um     |
+|     |                                |          |                                |                  | apart per rail,      |
+|     |                                |          |                                |                  | generated from the   |
+|     |                                |          |                                |                  | grid by the          |
+|     |                                |          |                                |                  | project's bump       |
+|     |                                |          |                                |                  | script. Rebuilt      |
+|     |                                |          |                                |                  | partition: 0.35% VDD |
+|     |                                |          |                                |                  | and 0.40% VSS of     |
+|     |                                |          |                                |                  | 0.5% (sign-off at    |
+|     |                                |          |                                |                  | 16065c4). Top of the |
+|     |                                |          |                                |                  | earlier pair: 1.16%  |
+|     |                                |          |                                |                  | VDD and 1.02% VSS    |
+|     |                                |          |                                |                  | (run 4, 2dbc0d1);    |
+|     |                                |          |                                |                  | the rebuilt top's    |
+|     |                                |          |                                |                  | feed points were     |
+|     |                                |          |                                |                  | generated again and  |
+|     |                                |          |                                |                  | its run was going at |
+|     |                                |          |                                |                  | 16065c4. Run record: |
+|     |                                |          |                                |                  | top routing and      |
+|     |                                |          |                                |                  | sign-off.            |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 
 2. Findings of the second review
@@ -134,22 +138,25 @@ below in the same form.
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | ID  | Failing case                   | Severity | Fix                            | Covered by       | Result               |
 +=====+================================+==========+================================+==================+======================+
-| S1  | Counted from the clock pin,    | high     | Handled by the timing method.  | sign-off timing  | Run. Budgets count     |
-|     | the 500 ps output delay leaves |          | Port budgets count from the    | check at both    | from the mean register |
-|     | 470 ps after the pin edge,     |          | mean clock arrival at the      | levels           | arrival                |
-|     | while the output registers are |          | registers, so the insertion is |                  | (-reference_pin).      |
-|     | clocked at 480 ps, and the     |          | not part of them.              |                  | Partition port skew    |
-|     | ingress inputs would need      |          |                                |                  | 38.7 ps at SS of 50,   |
-|     | about 480 ps of hold delay.    |          |                                |                  | slack met after its    |
-|     |                                |          |                                |                  | ECO. Top port skew     |
-|     |                                |          |                                |                  | 13.9 ps at SS and      |
-|     |                                |          |                                |                  | slack met in its       |
-|     |                                |          |                                |                  | fourth sign-off run,   |
-|     |                                |          |                                |                  | after the spine delay  |
-|     |                                |          |                                |                  | was sized with the     |
-|     |                                |          |                                |                  | stray registers moved. |
-|     |                                |          |                                |                  | Run record: top        |
-|     |                                |          |                                |                  | routing and sign-off.  |
+| S1  | Counted from the clock pin,    | high     | Handled by the timing method.  | sign-off timing  | Run. Budgets count   |
+|     | the 500 ps output delay leaves |          | Port budgets count from the    | check at both    | from the mean        |
+|     | 470 ps after the pin edge,     |          | mean clock arrival at the      | levels           | register arrival     |
+|     | while the output registers are |          | registers, so the insertion is |                  | (-reference_pin).    |
+|     | clocked at 480 ps, and the     |          | not part of them.              |                  | Rebuilt partition:   |
+|     | ingress inputs would need      |          |                                |                  | port skew 42.5 ps at |
+|     | about 480 ps of hold delay.    |          |                                |                  | SS of 50, setup and  |
+|     |                                |          |                                |                  | hold met, SIGNOFF    |
+|     |                                |          |                                |                  | PASS at 16065c4.     |
+|     |                                |          |                                |                  | Rebuilt top: its     |
+|     |                                |          |                                |                  | sign-off run was     |
+|     |                                |          |                                |                  | going at that        |
+|     |                                |          |                                |                  | commit. Earlier top  |
+|     |                                |          |                                |                  | run 4 (2dbc0d1):     |
+|     |                                |          |                                |                  | port skew 13.9 ps.   |
+|     |                                |          |                                |                  | Run records:         |
+|     |                                |          |                                |                  | partition rebuild    |
+|     |                                |          |                                |                  | and top rebuild at   |
+|     |                                |          |                                |                  | the 54% outline.     |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | S2  | Nothing sets the slot number   | high     | Fixed. The slot number is      | bench ``short``  | passed on the RTL    |
 |     | in c_init, so consecutive      |          | loaded by a commit at the next | (cases           |                      |

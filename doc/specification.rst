@@ -1313,8 +1313,8 @@ a cancel pass of 1,780 cycles against 1,849.
 The figures measured so far are listed below with the run that made them.
 Placed figures are at SS in ``func`` mode, with ideal clocks and placement
 parasitics. The bench figures come from ``signoff run --only bench`` on commit
-81aeb07, in which all twelve bench runs passed on the RTL. Every figure marked
-"to be measured" has not been measured yet.
+81aeb07, in which all twelve bench runs passed on the RTL. A figure marked
+"being measured" had its run going at that commit and has no result here.
 
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Figure                           | Planned            | Run                        | Result                       |
@@ -1350,23 +1350,29 @@ parasitics. The bench figures come from ``signoff run --only bench`` on commit
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Slot window (``slot_cycles``)    | 59,068 (model)     | bench, workload run        | 59,361                       |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Partition outline at RTL freeze  | 54% of the routed  | routed partition           | to be measured               |
-|                                  | cell area          |                            |                              |
+| Partition outline at RTL freeze  | 54% of the routed  | partition rebuild, 16065c4 | 319.68 by 95.04 um; 53.94%   |
+|                                  | cell area          |                            | routed (make check-targets)  |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Timing with extracted            | no violation       | routed sign-off and flat   | to be measured               |
-| parasitics, both levels, both    |                    | timing                     |                              |
+| Timing with extracted            | no violation       | partition sign-off,        | setup +7.9 ps SS, hold +8.6  |
+| parasitics, partition, both      |                    | 16065c4                    | ps (SIGNOFF PASS)            |
 | modes, SS and FF                 |                    |                            |                              |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Insertion and skew per instance  | 480 ps, 100 ps     | routed flat clock report   | to be measured               |
-| and SRAM group                   |                    |                            |                              |
+| Timing with extracted            | no violation       | top sign-off and make      | being measured at 16065c4    |
+| parasitics, top and flat         |                    | checks on the rebuilt pair |                              |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| SRAM hold at FF, hold-buffer     | under 10%          | routed sign-off            | to be measured               |
-| area                             |                    |                            |                              |
+| Insertion and skew per instance  | 480 ps, 100 ps     | flat clock report (make    | being measured on the        |
+| and SRAM group                   |                    | clock-report)              | rebuilt pair                 |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Static IR drop, partition, top   | 0.2%, 2.5%         | routed sign-off            | to be measured               |
+| SRAM hold at FF, hold-buffer     | under 10%          | partition sign-off and     | hold met at FF; hold buffers |
+| area                             |                    | make check-targets,        | 1.77% of the partition cell  |
+|                                  |                    | 16065c4                    | area                         |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Power                            | 100 to 130 mW      | routed sign-off, workload  | to be measured               |
-|                                  |                    | activity                   |                              |
+| Static IR drop, partition, top   | 0.2%, 2.5%         | partition sign-off,        | partition 0.35% VDD, 0.40%   |
+|                                  |                    | 16065c4                    | VSS; top being measured      |
++----------------------------------+--------------------+----------------------------+------------------------------+
+| Power                            | 100 to 130 mW      | partition sign-off,        | 65.4 mW a partition; the top |
+|                                  |                    | workload activity, TT      | (run 4 of the earlier pair)  |
+|                                  |                    |                            | read 275.7 mW                |
 +----------------------------------+--------------------+----------------------------+------------------------------+
 
 Every figure that rests on the SRAM's typical-only timing view, the SRAM read
