@@ -147,7 +147,7 @@ proc rehang_stray_registers {roots max_um file} {
             set net [$iterm getNet]
             lassign [[net_driver $net] getLocation] dx dy
             lassign [[$iterm getInst] getLocation] x y
-            set name [string map {/ _ \[ _ \] _ \$ _} [[$iterm getInst] getName]]_clock_repeater
+            set name [string map {\\ {} / _ \[ _ \] _ \$ _} [[$iterm getInst] getName]]_clock_repeater
             set repeater [add_clock_buffer $name [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $net \
                 [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]]
             $iterm disconnect
