@@ -73,8 +73,11 @@ Open:
   attempts). The partition clock-gating and engine-valid rules
   (Calamine-RSIC Specification, sections 7.2 and 3.3) have no check in the
   bench, because signoff's design check refuses probes inside the design.
-- The clock stage still names a clk_reg repeater with escape backslashes;
-  the top's ECO renames it (Run record: top rebuild at the 54% outline).
+- The routed top of these figures was built before the clock stage stopped
+  naming a clk_reg repeater with escape backslashes; its ECO renamed the
+  repeater (Run record: top rebuild at the 54% outline). The clock stage is
+  corrected at the commit after 51fdda5, so `make` rebuilds the top from its
+  clock stage, and the rebuilt top has not been run with it.
 - No `make signoff` from a clean checkout has been timed yet; this rebuild
   ran its stages by hand in the same order.
 
