@@ -67,8 +67,16 @@ Closed:
 
 Open:
 
-- The top's whole sign-off and `make checks` on the rebuilt pair are
-  running at this commit.
+- The top's whole sign-off on the rebuilt top had not ended at this commit.
+  Its first 22 checks gave two misses, now listed in `tb/pending`: scan
+  chain 33 ends on the first stage of the register port's request
+  synchronizer (crossings), and 67 clk_reg clock pins are over the 60 ps
+  slew limit at TT (worst 168.7 ps). Slack, electrical, bench, gatesim,
+  equivalence and power passed. Both misses need the top rebuilt from its
+  placement.
+- `make checks` on the rebuilt pair: the reset simulation (RTL and
+  netlists) and the partition's scan flush pass; the top's scan flush, the
+  flat timing and the flat clock report had not ended at this commit.
 - Mutants at the top: 25 of 30 (listed in `tb/pending`, with the three
   attempts). The partition clock-gating and engine-valid rules
   (Calamine-RSIC Specification, sections 7.2 and 3.3) have no check in the
