@@ -57,6 +57,31 @@ proc register_clock_iterms {net} {
     return $found
 }
 
+# The tree builder balances a leaf with a dummy load (clkload*), a cell
+# whose output is left unconnected. On the rebuilt top six of the eight
+# clk_reg leaf nets had one; counted as a foreign load, it hid those nets
+# from the leaf list, and all 57 of their registers were moved onto the
+# other two leaf nets, 44 registers over 110 um on one BUFx12 (a clock slew
+# of 168.7 ps at TT against 60; Run record: top rebuild).
+proc dummy_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} continue
+        set driven 0
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set driven 1
+            }
+        }
+        if {!$driven} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -83,7 +108,8 @@ proc rehang_stray_registers {roots max_um file} {
             lappend tree $net
             if {[string match clknet_leaf_* [$net getName]]} {
                 lappend leaves $net
-            } elseif {[llength [register_clock_iterms $net]] == [llength [$net getITerms]] - 1} {
+            } elseif {[llength [register_clock_iterms $net]]
+                      && [llength [register_clock_iterms $net]] + [dummy_loads $net] == [llength [$net getITerms]] - 1} {
                 lappend others $net
             }
         }
@@ -360,6 +386,57 @@ proc partition_insertion {} {
 # the routed spine stood 95.8 ps ahead of the partitions (Run record: top
 # routing and sign-off). Stray registers therefore move first, and the chain
 # is sized after.
+# The tree builder left the leaf buffers of the clk_reg tree at two points
+# of the channel between the west partitions, x 140 and 273 um, while their
+# registers stand from x 81 to 140 um and at the spine's west edge, x 324 to
+# 330 um: on the first clock stage after the leaf fix above, the leaves that
+# reach the spine ran 55 um from their buffers, and the worst clk_reg clock
+# pin slew read 69 ps at SS on placement parasitics, against 60 ps at TT.
+# Each leaf buffer of that tree, with the tree's dummy load beside it,
+# goes to the centre of its registers, and the wire from the level above,
+# which drives four buffer inputs and no register, takes the distance.
+proc center_leaf_buffers {root file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set out [open $file w]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match *$root [$net getName]]} continue
+        set driver [net_driver $net]
+        set registers [register_clock_iterms $net]
+        if {$driver eq "" || ![llength $registers]} continue
+        if {[llength $registers] + [dummy_loads $net] != [llength [$net getITerms]] - 1} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {round($sum_x / [llength $registers])}]
+        set y [expr {round($sum_y / [llength $registers])}]
+        lassign [$driver getLocation] old_x old_y
+        place_on_row $driver $x $y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ne $driver && ![[$inst getMaster] isSequential]} {
+                place_on_row $inst $x $y
+            }
+        }
+        puts $out [format "%s from (%.1f, %.1f) to (%.1f, %.1f), centre of %d registers" \
+            [$driver getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $registers]]
+        incr moved
+    }
+    close $out
+    if {!$moved} {
+        error "no leaf buffer of the $root tree found"
+    }
+    puts "clock: $moved leaf buffers of $root moved to their registers"
+}
+center_leaf_buffers [$register_net getName] $report_dir/clock.leaf_buffers.txt
+detailed_placement
+
 set partition_pins [lmap iterm $partition_iterms {iterm_pin_name $iterm}]
 set pin_mean [mean_arrival $partition_pins $clock_name]
 set inside [partition_insertion]

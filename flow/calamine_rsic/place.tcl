@@ -84,6 +84,48 @@ move_synchronizers u_reg_reset* clk_reg $file
 # Scan enable and chains
 # ----------------------------------------------------------------------------
 join_scan_enable
+
+# The library's test for a synchronizer's first stage (flow/lib/scan.tcl)
+# looks at the driver of the flop's D: an asynchronous port, or a scan flop
+# of another clock. SDFH has only QN, so the D of a data synchronizer comes
+# through an inverter, and the test did not see u_reg_bridge's request
+# synchronizer: chain 33 of the rebuilt top ended on its first stage
+# (signoff's crossings; Run record: top rebuild). The partition has no data
+# synchronizer, and the library stays as its stamps hold it, so the top
+# widens the test here: the D net is followed back through inverters and
+# buffers before the driver is judged.
+rename is_first_stage library_is_first_stage
+proc is_first_stage {inst clock asynchronous_ports} {
+    if {[library_is_first_stage $inst $clock $asynchronous_ports]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] in $asynchronous_ports} {
+                    return 1
+                }
+            }
+            return 0
+        }
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            return 0
+        }
+        set driver [$output getInst]
+        set master [[$driver getMaster] getName]
+        if {[[$driver getMaster] isSequential]} {
+            set driver_clock [$driver findITerm CLK]
+            return [expr {$driver_clock ne "NULL" && [clock_port $driver_clock] ne $clock}]
+        }
+        if {![string match INV* $master] && ![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
 # The partitions hold chains 0 to 31. The spine's clk_core flops form chains
 # 32 to 35 and its clk_reg flops chain 36.
 set core_inputs  {}
