@@ -72,6 +72,84 @@ tree.
 
 .. image:: pictures/top_routed.png
 
-The routed top of this run, drawn from its final DEF by
-``scripts/layout_picture.py``: four partitions, the spine column and the
-channels.
+The routed top of the second run (sections 6 and 7), drawn from its final
+DEF by ``scripts/layout_picture.py``: four partitions, the spine column and
+the channels. The first run's picture looked the same at this scale.
+
+6. Second run from placement: clk_reg tree and chain end
+=========================================================
+
+The whole sign-off of the first run (row 25 of the run table) failed two
+checks, both at the top alone:
+
+- crossings: scan chain 33 ended on ``u_reg_bridge.u_request_sync.stage1_reg``.
+  The chain stitching takes a flop for a synchronizer's first stage when its
+  D comes from an asynchronous port or straight from a scan flop of another
+  clock. SDFH has only QN, so the D of a data synchronizer comes through an
+  inverter, and the test did not see it.
+- clocks: 67 of 5,727 clock pins over the 60 ps slew limit at TT, worst
+  168.67 ps at ``u_reg_bridge/hold_wdata[8]``, all on the clk_reg tree. The
+  tree builder gave that tree eight leaf nets, six of them with a dummy load
+  (a ``clkload*`` inverter with no output net). The clock stage's stray
+  register pass takes as leaves the nets that drive only registers, so it
+  saw two leaves, and moved all 57 registers of the other six onto them
+  (``reports/clock.rehung.txt`` of the first run: "11 nets, 2 leaf nets",
+  57 moved): 44 registers over 110 um on one BUFx12.
+
+Fixes, in the top's scripts only (commit e4cef57):
+
+- ``flow/calamine_rsic/clock.tcl``: a leaf net may also drive dummy loads;
+  each leaf buffer of the clk_reg tree, with its dummy load, goes to the
+  centre of its registers. The tree builder had left the buffers at
+  x 140 and 273 um in the channel between the west partitions, while their
+  registers stand from x 81 to 140 um and at the spine's west edge,
+  x 322 to 330 um.
+- ``flow/calamine_rsic/place.tcl``: the chain-end test follows the D net
+  back through inverters and buffers before judging the driver. The library
+  copy of the test stays as the partition's stage stamps hold it; the
+  partition has no data synchronizer.
+
+At the clock stage, on placement parasitics (an own ``sta`` session on
+``5_clock.odb``, not committed), the worst clk_reg clock-pin slew at SS was
+69.0 ps with the leaves recognized but the buffers where the builder left
+them, and 35.6 ps with the buffers moved; no clock pin was over 45 ps.
+
+::
+
+    # clk_reg: 11 nets, 8 leaf nets
+    # 0 moved
+    clkbuf_3_2_0_clk_reg from (141.3, 98.9) to (94.6, 98.5), centre of 13 registers
+    clkbuf_3_4_0_clk_reg from (273.6, 96.2) to (327.3, 93.8), centre of 15 registers
+    clkbuf_3_7_0_clk_reg from (272.9, 96.9) to (322.1, 97.3), centre of 11 registers
+
+The chain ends after placement (own odb query of ``4_place.odb``):
+
+::
+
+    scan_out[33] <- u_reg_bridge/u_request_sync/stage2_reg ; D from u_reg_bridge/u_request_sync/_4_ (INVx6)
+    scan_out[36] <- u_reg_bridge/reg_rdata[7] ; D from u_reg_bridge/_0678_ (AOI21x1)
+
+7. Stages of the second run
+===========================
+
+Flow scripts of commit e4cef57 on the same partition views, 10 threads.
+The detailed route ran beside the partition's whole sign-off (``-j 5``),
+which slowed neither to a failure but shares the cores.
+
+============== ========== ========== ============ ========= =========================
+Stage          Setup (ps) Hold (ps)  Cells (um²)  Time      Note
+============== ========== ========== ============ ========= =========================
+Placement      +3.3       --         4,679.3      128 s     ideal clocks
+Clock tree     +2.0       --         4,935.7      185 s     spine 534.1 ps, 3 stages
+Global route   +15.3      +13.9      5,001.1      655 s     overflow 0
+Detailed route +6.8       +7.6       5,001.1      2,676 s   0 violations, 15.8 GB
+ECO (swaps)    +6.8       +10.5      5,001.1      136 s     5 swaps
+Final          +6.8       +10.5      --           122 s     no slew, cap or fanout miss
+============== ========== ========== ============ ========= =========================
+
+The spine registers stand at 534.1 ps mean (526.8 to 540.8 ps, skew
+14.0 ps at SS with placement parasitics) against the target of 544.9 ps.
+The detailed route went from 17,746 violations after the first iteration to
+none after the seventh. The ECO swapped one flop to SLVT for a slew pin
+(321.5 ps at ``_517_/A``) and four to RVT to lift hold, with no new cell and
+no routing.

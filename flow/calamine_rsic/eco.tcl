@@ -16,24 +16,24 @@ set setup_guard  20
 load_routed_stage 7_route
 
 # ----------------------------------------------------------------------------
-# Repeater names
+# Parasitics
 # ----------------------------------------------------------------------------
-# The clock stage names a clock repeater after its register and leaves the
-# escape backslashes of the register's brackets in the name, which the SPEF
-# reader refuses (STA-1670 on 7_route.spef). Those repeaters and their nets
-# are renamed, and the routed database is extracted again in this session.
-set renamed 0
+# The routed database is timed on the extraction of its own stage, as at the
+# partition. An extraction in this session would drop the router's patch
+# wires from the database that this stage writes: the first ECO of the
+# rebuilt top renamed two clock repeaters and extracted again here, and its
+# final database read 12,746 Min_Area markers on M2 and 6,503 Corner_Spacing
+# markers in signoff's routing check (Run record: top rebuild at the 54%
+# outline, section 8). The clock stage now names its repeaters without
+# escape backslashes, which the SPEF reader refused; a name that still has
+# one stops the stage here.
 foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-    set name [$object getName]
-    if {[string match *_clock_repeater* $name] && [string first "\\" $name] >= 0} {
-        $object rename [string map [list "\\" ""] $name]
-        incr renamed
+    if {[string first "\\" [$object getName]] >= 0 && [string match *_clock_repeater* [$object getName]]} {
+        error "clock repeater [$object getName] has an escape backslash in its name"
     }
 }
-puts "eco: $renamed clock repeaters and nets renamed"
-extract_and_write 8_eco_input
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_eco_input.spef
+    read_spef -corner $corner $build_dir/7_route.spef
 }
 eco_report $report_dir/eco.before.txt
 eco_record_pins
