@@ -153,3 +153,27 @@ The detailed route went from 17,746 violations after the first iteration to
 none after the seventh. The ECO swapped one flop to SLVT for a slew pin
 (321.5 ps at ``_517_/A``) and four to RVT to lift hold, with no new cell and
 no routing.
+
+8. Sign-off of the second run, and the ECO's patch wires
+========================================================
+
+The whole ``signoff run --record`` of the second run (row 27 of the run
+table) was stopped after 15 minutes, at its routing check:
+
+- crossings and clocks failed only on their ``tb/pending`` rows, which now
+  had nothing under them ("nothing fails under the pending row"): the chain
+  end and the clk_reg clock-pin slew were closed. The rows were removed.
+- routing failed 16 of 21 items: 12,746 Min_Area markers on M2 and 6,503
+  Corner_Spacing markers on M2 to M6, among others, with signoff's note "no
+  wire has a patch: extract_parasitics drops them, so write the database and
+  the DEF before it". The top's ECO had renamed the two clock repeaters whose
+  names kept escape backslashes and extracted the routed database again in
+  its own session, before writing it; that extraction dropped the router's
+  patch wires. The partition's ECO reads its routing stage's SPEF and passed
+  the routing check.
+
+The ECO now reads ``7_route.spef`` as the partition's does, and stops if a
+clock repeater's name still has a backslash (the clock stage names them
+without one since bf58555). Lock to constrained, slack, electrical,
+coverage, gatesim, bench, equivalence and the others that had run before
+the stop passed on the second run's netlists.
