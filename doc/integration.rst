@@ -13,14 +13,14 @@ as described in the Calamine-RSIC Specification, section 1. The chip sees
 only the top level, ``calamine_rsic``, which runs from one supply and two
 clocks.
 
-The block is not signed off. The figures below come from the routed pair of
-commit 2dbc0d1 (the top after its ECO) on the partition of commit 02e75bc
-(after its ECO), unless a row names another run. The partition outline is
-being narrowed to 54% utilization in a rebuild of both levels, which changes
-the outline and the pin positions but not the pin order, layers, clocks,
-budgets or protocols. Figures that the rebuild changes are given both as
-measured on the earlier pair and as the flow's outline formula gives them,
-and the timing figures will be measured again on the rebuilt pair.
+The block is not signed off: the partition's whole sign-off reads SIGNOFF
+PASS, and the top's stays open on its mutant check alone (section 12). The
+figures below come from the rebuilt pair, the build of commit 88cb489: the
+partition at the 54% outline (flow of 66f950c, after its ECO) and the top
+on its views (flow of c4c53a0, after its ECO), unless a row names another
+run. The earlier pair, the top of 2dbc0d1 on the partition of 02e75bc, had
+a wider partition; the rebuild changed the outline and the pin positions but
+not the pin order, layers, clocks, budgets or protocols.
 
 2. Outline and pins
 ===================
@@ -47,52 +47,49 @@ partitions, the spine and two margins of 1.728 um. Its height holds the south
 offset of 1.152 um, two partitions and the 8.64 um channel, rounded up to
 whole rows, and the north margin of 1.08 um.
 
-The outline figures are listed below.
+The outline figures of the rebuilt pair are listed below (the floorplans'
+``reports/outline.txt``).
 
-==============================  ====================  ====================
-Figure                          Pair of 2dbc0d1       Rebuild, by formula
-==============================  ====================  ====================
-Die                             748.224 x 201.15 um   692.928 x 201.15 um
-Die area                        150,505 um²           139,382 um²
-Partition outline               347.328 x 95.04 um    319.68 x 95.04 um
-Partition core                  345.168 x 92.88 um    317.52 x 92.88 um
-Spine width                     50.112 um             50.112 um
-Channel between partitions      8.64 um               8.64 um
-Core inset, east and west       1.728 um              1.728 um
-Core inset, south and north     1.08 um               1.08 um
-==============================  ====================  ====================
+==============================  ====================
+Figure                          Rebuilt pair
+==============================  ====================
+Die                             692.928 x 201.15 um
+Die area                        139,383 um²
+Partition outline               319.68 x 95.04 um
+Partition core                  317.52 x 92.88 um
+Spine width                     50.112 um
+Channel between partitions      8.64 um
+Core inset, east and west       1.728 um
+Core inset, south and north     1.08 um
+==============================  ====================
 
-The rebuild's figures hold if its synthesized partition area rounds to the
-same 1.728 um step. The routed partition cells of 02e75bc (12,874 um²) give
-53.9% on the new core.
+The routed partition's utilization is 53.94% (``make check-targets``,
+16065c4).
 
 2.2 Pins
 --------
 
 The pins lie on three edges of the top level, as listed below. Their order
 and pitch are in the Calamine-RSIC Specification, section 6.3. The positions
-of the pair of 2dbc0d1 are the first and last pin centres in its LEF. The
-rebuild moves the south and north pins with the spine, and the floorplan
-spreads them over the spine's width less 0.5 um at each end, the span given
-in the last column.
+are the first and last pin centres in the top's LEF of the rebuilt pair
+(``build/calamine_rsic/views/calamine_rsic.lef``).
 
-=========================  =====  ========================================  =======================  =======================
-Edge                       Layer  Ports                                     Pair of 2dbc0d1          Rebuild, by formula
-=========================  =====  ========================================  =======================  =======================
-South, southwest corner    M7     ``clk_core``                              x 1.552 um               x 1.552 um
-West, at the left channel  M4     ``clk_reg``, ``rst_reg_n``, ``reg_*``,    y 96.732 to 104.316 um   y 96.732 to 104.316 um
+=========================  =====  ========================================  =======================
+Edge                       Layer  Ports                                     Pin centres
+=========================  =====  ========================================  =======================
+South, southwest corner    M7     ``clk_core``                              x 1.552 um
+West, at the left channel  M4     ``clk_reg``, ``rst_reg_n``, ``reg_*``,    y 96.732 to 104.316 um
                                   ``rst_core_n``, ``slot_strobe``,
                                   ``slot_done``, from south to north
-South, below the spine     M5     ``re_*`` of antennas 0 and 1,             x 349.692 to 398.556 um  x 321.908 to 371.020 um
+South, below the spine     M5     ``re_*`` of antennas 0 and 1,             x 322.044 to 370.908 um
                                   ``scan_en``, ``scan_in``, ``re_*`` of
                                   antennas 3 and 2, from west to east
-North, above the spine     M5     ``wb_*`` of antennas 0 and 1,             x 349.692 to 398.556 um  x 321.908 to 371.020 um
+North, above the spine     M5     ``wb_*`` of antennas 0 and 1,             x 322.044 to 370.908 um
                                   ``scan_out``, ``wb_*`` of antennas 3
                                   and 2, from west to east
-=========================  =====  ========================================  =======================  =======================
+=========================  =====  ========================================  =======================
 
-The east edge has no pins. The west pins depend only on the heights, which
-the rebuild keeps.
+The east edge has no pins.
 
 3. Layers and keep-outs
 =======================
@@ -115,8 +112,8 @@ M9       None                                                Straps at 21.6 um, 
 =======  ==================================================  ==================================================
 
 No chip wire may cross the block on any layer, and the chip's supply reaches
-it only on M9. The top's LEF of 2dbc0d1 obstructs M1 to M9 from x 0 to
-746.496 um, the east edge of the core, which leaves the east margin of
+it only on M9. The top's LEF of the rebuilt pair obstructs M1 to M9 from
+x 0 to 691.2 um, the east edge of the core, which leaves the east margin of
 1.728 um unobstructed. The chip must keep out of the whole outline all the
 same. The core is inset from the die edge by 1.728 um east and west and
 1.08 um south and north, so no supply rail of the block lies on its edge.

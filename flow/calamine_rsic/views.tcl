@@ -29,7 +29,47 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+# The abstract's obstructions end at the core's east edge (x 691.2 um of the
+# die's 692.928 um) and start at the die's west edge, so the east margin was
+# left open on every layer. The chip must keep out of the whole outline, and
+# the view says so: each obstruction that spans the core's full height is
+# widened to the die on both sides. A view without such an obstruction
+# fails.
+proc widen_obstructions {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width  [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set out {}
+    set inside 0
+    set widened 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        } elseif {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+                  && abs($y0) < 1e-6 && abs($y1 - $height) < 1e-6} {
+            set line [format "%sRECT 0 0 %s %s ;" $indent [format %g $width] [format %g $height]]
+            incr widened
+        }
+        lappend out $line
+    }
+    if {$widened == 0} {
+        error "no full-height obstruction in $file to widen"
+    }
+    set handle [open $file w]
+    puts -nonewline $handle [join $out \n]
+    close $handle
+    puts "views: $widened obstructions widened to the die, $width by $height um"
+}
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+    widen_obstructions $out_dir/$design.lef
 }
 puts "views: $design $corner written"
