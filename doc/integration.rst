@@ -432,8 +432,7 @@ are taken from the fourth ``clk_core`` cycle after ``rst_core_n`` rises, and
 a ``slot_strobe`` that rose during the reset and is still high when it ends
 is not a strobe: it counts only once it has been seen low after the reset
 (Calamine-RSIC Interface, section 4). This rule came with the RTL of commit
-691beef, which the rebuild carries. On the pair of 2dbc0d1 such a strobe
-still starts a slot. The outcome of an access that meets
+691beef, which the rebuilt pair carries. The outcome of an access that meets
 either reset is in the Calamine-RSIC Interface, section 3.3. Both resets
 must be applied after scan shift before functional use.
 
@@ -444,8 +443,7 @@ Every flop is a scan flop, and there are two modes. In ``func``,
 ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz
 (10 ns), the test enable of every clock gate is held open and every flop
 shifts. No capture mode is specified. The chains are listed below with their
-lengths on the pair of 2dbc0d1. The rebuild's RTL changes only two reset
-values, so the flop counts stay.
+lengths on the rebuilt pair (``build/*/reports/scan_chains.txt``).
 
 =================  ======  ============  ======================  ==========
 Chains             Count   Clock         Ports                   Flops each
