@@ -42,6 +42,12 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 22  2026-12-25 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       16065c4 [16]
 23  2026-12-25 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       16065c4 [17]
 24  2026-12-25 calamine_rsic ECO, final         +41.9     0.0        +10.5  0        0     5,002        16065c4 [18]
+25  2026-12-25 calamine_rsic signoff run        --        --         --     --       --    --           16065c4 [19]
+26  2026-12-25 calamine_rsic ECO, final         +6.8      0.0        +10.5  0        0     5,001        e4cef57 [20]
+27  2026-12-25 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       e4cef57 [21]
+28  2026-12-25 calamine_rsic signoff run        --        --         --     --       --    --           e4cef57 [22]
+29  2026-12-25 calamine_rsic ECO, final         +6.8      0.0        +10.5  0        0     5,001        c4c53a0 [23]
+30  2026-12-25 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        88cb489 [24]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -84,6 +90,22 @@ rebuild at the 54% outline). [16] SIGNOFF FAIL, 28 passed: only record,
 because the outline, core and wire length had moved. [17] The same views,
 ``--record``: SIGNOFF PASS, 28 passed. [18] The top rebuilt on the views of
 row 23, ECO closed by 16 swaps (Run record: top rebuild at the 54% outline).
+[19] The whole sign-off of row 24, ``--record``, stopped with the session
+after 22 checks: crossings failed (scan chain 33 ended on a data
+synchronizer's first stage) and clocks failed (67 clk_reg clock pins over
+60 ps at TT, worst 168.67 ps); drc, lvs, ir, mutants, levels and record had
+not run. [20] The top from its placement again, with the clk_reg leaf fix,
+the leaf buffers at their registers and the chain-end test through
+inverters (Run record: top rebuild at the 54% outline, sections 6 and 7).
+[21] The partition's whole sign-off on the views of row 23 again, as the
+first phase of ``make signoff`` beside the top's flow: SIGNOFF PASS, 29
+passed. [22] Stopped after 15 minutes: crossings and clocks failed only on
+their stale ``tb/pending`` rows, routing failed on the patch wires that the
+ECO's own extraction had dropped (section 8 of that record). [23] The ECO
+stage and after, the ECO reading the routing stage's SPEF. [24] SIGNOFF
+OPEN, 28 passed, open only mutants (25 of 30); ``--record``. Clock-pin slew
+47.8 ps at TT, port skew 8.2 ps (``clk_core``) and 14.5 ps (``clk_reg``),
+IR 1.28% VDD and 1.05% VSS, DRC 0, LVS pass, 276.0 mW at TT.
 
 Records:
 

@@ -157,7 +157,7 @@ no routing.
 8. Sign-off of the second run, and the ECO's patch wires
 ========================================================
 
-The whole ``signoff run --record`` of the second run (row 27 of the run
+The whole ``signoff run --record`` of the second run (row 28 of the run
 table) was stopped after 15 minutes, at its routing check:
 
 - crossings and clocks failed only on their ``tb/pending`` rows, which now
@@ -177,3 +177,35 @@ clock repeater's name still has a backslash (the clock stage names them
 without one since bf58555). Lock to constrained, slack, electrical,
 coverage, gatesim, bench, equivalence and the others that had run before
 the stop passed on the second run's netlists.
+
+9. Whole sign-off of the second run
+===================================
+
+The ECO stage and the stages after it ran again with the ECO reading
+``7_route.spef`` (commit c4c53a0): the same five swaps, +6.8 ps setup at SS
+and +10.5 ps hold at FF. The whole ``signoff run -j 10 --record`` of that
+build (row 30 of the run table, checkout 88cb489) took 68 minutes beside
+``make -k checks``, and read:
+
+::
+
+    PASS  routing      6 of 6 items passed, 884 s
+    PASS  ir           2 of 2 items passed, 1006 s
+    OPEN  mutants      1 of 2 items passed, 1313 s
+    PASS  lvs          7 of 7 items passed, 1329 s
+    SIGNOFF OPEN calamine_rsic (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items of the checks that had failed before (``report.json``):
+
+::
+
+    slew/func/TT               47.823 ps (at most 60), u_reg_bridge/u_ack_sync/stage2_reg$_DFF_P_/CLK; 0 of 5727 pins over
+    port_skew/func/SS/clk_core 0.0082195 ns (at most 0.05); 0 of 433 port registers over
+    port_skew/func/SS/clk_reg  0.014459 ns (at most 0.25); 0 of 75 port registers over
+    drop/VDD                   1.2763 % (at most 2.5), 8.93 mV at clkbuf_leaf_227_clk_core_spine_out (360.45, 195.75)
+    drop/VSS                   1.0466 % (at most 2.5), 7.33 mV at clkbuf_6_32__f_clk_core_spine_out (328.968, 113.4)
+
+The worst clock-pin slew is now the second stage of the acknowledge
+synchronizer, on the repeater that the clock stage adds for a register over
+60 um from its leaf buffer. The one open item is the top's mutant draw, 25 of
+30 caught with 26 needed, listed in ``tb/pending`` with its three attempts.
