@@ -184,7 +184,7 @@ the stop passed on the second run's netlists.
 The ECO stage and the stages after it ran again with the ECO reading
 ``7_route.spef`` (commit c4c53a0): the same five swaps, +6.8 ps setup at SS
 and +10.5 ps hold at FF. The whole ``signoff run -j 10 --record`` of that
-build (row 30 of the run table, checkout 88cb489) took 68 minutes beside
+build (row 30 of the run table, checkout 88cb489) took 58 minutes beside
 ``make -k checks``, and read:
 
 ::
