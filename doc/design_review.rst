@@ -81,7 +81,7 @@ layout or sign-off run name that run.
 |     |                                |          |                                |                  | outline.             |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | R11 | A 50 ps SRAM clock offset      | medium   | Planned: about 80 ps of offset | hold at FF on    | Run on the partition |
-|     | shrinks to about 18 ps at FF   |          | at SS with a 260 ps register   | the SRAM inputs, | of commit 02e75bc.   |
+|     | shrinks to about 18 ps at FF   |          | at SS with a 260 ps register   | the SRAM inputs, | of commit 02e75bc:   |
 |     | and leaves no hold margin on   |          | tree, hold cells for the rest  | partition alone  | SRAM clock pins 13.0 |
 |     | 552 SRAM inputs.               |          | within the 10% limit. Built:   | with extracted   | ps ahead of the      |
 |     |                                |          | the fastest branch from the    | parasitics;      | registers at SS and  |
@@ -90,17 +90,25 @@ layout or sign-off run name that run.
 |     |                                |          | inputs.                        | check-targets``) | is in the middle of  |
 |     |                                |          |                                |                  | the partition and    |
 |     |                                |          |                                |                  | the SRAMs at its     |
-|     |                                |          |                                |                  | east edge. Hold met  |
+|     |                                |          |                                |                  | east edge; hold met  |
 |     |                                |          |                                |                  | on all 552 SRAM      |
 |     |                                |          |                                |                  | inputs at FF, worst  |
 |     |                                |          |                                |                  | +11.6 ps (estimate,  |
 |     |                                |          |                                |                  | typical SRAM view),  |
 |     |                                |          |                                |                  | 549 of them through  |
 |     |                                |          |                                |                  | 409 hold buffers.    |
-|     |                                |          |                                |                  | Hold buffers 1.72%   |
+|     |                                |          |                                |                  | Rebuilt pair (build  |
+|     |                                |          |                                |                  | of 88cb489): flat    |
+|     |                                |          |                                |                  | clock report 25.1 ps |
+|     |                                |          |                                |                  | at SS and 12.9 ps at |
+|     |                                |          |                                |                  | FF; partition hold   |
+|     |                                |          |                                |                  | +8.6 ps and flat     |
+|     |                                |          |                                |                  | hold +9.9 ps at FF;  |
+|     |                                |          |                                |                  | hold buffers 1.77%   |
 |     |                                |          |                                |                  | of the partition's   |
-|     |                                |          |                                |                  | cell area, 1.82% of  |
-|     |                                |          |                                |                  | the whole block. Run |
+|     |                                |          |                                |                  | cell area (make      |
+|     |                                |          |                                |                  | check-targets,       |
+|     |                                |          |                                |                  | 16065c4). Run        |
 |     |                                |          |                                |                  | record: partition    |
 |     |                                |          |                                |                  | clock tree.          |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
@@ -112,21 +120,21 @@ layout or sign-off run name that run.
 |     |                                |          |                                |                  | generated from the   |
 |     |                                |          |                                |                  | grid by the          |
 |     |                                |          |                                |                  | project's bump       |
-|     |                                |          |                                |                  | script. Rebuilt      |
-|     |                                |          |                                |                  | partition: 0.35% VDD |
-|     |                                |          |                                |                  | and 0.40% VSS of     |
-|     |                                |          |                                |                  | 0.5% (sign-off at    |
-|     |                                |          |                                |                  | 16065c4). Top of the |
-|     |                                |          |                                |                  | earlier pair: 1.16%  |
-|     |                                |          |                                |                  | VDD and 1.02% VSS    |
-|     |                                |          |                                |                  | (run 4, 2dbc0d1);    |
-|     |                                |          |                                |                  | the rebuilt top's    |
-|     |                                |          |                                |                  | feed points were     |
-|     |                                |          |                                |                  | generated again and  |
-|     |                                |          |                                |                  | its run was going at |
-|     |                                |          |                                |                  | 16065c4. Run record: |
-|     |                                |          |                                |                  | top routing and      |
-|     |                                |          |                                |                  | sign-off.            |
+|     |                                |          |                                |                  | script (280 VDD and  |
+|     |                                |          |                                |                  | 260 VSS points on    |
+|     |                                |          |                                |                  | the rebuilt die).    |
+|     |                                |          |                                |                  | Rebuilt partition:   |
+|     |                                |          |                                |                  | 0.35% VDD and 0.40%  |
+|     |                                |          |                                |                  | VSS of 0.5%          |
+|     |                                |          |                                |                  | (sign-off at         |
+|     |                                |          |                                |                  | e4cef57). Rebuilt    |
+|     |                                |          |                                |                  | top: 1.28% VDD and   |
+|     |                                |          |                                |                  | 1.05% VSS of 2.5%    |
+|     |                                |          |                                |                  | (sign-off, build of  |
+|     |                                |          |                                |                  | 88cb489); sum 1.68%  |
+|     |                                |          |                                |                  | of 3%. Run record:   |
+|     |                                |          |                                |                  | top rebuild at the   |
+|     |                                |          |                                |                  | 54% outline.         |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 
 2. Findings of the second review
@@ -146,17 +154,22 @@ below in the same form.
 |     | ingress inputs would need      |          |                                |                  | port skew 42.5 ps at |
 |     | about 480 ps of hold delay.    |          |                                |                  | SS of 50, setup and  |
 |     |                                |          |                                |                  | hold met, SIGNOFF    |
-|     |                                |          |                                |                  | PASS at 16065c4.     |
-|     |                                |          |                                |                  | Rebuilt top: its     |
-|     |                                |          |                                |                  | sign-off run was     |
-|     |                                |          |                                |                  | going at that        |
-|     |                                |          |                                |                  | commit. Earlier top  |
-|     |                                |          |                                |                  | run 4 (2dbc0d1):     |
-|     |                                |          |                                |                  | port skew 13.9 ps.   |
-|     |                                |          |                                |                  | Run records:         |
-|     |                                |          |                                |                  | partition rebuild    |
-|     |                                |          |                                |                  | and top rebuild at   |
-|     |                                |          |                                |                  | the 54% outline.     |
+|     |                                |          |                                |                  | PASS (e4cef57).      |
+|     |                                |          |                                |                  | Rebuilt top: port    |
+|     |                                |          |                                |                  | skew 8.2 ps          |
+|     |                                |          |                                |                  | (clk_core) and 14.5  |
+|     |                                |          |                                |                  | ps (clk_reg), setup  |
+|     |                                |          |                                |                  | +6.8 ps SS, hold     |
+|     |                                |          |                                |                  | +10.5 ps FF, clocks  |
+|     |                                |          |                                |                  | passed (build of     |
+|     |                                |          |                                |                  | 88cb489); flat       |
+|     |                                |          |                                |                  | timing with the same |
+|     |                                |          |                                |                  | budgets +6.8 ps SS   |
+|     |                                |          |                                |                  | and +9.9 ps FF. Run  |
+|     |                                |          |                                |                  | records: partition   |
+|     |                                |          |                                |                  | rebuild and top      |
+|     |                                |          |                                |                  | rebuild at the 54%   |
+|     |                                |          |                                |                  | outline.             |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | S2  | Nothing sets the slot number   | high     | Fixed. The slot number is      | bench ``short``  | passed on the RTL    |
 |     | in c_init, so consecutive      |          | loaded by a commit at the next | (cases           |                      |

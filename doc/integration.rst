@@ -135,9 +135,9 @@ pitch of 21.6 um across the whole die. The chip's bumps land on them. The
 top's M9 and M8 straps take the current down to M7, which joins the
 partitions' M6 supply pins through via arrays.
 
-The block drew 275.7 mW at TT on the workload activity of the top sign-off
-run of 2dbc0d1, 261.1 mW of it in the four partitions, with each SRAM counted
-at 3 mW. That is about 394 mA on each rail.
+The block drew 276.0 mW at TT on the workload activity of the top sign-off
+of the build of 88cb489, 261.4 mW of it in the four partitions, with each
+SRAM counted at 3 mW. That is about 394 mA on each rail.
 
 4.2 Feed-point model
 --------------------
@@ -146,9 +146,8 @@ The top's static drop is analyzed with sources at the bump positions, about
 50 um apart for each rail. Each bump is modelled as five points along the M9
 strap under its 16 um pad, never as a whole strap. The points are generated
 from the top's grid by ``scripts/bump_sources.tcl`` into
-``signoff/calamine_rsic.bumps.toml``: 60 VDD bumps (300 points) and 56 VSS
-bumps (280 points) on the die of 2dbc0d1. The narrower die of the rebuild
-gets its points again from its own grid (``make bumps``). A chip bump plan
+``signoff/calamine_rsic.bumps.toml``: 56 VDD bumps (280 points) and 52 VSS
+bumps (260 points) on the die of the rebuilt pair. A chip bump plan
 with fewer or farther bumps over the block changes the top's drop, which must
 then be analyzed again.
 
@@ -162,10 +161,9 @@ in the top and 0.5% in each partition (Calamine-RSIC Specification, section
 =========  ======  ===============================  ==========================================
 Level      Limit   Measured                         Run
 =========  ======  ===============================  ==========================================
-Top        2.5%    1.16% VDD (8.09 mV), 1.02% VSS   Top sign-off run 4, commit 2dbc0d1
-Partition  0.5%    0.34% (2.40 mV)                  Partition sign-off on the views of its
-                                                    ECO, commit 02e75bc
-Sum        3%      1.50%                            Worst rail of each level
+Top        2.5%    1.28% VDD (8.93 mV), 1.05% VSS   Top sign-off, build of 88cb489
+Partition  0.5%    0.35% VDD, 0.40% VSS (2.81 mV)   Partition sign-off, e4cef57
+Sum        3%      1.68%                            Worst rail of each level
 =========  ======  ===============================  ==========================================
 
 A partition is analyzed fed from its M6 pins. Both figures rest on the SRAM
@@ -203,26 +201,26 @@ hangs behind a delay chain sized to the partitions' inside insertion
 
 The chip's clock tree must treat the ``clk_core`` pin as a sink whose
 insertion is the mean arrival at the block's registers, so that those
-registers are clocked together with the modem's. The figures of the pair of
-2dbc0d1 are listed below, from the flat clock report and from the port-budget
-run of section 7.
+registers are clocked together with the modem's. The figures of the rebuilt
+pair (build of 88cb489) are listed below, from the flat clock report and from
+the port-budget run of section 7.
 
 =============================================  =========  =========  ================================
 Figure                                         SS         FF         Run
 =============================================  =========  =========  ================================
-``clk_core`` mean register arrival, late       547.8 ps   387.4 ps   ``scripts/port_budgets``, 2dbc0d1
-``clk_core`` mean register arrival, early      475.7 ps   337.3 ps   same
-``clk_core`` latest register (limit 595 ps)    571.9 ps   405.1 ps   ``make checks``, 2dbc0d1
-Register skew, spine and partitions            55.9 ps    91.7 ps    same
-SRAM groups ahead of their partition           13.0 ps    3.2 ps     same
-``clk_reg`` mean register arrival              242.6 ps   173.4 ps   Top sign-off run 4, 2dbc0d1
+``clk_core`` mean register arrival, late       507.3 ps   352.1 ps   ``make port-budgets``
+``clk_core`` mean register arrival, early      440.5 ps   306.6 ps   same
+``clk_core`` latest register (limit 595 ps)    549.7 ps   366.4 ps   ``make checks`` (clock report)
+Register skew, spine and partitions            81.6 ps    47.4 ps    same
+SRAM groups ahead of their partition           25.1 ps    12.9 ps    same
+``clk_reg`` mean register arrival              177.2 ps   127.4 ps   Top sign-off
 =============================================  =========  =========  ================================
 
 The ``clk_reg`` figure is the mean of early and late arrivals over its 83
 registers, as sign-off measures it. The clock-tree-path arcs of ``clk_core``
 in the top's Liberty views are not the insertion to balance against: on the
-views of 2dbc0d1 they read 230.8 to 261.0 ps at SS, and at TT the minimum
-arc exceeds the maximum. The flat figures above are the ones to use.
+views of the rebuilt pair they read 215.9 and 223.6 ps at SS, against the
+flat mean of 507.3 ps. The flat figures above are the ones to use.
 
 6. Port timing
 ==============
@@ -251,10 +249,10 @@ The convention asks the following of the chip:
   (section 9).
 
 The block's port registers sit beside their pins and close to the mean: the
-top's port skew was 13.9 ps at SS in its sign-off run 4 (2dbc0d1). Flat
-timing of that pair with these budgets (``make checks``) met setup by
-+8.4 ps at SS and hold by +0.7 ps at FF in ``func``, and passed ``shift`` at
-both corners.
+top's port skew was 8.2 ps (``clk_core``) and 14.5 ps (``clk_reg``) at SS in
+its sign-off (build of 88cb489). Flat timing of that pair with these budgets
+(``make checks``) met setup by +6.8 ps at SS and hold by +9.9 ps at FF in
+``func``, and passed ``shift`` at both corners.
 
 7. Partition port budgets
 =========================
@@ -288,34 +286,33 @@ line of the SDC or of the sign-off configuration that it cannot read.
 
 ``make port-budgets`` runs it in four sessions (``func`` and ``shift`` at SS
 and FF), and the last of them writes the tables below. The tables of section
-7.2 and the handoff tables of section 8 were generated by
-``scripts/port_budgets`` in the same way, on copies of the netlists and SPEF
-of the pair of 2dbc0d1 and 02e75bc. The four sessions took 28 minutes at two
-threads and 5.2 GB. The tables will be generated again on the rebuilt pair.
+7.2 and the handoff tables of section 8 were generated by ``make
+port-budgets`` on the final pair of the build of 88cb489; the four sessions
+took 35 minutes at two threads each, beside other runs.
 
 7.2 Budgets and slack
 ---------------------
 
 .. Generated by scripts/port_budgets.tcl (scripts/port_budgets), one flat sta
-.. session per mode and corner, on the routed pair of commit 2dbc0d1 (top) and 02e75bc (partition)
-.. Session func slow: 2026-12-25 07:39 UTC, 481 s.
-.. Session func fast: 2026-12-25 07:47 UTC, 410 s.
-.. Session shift slow: 2026-12-25 07:54 UTC, 361 s.
-.. Session shift fast: 2026-12-25 08:00 UTC, 429 s.
+.. session per mode and corner, on the rebuilt pair, build of commit 88cb489 (top flow of c4c53a0, partition flow of 66f950c)
+.. Session func slow: 2026-12-25 15:12 UTC, 442 s.
+.. Session func fast: 2026-12-25 15:20 UTC, 482 s.
+.. Session shift slow: 2026-12-25 15:28 UTC, 553 s.
+.. Session shift fast: 2026-12-25 15:37 UTC, 600 s.
 
 The partition's inputs are listed below by group, worst over the four copies.
 
 ===================  ====================  ======================  =============  ==========  ============  ==========
 Group                Budget out / in (ps)  Used out / in, SS (ps)  Setup SS (ps)  Copy        Hold FF (ps)  Copy
 ===================  ====================  ======================  =============  ==========  ============  ==========
-``rst``              300 / 670             204.2 / 411.9           370.9          u_antenna1  82.6          u_antenna0
-``clk_enable``       300 / 670             196.8 / 163.9           627.7          u_antenna1  84.2          u_antenna0
-``cap_*``            300 / 670             241.4 / 312.4           435.3          u_antenna3  28.4          u_antenna0
-``cmd_*``            300 / 670             255.4 / 294.8           451.2          u_antenna1  51.5          u_antenna2
-``cfg_*``            300 / 670             255.2 / 268.2           481.0          u_antenna0  48.5          u_antenna1
-``wb_ready``         300 / 670             181.3 / 273.0           529.6          u_antenna2  45.7          u_antenna3
-``scan_in`` (func)   400 / 570             330.4 / 306.3           369.6          u_antenna3  37.3          u_antenna0
-``scan_in`` (shift)  2500 / 7470           2107.4 / 306.3          7592.6         u_antenna3  12.1          u_antenna0
+``rst``              300 / 670             227.7 / 400.9           356.5          u_antenna1  74.7          u_antenna0
+``clk_enable``       300 / 670             209.7 / 146.6           632.4          u_antenna1  66.7          u_antenna0
+``cap_*``            300 / 670             249.2 / 301.7           424.5          u_antenna3  45.8          u_antenna2
+``cmd_*``            300 / 670             249.3 / 299.4           452.0          u_antenna1  49.9          u_antenna2
+``cfg_*``            300 / 670             273.7 / 284.8           437.9          u_antenna2  71.0          u_antenna1
+``wb_ready``         300 / 670             185.9 / 226.8           571.4          u_antenna0  45.9          u_antenna1
+``scan_in`` (func)   400 / 570             311.2 / 300.4           376.7          u_antenna3  29.4          u_antenna0
+``scan_in`` (shift)  2500 / 7470           2086.3 / 300.4          7601.7         u_antenna3  9.4           u_antenna0
 ``scan_en``          --                    --                      --             --          --            --
 ===================  ====================  ======================  =============  ==========  ============  ==========
 
@@ -324,12 +321,12 @@ The partition's outputs are listed below by group, worst over the four copies.
 ====================  ====================  ======================  =============  ==========  ============  ==========
 Group                 Budget out / in (ps)  Used out / in, SS (ps)  Setup SS (ps)  Copy        Hold FF (ps)  Copy
 ====================  ====================  ======================  =============  ==========  ============  ==========
-``done``              300 / 670             161.2 / 164.3           674.4          u_antenna1  71.3          u_antenna2
-``pwr_*``             300 / 670             125.6 / 141.9           712.7          u_antenna3  36.9          u_antenna0
-``stat_*``            300 / 670             181.6 / 170.2           654.7          u_antenna3  28.0          u_antenna2
-``wb_*``              300 / 670             202.4 / 321.2           526.0          u_antenna0  103.8         u_antenna3
-``scan_out`` (func)   400 / 570             316.8 / 235.9           456.5          u_antenna2  60.3          u_antenna3
-``scan_out`` (shift)  2500 / 7470           2139.7 / 235.9          7633.5         u_antenna2  85.5          u_antenna3
+``done``              300 / 670             121.0 / 124.3           712.5          u_antenna1  43.4          u_antenna2
+``pwr_*``             300 / 670             134.5 / 164.4           695.5          u_antenna3  23.4          u_antenna3
+``stat_*``            300 / 670             160.5 / 197.8           623.1          u_antenna1  16.8          u_antenna3
+``wb_*``              300 / 670             152.9 / 268.4           567.9          u_antenna2  75.6          u_antenna3
+``scan_out`` (func)   400 / 570             305.3 / 232.2           447.8          u_antenna0  54.1          u_antenna3
+``scan_out`` (shift)  2500 / 7470           2130.3 / 232.2          7622.9         u_antenna0  74.0          u_antenna3
 ====================  ====================  ======================  =============  ==========  ============  ==========
 
 The mean clock arrival of each group of registers from the ``clk_core`` pin is
@@ -338,19 +335,19 @@ given below.
 ===================  =====  =============  =============  ==============  ==============
 Registers            Count  Late, SS (ps)  Late, FF (ps)  Early, SS (ps)  Early, FF (ps)
 ===================  =====  =============  =============  ==============  ==============
-``u_antenna0``       12296  550.5          391.2          477.3           340.2
-``u_antenna1``       12296  553.1          393.6          479.6           342.3
-``u_antenna2``       12296  546.4          387.6          473.7           336.9
-``u_antenna3``       12296  551.8          392.5          478.4           341.3
-``spine``            5644   525.1          354.0          461.7           311.9
-all (top reference)  54828  547.8          387.4          475.7           337.3
+``u_antenna0``       12296  511.2          356.0          443.3           309.7
+``u_antenna1``       12296  509.9          354.8          442.1           308.7
+``u_antenna2``       12296  509.5          354.5          441.8           308.4
+``u_antenna3``       12296  510.1          355.1          442.3           308.9
+``spine``            5644   482.6          325.7          424.0           286.7
+all (top reference)  54828  507.3          352.1          440.5           306.6
 ===================  =====  =============  =============  ==============  ==============
 
 Every group meets both shares at SS and both slacks. The top uses at most
-255.4 ps of its 300 ps (``cmd_*``), and the partition at most 411.9 ps of
+273.7 ps of its 300 ps (``cfg_*``), and the partition at most 400.9 ps of
 its 670 ps (``rst``, which also clears the valid input registers directly).
-The least hold slack at FF is 12.1 ps on ``scan_in`` in ``shift`` and
-28.0 ps on ``stat_*`` in ``func``.
+The least hold slack at FF is 9.4 ps on ``scan_in`` in ``shift`` and
+16.8 ps on ``stat_*`` in ``func``.
 
 ``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in
 ``shift``), so it has no budget and no timed path. The scan ports are wired
@@ -368,7 +365,7 @@ Specification, section 1.2). ``done`` is high in cycle 0 at the partition's
 output register, and each stage below loads one register a cycle later, six
 in all (Calamine-RSIC Specification, section 12.1). The SRAM samples its pin
 registers at the end of cycle 6. The top's bench measured 6 cycles on the
-workload run (``handoff_cycles``, top sign-off run 4, 2dbc0d1).
+workload run (``handoff_cycles``, top sign-off, build of 88cb489).
 
 .. Generated by scripts/port_budgets.tcl in the same run as the tables of
 .. section 7.2.
@@ -379,13 +376,13 @@ paths into each, worst over the four copies.
 =====  ===============================  =======================================================  ========  =======  ========  =======
 Cycle  Stage                            Register loaded (worst copy at SS)                       Setup SS  Hold SS  Setup FF  Hold FF
 =====  ===============================  =======================================================  ========  =======  ========  =======
-1      done into the spine (channel)    ``done_q[1]``                                            674.4     121.4    781.3     71.3
-2      sequencer                        ``u_sequencer/running``                                  631.0     179.6    802.5     85.0
-3      command register                 ``u_sequencer/cmd_valid``                                614.5     216.4    779.5     110.3
-4      command into the copy (channel)  ``u_antenna0/cmd_valid_q``                               544.7     229.5    773.6     77.9
-5      pass controller                  ``u_antenna1/u_pass_control/prefetch_active_q``          527.8     234.7    722.4     119.1
-6      SRAM pin registers               ``u_antenna0/u_symbol_store/chip_enable_q[0]``           591.4     240.9    777.3     119.7
-6      SRAM read at its end             ``u_antenna0/u_symbol_store/g_macro[3].u_sram/u_macro``  614.6     90.8     755.5     18.7
+1      done into the spine (channel)    ``done_q[1]``                                            712.5     72.9     811.3     43.4
+2      sequencer                        ``u_sequencer/running``                                  607.7     207.3    788.7     95.1
+3      command register                 ``u_sequencer/cmd_valid``                                664.5     187.5    805.7     93.8
+4      command into the copy (channel)  ``u_antenna1/cmd_valid_q``                               509.4     279.6    748.0     102.1
+5      pass controller                  ``u_antenna0/u_pass_control/prefetch_active_q``          576.0     196.4    751.1     98.4
+6      SRAM pin registers               ``u_antenna0/u_symbol_store/chip_enable_q[1]``           561.8     262.7    762.3     134.6
+6      SRAM read at its end             ``u_antenna0/u_symbol_store/g_macro[3].u_sram/u_macro``  579.6     79.0     734.1     15.5
 =====  ===============================  =======================================================  ========  =======  ========  =======
 
 The port registers that face each other across the channels in the handoff
@@ -394,14 +391,14 @@ are listed below with their slack (ps).
 =============  ==============  =========================  ==========================  ========  =======  ========  =======
 Port           Copy            Launch register            Capture register            Setup SS  Hold SS  Setup FF  Hold FF
 =============  ==============  =========================  ==========================  ========  =======  ========  =======
-``done``       ``u_antenna0``  ``u_antenna0/done_q``      ``done_q[0]``               710.5     121.4    807.7     71.7
-``done``       ``u_antenna1``  ``u_antenna1/done_q``      ``done_q[1]``               674.4     155.0    781.3     97.8
-``done``       ``u_antenna2``  ``u_antenna2/done_q``      ``done_q[2]``               710.8     122.2    810.8     71.3
-``done``       ``u_antenna3``  ``u_antenna3/done_q``      ``done_q[3]``               682.8     144.0    793.7     84.9
-``cmd_valid``  ``u_antenna0``  ``u_sequencer/cmd_valid``  ``u_antenna0/cmd_valid_q``  544.7     248.3    773.6     96.8
-``cmd_valid``  ``u_antenna1``  ``u_sequencer/cmd_valid``  ``u_antenna1/cmd_valid_q``  563.0     230.3    791.9     79.0
-``cmd_valid``  ``u_antenna2``  ``u_sequencer/cmd_valid``  ``u_antenna2/cmd_valid_q``  545.1     248.7    774.4     96.6
-``cmd_valid``  ``u_antenna3``  ``u_sequencer/cmd_valid``  ``u_antenna3/cmd_valid_q``  564.2     229.5    793.2     77.9
+``done``       ``u_antenna0``  ``u_antenna0/done_q``      ``done_q[0]``               748.2     92.2     831.6     56.2
+``done``       ``u_antenna1``  ``u_antenna1/done_q``      ``done_q[1]``               712.5     121.3    811.3     75.1
+``done``       ``u_antenna2``  ``u_antenna2/done_q``      ``done_q[2]``               772.1     72.9     846.4     43.4
+``done``       ``u_antenna3``  ``u_antenna3/done_q``      ``done_q[3]``               728.9     106.2    823.6     62.8
+``cmd_valid``  ``u_antenna0``  ``u_sequencer/cmd_valid``  ``u_antenna0/cmd_valid_q``  532.3     281.9    770.6     104.7
+``cmd_valid``  ``u_antenna1``  ``u_sequencer/cmd_valid``  ``u_antenna1/cmd_valid_q``  509.4     303.5    748.0     124.9
+``cmd_valid``  ``u_antenna2``  ``u_sequencer/cmd_valid``  ``u_antenna2/cmd_valid_q``  535.2     279.6    773.8     102.1
+``cmd_valid``  ``u_antenna3``  ``u_sequencer/cmd_valid``  ``u_antenna3/cmd_valid_q``  514.7     298.5    753.2     120.3
 =============  ==============  =========================  ==========================  ========  =======  ========  =======
 
 The command's other bits (``cmd_kind``, ``cmd_slot`` and ``cmd_state``) cross
@@ -457,7 +454,7 @@ Spine              1       ``clk_reg``   ``scan_in/out[36]``     83
 A shift loads or unloads every chain in 1,537 cycles, 15.37 us at 10 ns.
 The chains' scan flops have only an inverted output, and each chain returns
 its input inverted. The scan flush of both levels (``make scan-flush``,
-2dbc0d1) passed through all 37 chains with 1,601 shift cycles.
+build of 88cb489) passed through all 37 chains with 1,601 shift cycles.
 
 The scan inputs and outputs of chains 0 to 35 have 200 ps in ``func`` and
 2.0 ns in ``shift`` against ``clk_core``, and those of chain 36 have 2.0 ns
@@ -479,7 +476,7 @@ estimate:
   beam handoff (section 8, at the end of cycle 6) and hold at the SRAM
   inputs at FF;
 - the SRAM read paths into the read registers;
-- the SRAM clock offset of section 5.2 (13.0 ps at SS, 3.2 ps at FF), which
+- the SRAM clock offset of section 5.2 (25.1 ps at SS, 12.9 ps at FF), which
   is measured on the clock tree but judged against the SRAM's typical
   checks;
 - every Liberty arc of the partition and top views that passes an SRAM.
@@ -497,16 +494,15 @@ The items listed in ``tb/pending`` are the following.
 ====================================  ====================================================================
 Item                                  Figure and cause
 ====================================  ====================================================================
-``calamine_rsic:mutants:all``         25 of 30 caught, 26 needed (top sign-off run of commit 691beef).
-                                      The five survivors change nothing that the specification defines
-                                      at the ports (listed below).
-``checks:check_targets:utilization``  48.7% of the partition of 02e75bc against 54 +- 1, which the
-                                      rebuild addresses with the narrower outline of section 2.1
+``calamine_rsic:mutants:all``         25 of 30 caught, 26 needed (top sign-off run of commit 691beef,
+                                      and again on the build of 88cb489). The five survivors change
+                                      nothing that the specification defines at the ports (listed
+                                      below).
 ====================================  ====================================================================
 
-The surviving mutants are listed below: the top's ``all`` draw from the run
-of 691beef as ``tb/pending`` gives it, the top's ``control`` draw from its
-run 4 at 2dbc0d1, and the partition's from its run on the views of 02e75bc.
+The surviving mutants are listed below, from the top's sign-off of the build
+of 88cb489 and the partition's sign-off at e4cef57 (the same draws as
+before the rebuild).
 The partition's survivors are within its bars (28 of 30 and 18 of 20
 caught), and so are the top's control survivors (16 of 20, 14 needed).
 
@@ -524,7 +520,7 @@ Top        control  ``rsic_capture.sv:73``, ``place`` inverted in the logic of `
 Top        control  ``rsic_reg_bridge.sv:149``, ``request_rise`` inverted in the logic of
                     ``access_addr``
 Top        control  ``rsic_transform.sv:212``, the reset value of ``stage[0].result_valid`` inverted
-Top        control  ``rsic_sequencer.sv:522``, a constant bit inverted in the logic of ``wait_count``
+Top        control  ``rsic_sequencer.sv:524``, a constant bit inverted in the logic of ``wait_count``
 Partition  all      ``rsic_beam_power.sv:210``, a constant bit inverted in the logic of
                     ``stage1_valid_q``
 Partition  all      ``rsic_antenna.sv:234``, the reset value of ``wb_ready_q`` inverted
@@ -534,11 +530,8 @@ Partition  control  ``rsic_capture.sv:71``, ``!pack_flush_q`` stuck at 1 in the 
                     ``pack_open``
 =========  =======  ====================================================================================
 
-The line numbers of the older runs are those of their RTL, before the
-change of ``rsic_sequencer.sv`` in 691beef.
-
-The flat hold margin of +0.7 ps at FF on the pair of 2dbc0d1 is thin, and the
-rebuilt pair must be timed flat again before hand-off.
+The flat hold margin at FF, +0.7 ps on the earlier pair, is +9.9 ps on the
+rebuilt pair (``make checks``, build of 88cb489).
 
 13. Hand-off views
 ==================

@@ -860,6 +860,11 @@ Offset from the registers                        -13.0 ps            -3.2 ps
 Offset from the registers driving SRAM inputs    -22.7 ps            -10.0 ps
 ===============================================  ==================  ==================
 
+On the rebuilt pair the flat clock report (``make clock-report``, build of
+88cb489) reads each partition's SRAM group 25.1 ps ahead of its registers at
+SS and 12.9 ps at FF, from the top's ``clk_core`` pin with the top's
+derates; the four copies stand within 1.7 ps of each other.
+
 Hold at the SRAM inputs is therefore closed by the flow's hold repair, as at
 every other endpoint, and its buffers count toward the 10% hold-buffer
 limit. Section 12.5 gives the slacks and the buffer count.
@@ -1313,8 +1318,9 @@ a cancel pass of 1,780 cycles against 1,849.
 The figures measured so far are listed below with the run that made them.
 Placed figures are at SS in ``func`` mode, with ideal clocks and placement
 parasitics. The bench figures come from ``signoff run --only bench`` on commit
-81aeb07, in which all twelve bench runs passed on the RTL. A figure marked
-"being measured" had its run going at that commit and has no result here.
+81aeb07, in which all twelve bench runs passed on the RTL. "Build of
+88cb489" is the rebuilt pair: the partition of flow 66f950c and the top of
+flow c4c53a0.
 
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Figure                           | Planned            | Run                        | Result                       |
@@ -1357,22 +1363,31 @@ parasitics. The bench figures come from ``signoff run --only bench`` on commit
 | parasitics, partition, both      |                    | 16065c4                    | ps (SIGNOFF PASS)            |
 | modes, SS and FF                 |                    |                            |                              |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Timing with extracted            | no violation       | top sign-off and make      | being measured at 16065c4    |
-| parasitics, top and flat         |                    | checks on the rebuilt pair |                              |
+| Timing with extracted            | no violation       | top sign-off and make      | top setup +6.8 ps SS, hold   |
+| parasitics, top and flat         |                    | checks (flat timing), build| +10.5 ps FF (SIGNOFF OPEN,   |
+|                                  |                    | of 88cb489                 | open only mutants); flat     |
+|                                  |                    |                            | setup +6.8 ps SS, hold +9.9  |
+|                                  |                    |                            | ps FF in ``func``            |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Insertion and skew per instance  | 480 ps, 100 ps     | flat clock report (make    | being measured on the        |
-| and SRAM group                   |                    | clock-report)              | rebuilt pair                 |
+| Insertion and skew per instance  | 480 ps, 100 ps     | flat clock report (make    | latest register 549.7 ps SS, |
+| and SRAM group                   |                    | clock-report), build of    | 366.4 ps FF; skew 81.6 ps    |
+|                                  |                    | 88cb489                    | SS, 47.4 ps FF; SRAM groups  |
+|                                  |                    |                            | 25.1 ps (SS) and 12.9 ps     |
+|                                  |                    |                            | (FF) ahead of their          |
+|                                  |                    |                            | partition's registers;       |
+|                                  |                    |                            | copies within 1.7 ps         |
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | SRAM hold at FF, hold-buffer     | under 10%          | partition sign-off and     | hold met at FF; hold buffers |
 | area                             |                    | make check-targets,        | 1.77% of the partition cell  |
 |                                  |                    | 16065c4                    | area                         |
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Static IR drop, partition, top   | 0.2%, 2.5%         | partition sign-off,        | partition 0.35% VDD, 0.40%   |
-|                                  |                    | 16065c4                    | VSS; top being measured      |
+|                                  |                    | 16065c4; top sign-off,     | VSS; top 1.28% VDD, 1.05%    |
+|                                  |                    | build of 88cb489           | VSS                          |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Power                            | 100 to 130 mW      | partition sign-off,        | 65.4 mW a partition; the top |
-|                                  |                    | workload activity, TT      | (run 4 of the earlier pair)  |
-|                                  |                    |                            | read 275.7 mW                |
+| Power                            | 100 to 130 mW      | partition and top          | 65.4 mW a partition; the     |
+|                                  |                    | sign-off, workload         | block 276.0 mW (build of     |
+|                                  |                    | activity, TT               | 88cb489)                     |
 +----------------------------------+--------------------+----------------------------+------------------------------+
 
 Every figure that rests on the SRAM's typical-only timing view, the SRAM read
