@@ -24,17 +24,66 @@ are those of c4c53a0, and the RTL is that of 691beef.
 2. Verdicts
 ===========
 
-@VERDICTS@
+Each level's whole ``signoff run`` and its ``signoff run --release`` (the
+release bars, where an open item fails) read as listed below. The
+``--release`` runs wrote to folders of their own (``--out``), on the same
+build.
+
+=================  ==========================================  ==========================================
+Level              ``signoff run``                             ``signoff run --release``
+=================  ==========================================  ==========================================
+``rsic_antenna``   SIGNOFF PASS, 29 passed (e4cef57)           SIGNOFF PASS, 29 passed
+``calamine_rsic``  SIGNOFF OPEN, 28 passed; open: mutants      SIGNOFF FAIL, 29 passed; failed: mutants
+                   (build of 88cb489, ``--record``)            (25 of 30 caught, 26 needed)
+=================  ==========================================  ==========================================
+
+The top's ``--release`` run fails on the one item that its whole run lists
+as open; every other check of both levels passes at the release bars.
 
 3. Open items
 =============
 
-@OPEN@
+Both levels have one list of open items, ``tb/pending``, which holds one row:
+
+- ``calamine_rsic:mutants:all``: the top's benches catch 25 of 30 mutants of
+  the ``all`` draw, and 26 are needed. Four of the five survivors change
+  nothing that the specification defines at the ports; the fifth
+  (``rsic_gold_init.sv:285``) is equivalent. Three attempts found no better
+  test: a cycle-by-cycle comparison of every output, mutated against
+  unmutated netlist, over the twelve bench runs and 40 random sequences; bench
+  checks of the partition clock gating and of the engine valid
+  (Calamine-RSIC Specification, sections 7.2 and 3.3), which need probes
+  inside the design that signoff's design check refuses; and signoff's own
+  equivalence proofs, which do not finish at this size. The survivors are
+  listed in the Calamine-RSIC Integration Notes, section 12.
+
+The release run (section 5) is open as well.
 
 4. Figures
 ==========
 
-@FIGURES@
+The figures below come from the build of 88cb489. The whole sign-off runs
+are rows 27 (partition, at e4cef57) and 30 (top) of the run table in
+``runs/index.rst``; the own checks are ``make checks`` on the same build.
+
+==================================  ==================  ==========================================
+Figure                              Limit               Measured
+==================================  ==================  ==========================================
+Setup, partition / top / flat       0                   +7.9 / +6.8 / +6.8 ps at SS
+Hold, partition / top / flat        0                   +8.6 / +10.5 / +9.9 ps (FF)
+Flat insertion and skew, SS         595 ps, 100 ps      549.7 ps, 81.6 ps
+Flat insertion and skew, FF         595 ps, 100 ps      366.4 ps, 47.4 ps
+Clock-pin slew at TT                60 ps               28.3 ps partition, 47.8 ps top
+Port skew                           50 ps               42.5 ps partition, 8.2 ps top
+IR drop, partition / top            0.5% / 2.5%         0.40% / 1.28% (worst rail)
+DRC, LVS, routing                   clean               clean at both levels
+Power, workload, TT                 --                  65.4 mW a partition, 276.0 mW the block
+Outline, partition / die            30,700 / 140,500    30,382 / 139,382 um²
+Mutants all / control, partition    85% / 70%           93.3% / 90%
+Mutants all / control, top          85% / 70%           83.3% (open) / 80%
+Line / branch coverage, top         90%                 99.7% / 98.6%
+Slot window, pass, handoff          71,000 / 2,000 / 8  59,369 / 1,791 / 6 cycles
+==================================  ==================  ==========================================
 
 5. The release run
 ==================
@@ -43,8 +92,8 @@ are those of c4c53a0, and the RTL is that of 691beef.
 runs the partition's whole sign-off beside the top's flow, then the top's
 whole sign-off beside the project's own checks (``make checks``), and ends
 with ``make handoff``. Its times go to ``build/signoff/times.txt``. From the
-stage times measured on the build of this note, it takes about @HOURS@ on
-this machine (section 4). It has not been run from a clean checkout; until
+stage times measured on the build of this note, it takes about 4 h 40 min on
+this machine (Run record: stage times of ``make signoff``). It has not been run from a clean checkout; until
 it has, the figures above are those of the stage-by-stage build, which ran
 the same scripts in the same order.
 

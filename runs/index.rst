@@ -119,3 +119,4 @@ Records:
 - Run record: partition ECO.
 - Run record: partition rebuild at the 54% outline.
 - Run record: top rebuild at the 54% outline.
+- Run record: stage times of ``make signoff``.

@@ -14,80 +14,84 @@ copies of the hardened antenna partition `rsic_antenna`, each with four
 
 The picture is the routed top after its ECO (692.9 by 201.2 um), drawn from
 its final DEF by `scripts/layout_picture.py` (Run record: top rebuild at the
-54% outline).
+54% outline, section 5).
+
+## Release 1.0 and sign-off
+
+**The block is not signed off.** The antenna partition is: its whole
+`signoff run` reads SIGNOFF PASS (29 passed). The top's whole run reads
+SIGNOFF OPEN: 28 passed, and the one open item is its mutant draw, 25 of 30
+caught with 26 needed, listed in `tb/pending` with three attempts (section
+"Open" below). The release run, one `make signoff` from a clean checkout of
+the release commit, has not been made; the figures here come from the
+stage-by-stage build of commit 88cb489, which ran the same scripts in the
+same order. The release note (Calamine-RSIC Release Note 1.0) gives the
+verdicts of `signoff run --release` for each level.
 
 ## Targets and results
 
-Both levels were rebuilt at the outline that 54% partition utilization gives
-(partition 319.68 by 95.04 um, die 692.9 by 201.2 um). The antenna partition
-is signed off: its whole `signoff run` on the rebuilt partition reads
-SIGNOFF PASS (28 passed). The top's whole run on the rebuilt top is in
-progress at this commit; its mutant check is known to stay open (25 of 30,
-listed in `tb/pending`), so the top and the block are not signed off. Figures
-name their run; runs are listed in `runs/`.
+Figures name their run; runs are listed in `runs/index.rst`. "Build of
+88cb489" is the partition of flow 66f950c (unchanged since) and the top of
+flow c4c53a0, with the RTL of 691beef.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Slot window, workload | 71,000 cycles | 59,369 | partition sign-off of the rebuild, 16065c4 |
+| Slot window, workload | 71,000 cycles | 59,369 | top sign-off, build of 88cb489 |
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
-| Line and branch coverage | 90% | 99.5% / 98.0% | same |
-| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% | same |
-| Mutants, all, top | 85% | 83.3% (25 of 30, listed) | `signoff run --only mutants`, 691beef |
-| Partition cells, synthesized | 162,000 (sign-off bar) | 80,905 | partition sign-off of the rebuild |
-| Partition setup / hold, extracted | 0 | +7.9 ps SS / +8.6 ps | same |
-| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 42.5 ps, 28.3 ps | same |
-| Partition IR drop | 0.5% | 0.35% VDD / 0.40% VSS | same |
-| Partition DRC, LVS, routing | clean | 0 (258 rules), pass, 0 violations | same |
-| Partition power, workload | (estimate 100 to 130 mW block) | 65.4 mW at TT | same |
-| Partition outline | 30,700 um² | 30,382 um² | same |
+| Line and branch coverage | 90% | 99.7% / 98.6% (top), 99.5% / 98.0% (partition) | top and partition sign-off |
+| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% | partition sign-off, e4cef57 |
+| Mutants, all / control, top | 85% / 70% | **83.3%** (25 of 30, listed) / 80% | top sign-off, build of 88cb489 |
+| Partition cells, synthesized | 162,000 (sign-off bar) | 80,905 | partition sign-off, e4cef57 |
+| Top cells, synthesized | 60,000 (sign-off bar) | 28,061 | top sign-off, build of 88cb489 |
+| Partition setup / hold, extracted | 0 | +7.9 ps SS / +8.6 ps | partition sign-off, e4cef57 |
+| Top setup / hold, extracted | 0 | +6.8 ps SS / +10.5 ps FF | top sign-off, build of 88cb489 |
+| Flat setup / hold, `func` | 0 | +6.8 ps SS / +9.9 ps FF | `make checks` (flat timing), build of 88cb489 |
+| Flat insertion / skew | 595 ps / 100 ps | 549.7 / 81.6 ps SS, 366.4 / 47.4 ps FF | `make checks` (flat clock report), same |
+| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 42.5 ps, 28.3 ps | partition sign-off, e4cef57 |
+| Top port skew, clock-pin slew at TT | 50 ps (`clk_core`), 60 ps | 8.2 ps, 47.8 ps | top sign-off, build of 88cb489 |
+| IR drop, partition / top | 0.5% / 2.5% | 0.40% / 1.28% (worst rail) | both sign-offs |
+| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs |
+| Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs |
+| Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs |
 | Partition utilization | 54% +- 1 | 53.94% | `make check-targets`, 16065c4 |
-| Top setup / hold, flow's extraction | 0 | +41.9 ps SS / +10.5 ps FF | top ECO of the rebuild, 16065c4 |
-| Top die | 140,500 um² | 139,383 um² | top floorplan of the rebuild |
-| SLVT share, hold-buffer area | 32%, 10% | 17.7%, 1.77% (partition) | `make check-targets`, 16065c4 |
-| Channels between partitions | 10 um | 8.64 um | same |
+| SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.62%; partition 17.7%, 1.77%) | `make check-targets`, build of 88cb489 |
 
 ## Status
 
 Closed:
 
-- The antenna partition, rebuilt at 319.68 by 95.04 um: routed clean, its
-  ECO closed by threshold-flavour swaps with every wire kept (Run record:
-  partition rebuild at the 54% outline), and SIGNOFF PASS.
-- The top rebuilt on that partition, with its reset synchronizers in the
-  spine: routed clean, its ECO closed by swaps (Run record: top rebuild at
-  the 54% outline).
-- `make signoff` runs the partition's sign-off beside the top's flow and the
-  own checks beside the top's sign-off, then `make handoff`, which writes
-  both levels' views and the flat clock report into `build/handoff`.
-- The reset simulation checks the control outputs that the interface names
-  and passes on the netlists of the earlier pair; the hold-buffer census
-  counts hold buffers at every hierarchy level.
+- The antenna partition at 319.68 by 95.04 um: routed clean, its ECO closed
+  by threshold-flavour swaps with every wire kept, SIGNOFF PASS (Run record:
+  partition rebuild at the 54% outline).
+- The top on that partition: the clk_reg tree's leaf buffers stand at their
+  registers, no scan chain ends on a synchronizer's first stage, and the ECO
+  keeps the router's patch wires (Run record: top rebuild at the 54%
+  outline, sections 6 to 9). Every check of its whole sign-off passes but
+  mutants.
+- `make checks` on the final pair: reset simulation of RTL and netlists,
+  scan flush of all 37 chains, flat timing in both modes at SS and FF, the
+  flat clock report, the utilization, SLVT, hold-buffer and channel
+  targets, and the feed points: `make -k checks` passed whole (94 minutes,
+  beside the top's sign-off).
+- `make handoff` writes both levels' views and the flat clock report into
+  `build/handoff` with a manifest; `make port-budgets` writes the port-budget
+  and beam-handoff tables of the integration notes from the final pair.
 - CI runs the function checks of both levels beside the flow through
-  placement.
+  placement; the last landing's CI passed in 1,734 s (29 minutes), over the
+  20-minute aim and within the 180-minute bound.
 
 Open:
 
-- The top's whole sign-off on the rebuilt top had not ended at this commit.
-  Its first 22 checks gave two misses, now listed in `tb/pending`: scan
-  chain 33 ends on the first stage of the register port's request
-  synchronizer (crossings), and 67 clk_reg clock pins are over the 60 ps
-  slew limit at TT (worst 168.7 ps). Slack, electrical, bench, gatesim,
-  equivalence and power passed. Both misses need the top rebuilt from its
-  placement.
-- `make checks` on the rebuilt pair: the reset simulation (RTL and
-  netlists) and the partition's scan flush pass; the top's scan flush, the
-  flat timing and the flat clock report had not ended at this commit.
 - Mutants at the top: 25 of 30 (listed in `tb/pending`, with the three
-  attempts). The partition clock-gating and engine-valid rules
-  (Calamine-RSIC Specification, sections 7.2 and 3.3) have no check in the
-  bench, because signoff's design check refuses probes inside the design.
-- The routed top of these figures was built before the clock stage stopped
-  naming a clk_reg repeater with escape backslashes; its ECO renamed the
-  repeater (Run record: top rebuild at the 54% outline). The clock stage is
-  corrected at the commit after 51fdda5, so `make` rebuilds the top from its
-  clock stage, and the rebuilt top has not been run with it.
-- No `make signoff` from a clean checkout has been timed yet; this rebuild
-  ran its stages by hand in the same order.
+  attempts). The five survivors change no output at the ports in any bench
+  run or in 40 random sequences. The partition clock-gating and engine-valid
+  rules (Calamine-RSIC Specification, sections 7.2 and 3.3) have no check in
+  the bench, because signoff's design check refuses probes inside the
+  design. The top, and so the block, cannot read SIGNOFF PASS until a
+  better test catches one more.
+- The release run: no `make signoff` from a clean checkout has been timed.
+  From the stage times of this build it takes about 4 h 40 min
+  (Run record: stage times of `make signoff`).
 
 ## Using the repository
 
@@ -104,9 +108,11 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make pictures` | Floorplan pictures from the placed databases |
 | `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic`, `make views-calamine_rsic` | The partition's ECO, the flow to GDS, and the hand-off views of each level (LEF and a Liberty view for each corner, each written in a session of its own) |
 | `make checks` | The project's own checks of the routed design |
-| `make signoff` | Both levels to GDS, both whole `signoff run`s and `make checks`, then `make handoff` |
+| `make signoff` | Both levels to GDS, both whole `signoff run`s and the own checks (simulations beside flat analyses), then `make handoff`; times in `build/signoff/times.txt` |
 | `make handoff` | The views of both levels and the flat clock report in `build/handoff`, with a manifest |
 | `make port-budgets` | The port-budget tables of the integration notes, timed flat on the routed pair |
 
 Documents are in `doc/`: the specification, the interface, the register map,
-the design review and the integration notes. Run records are in `runs/`.
+the design review, the integration notes and the release note. Run records
+are in `runs/`, with the run table in `runs/index.rst` and the recorded
+sign-off figures in `runs/signoff.csv`.
