@@ -334,8 +334,18 @@ signoff-flow: gds-$(TOP) views-$(TOP)
 signoff-top:
 	status=0; signoff run signoff/$(TOP).toml -j 10 || status=$$?; echo $$status > $(SIGNOFF_LOG)/top.status
 
+# The simulations (reset and scan flush) run beside the flat analyses (clock
+# report, flat timing, targets, feed points); each group runs in order, since
+# the RTL and netlist reset simulations share a scratch folder.
 signoff-checks:
-	status=0; $(MAKE) -k checks || status=$$?; echo $$status > $(SIGNOFF_LOG)/checks.status
+	status=0; $(MAKE) -k -j 2 checks-simulation checks-analysis || status=$$?; echo $$status > $(SIGNOFF_LOG)/checks.status
+
+.PHONY: checks-simulation checks-analysis
+checks-simulation:
+	$(MAKE) -j 1 -k reset-xcheck reset-xcheck-netlist scan-flush
+
+checks-analysis:
+	$(MAKE) -j 1 -k clock-report flat-timing check-targets bumps-check
 
 # Floorplan pictures of the placed levels, for the run records
 PICTURE_LEFS := $(foreach flavour,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \

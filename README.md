@@ -53,7 +53,7 @@ flow c4c53a0, with the RTL of 691beef.
 | DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs |
 | Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs |
 | Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs |
-| Partition utilization | 54% +- 1 | 53.94% | `make check-targets`, 16065c4 |
+| Partition utilization, channels | 54% +- 1, 10 um | 53.94%, 8.64 um | `make check-targets`, build of 88cb489 |
 | SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.62%; partition 17.7%, 1.77%) | `make check-targets`, build of 88cb489 |
 
 ## Status
