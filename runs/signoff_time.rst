@@ -52,7 +52,7 @@ Top ``signoff run -j 10``          58 min     beside ``make -k checks`` (row 30)
 ``make -k checks``                 94 min     one check after another, beside the top's
                                               sign-off, the port budgets and two
                                               ``--release`` runs
-``make signoff-checks``             43 min     the two groups side by side, beside the
+``make signoff-checks``            43 min     the two groups side by side, beside the
                                               top's ``--release`` run; the clock report
                                               was not run again (its stamp held)
 ``make handoff``                   8 min      the clock report already built
