@@ -112,10 +112,10 @@ M9       None                                                Straps at 21.6 um, 
 =======  ==================================================  ==================================================
 
 No chip wire may cross the block on any layer, and the chip's supply reaches
-it only on M9. The top's LEF of the rebuilt pair obstructs M1 to M9 from
-x 0 to 691.2 um, the east edge of the core, which leaves the east margin of
-1.728 um unobstructed. The chip must keep out of the whole outline all the
-same. The core is inset from the die edge by 1.728 um east and west and
+it only on M9. The top's LEF obstructs M1 to M9 over the whole outline,
+692.928 by 201.15 um: the abstract writer stopped its obstructions at the
+core's east edge (x 691.2 um), and the views stage widens them to the die
+(commit 17f6688). The core is inset from the die edge by 1.728 um east and west and
 1.08 um south and north, so no supply rail of the block lies on its edge.
 
 Inside the block every partition has a placement halo of 1.08 um, in which
