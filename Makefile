@@ -117,7 +117,8 @@ $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs
 $(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/$(ROUTED_$(1)).odb $(FLOW_LIB) $(ROUTE_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl flow/sdc/$(1).func.sdc $(4) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
+# One session writes the database, the netlist, the DEF, the SDC and the SPEF.
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.inputs
 	@echo "$(1): final"
 	@LEVEL=$(1) ROUTED=$(ROUTED_$(1)) BUILD_DIR=$(BUILD)/$(1) $(TIME) -o $(BUILD)/$(1)/logs/9_final.time \
 		openroad -no_init -no_splash -exit flow/lib/final.tcl > $(BUILD)/$(1)/logs/9_final.log 2>&1 \
