@@ -77,7 +77,7 @@ Closed:
   `build/handoff` with a manifest; `make port-budgets` writes the port-budget
   and beam-handoff tables of the integration notes from the final pair.
 - CI runs the function checks of both levels beside the flow through
-  placement; the last landing's CI passed in 1,734 s (29 minutes), over the
+  placement; the CI of commit d764680 passed in 1,369 s (23 minutes), over the
   20-minute aim and within the 180-minute bound.
 
 Open:
