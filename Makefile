@@ -312,7 +312,7 @@ checks: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing ch
 # comes after the partition's because its levels check reads that verdict.
 # Each part leaves its exit status, so that one miss stops none of the
 # others, and the times of the phases go to signoff/times.txt.
-.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-flow bumps bumps-check
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-flow signoff-verdicts bumps bumps-check
 SIGNOFF_LOG := $(BUILD)/signoff
 
 signoff:
@@ -324,6 +324,7 @@ signoff:
 	@date -u +"%F %T top signed, own checks done" >> $(SIGNOFF_LOG)/times.txt
 	$(MAKE) handoff || echo 1 > $(SIGNOFF_LOG)/handoff.status
 	@date -u +"%F %T hand-off done" >> $(SIGNOFF_LOG)/times.txt
+	@status=0; $(MAKE) --no-print-directory signoff-verdicts || status=$$?; echo $$status > $(SIGNOFF_LOG)/verdicts.status
 	@grep -H . $(SIGNOFF_LOG)/*.status
 	@! grep -qv '^0$$' $(SIGNOFF_LOG)/*.status
 
@@ -334,6 +335,16 @@ signoff-flow: gds-$(TOP) views-$(TOP)
 
 signoff-top:
 	status=0; signoff run signoff/$(TOP).toml -j 10 || status=$$?; echo $$status > $(SIGNOFF_LOG)/top.status
+
+# signoff's exit status is 0 for SIGNOFF OPEN as well as for PASS, so make
+# signoff reads each level's verdict from its report and succeeds only when
+# both read PASS. A missing or unreadable report fails.
+signoff-verdicts:
+	@status=0; for level in $(LEVELS); do \
+		verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			$(SIGNOFF_LOG)/$$level/report.json) || { echo "$$level: no readable sign-off report"; exit 1; }; \
+		echo "$$level: SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || status=1; \
+	done; exit $$status
 
 # The simulations (reset and scan flush) run beside the flat analyses (clock
 # report, flat timing, targets, feed points); each group runs in order, since
