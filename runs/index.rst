@@ -48,6 +48,8 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 28  2026-12-25 calamine_rsic signoff run        --        --         --     --       --    --           e4cef57 [22]
 29  2026-12-25 calamine_rsic ECO, final         +6.8      0.0        +10.5  0        0     5,001        c4c53a0 [23]
 30  2026-12-25 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        88cb489 [24]
+31  2026-12-25 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       bda88c7 [25]
+32  2026-12-25 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        bda88c7 [26]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -106,6 +108,13 @@ stage and after, the ECO reading the routing stage's SPEF. [24] SIGNOFF
 OPEN, 28 passed, open only mutants (25 of 30); ``--record``. Clock-pin slew
 47.8 ps at TT, port skew 8.2 ps (``clk_core``) and 14.5 ps (``clk_reg``),
 IR 1.28% VDD and 1.05% VSS, DRC 0, LVS pass, 276.0 mW at TT.
+[25] The release run: ``make signoff`` from a clean checkout of bda88c7
+(Run record: release run), whose flow gave databases byte for byte those
+of rows 21 and 29; the partition's whole sign-off beside the top's flow:
+SIGNOFF PASS, 28 passed (lock not applicable in the clone). [26] The top's
+whole sign-off of the release run, beside the own checks: SIGNOFF OPEN, 28
+passed, open only mutants (25 of 30); its record check passed. The own
+checks and ``make handoff`` passed; the run took 4 h 17 min.
 
 Records:
 
@@ -120,3 +129,4 @@ Records:
 - Run record: partition rebuild at the 54% outline.
 - Run record: top rebuild at the 54% outline.
 - Run record: stage times of ``make signoff``.
+- Run record: release run (``make signoff``, bda88c7).

@@ -11,8 +11,9 @@ Run record: stage times of ``make signoff``
 ==========
 
 ``make signoff`` from a clean checkout must fit in one working session with
-margin, about five hours on this machine. It has not yet been run from a
-clean checkout. This record gives the time of each stage as measured on the
+margin, about five hours on this machine. When this record was written it
+had not yet been run from a clean checkout (section 4 gives the measured
+time). This record gives the time of each stage as measured on the
 build of 88cb489, whose stages ran by hand in the order that ``make
 signoff`` runs them, and the estimate that they add up to.
 
@@ -79,3 +80,14 @@ Top ``signoff run -j 10``          58 min     beside ``make -k checks`` (row 30)
 The sum is about 4 h 40 min, under the five hours, with little margin. The
 first ``make signoff`` from a clean checkout gives the measured figure in
 ``build/signoff/times.txt``.
+
+4. Measured
+===========
+
+The release run, ``make signoff`` from a clean checkout of bda88c7, took
+4 h 17 min 14 s (Run record: release run): phase 1 3 h 12 min, phase 2
+58 min 35 s, phase 3 6 min 27 s. The estimate above was 23 minutes long:
+the partition's detailed route took 72 min against 79, its placement and
+clock tree 17 min against 20, its sign-off 43 min against 47, and the own
+checks 51 min against about 55; its global route took longer (1,035 s
+against 895).
