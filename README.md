@@ -19,42 +19,47 @@ its final DEF by `scripts/layout_picture.py` (Run record: top rebuild at the
 ## Release 1.0 and sign-off
 
 **The block is not signed off.** The antenna partition is: its whole
-`signoff run` reads SIGNOFF PASS (29 passed). The top's whole run reads
+`signoff run` reads SIGNOFF PASS (28 passed in the release run, whose
+clone holds no copy of the locked limits, so that its lock check is not
+applicable; `signoff run --only lock` in the working checkout passes at both
+levels). The top's whole run reads
 SIGNOFF OPEN: 28 passed, and the one open item is its mutant draw, 25 of 30
 caught with 26 needed, listed in `tb/pending` with three attempts (section
-"Open" below). The release run, one `make signoff` from a clean checkout of
-the release commit, has not been made; the figures here come from the
-stage-by-stage build of commit 88cb489, which ran the same scripts in the
-same order. The release note (Calamine-RSIC Release Note 1.0) gives the
-verdicts of `signoff run --release` for each level.
+"Open" below). The figures here are those of the release run: one `make
+signoff` from a clean checkout of commit bda88c7, which took 4 h 17 min
+(Run record: release run). Its databases are byte for byte those of the
+earlier stage-by-stage build of 88cb489. The release note (Calamine-RSIC
+Release Note 1.0) gives the verdicts of `signoff run --release` for each
+level.
 
 ## Targets and results
 
-Figures name their run; runs are listed in `runs/index.rst`. "Build of
-88cb489" is the partition of flow 66f950c (unchanged since) and the top of
-flow c4c53a0, with the RTL of 691beef.
+Figures name their run; runs are listed in `runs/index.rst`. "Release run"
+is `make signoff` from a clean checkout of bda88c7 (rows 31 and 32 of the
+run table): both levels' whole sign-off runs and `make checks` from that
+one run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Slot window, workload | 71,000 cycles | 59,369 | top sign-off, build of 88cb489 |
+| Slot window, workload | 71,000 cycles | 59,369 | top sign-off, release run |
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
-| Line and branch coverage | 90% | 99.7% / 98.6% (top), 99.5% / 98.0% (partition) | top and partition sign-off |
-| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% | partition sign-off, e4cef57 |
-| Mutants, all / control, top | 85% / 70% | **83.3%** (25 of 30, listed) / 80% | top sign-off, build of 88cb489 |
-| Partition cells, synthesized | 162,000 (sign-off bar) | 80,905 | partition sign-off, e4cef57 |
-| Top cells, synthesized | 60,000 (sign-off bar) | 28,061 | top sign-off, build of 88cb489 |
-| Partition setup / hold, extracted | 0 | +7.9 ps SS / +8.6 ps | partition sign-off, e4cef57 |
-| Top setup / hold, extracted | 0 | +6.8 ps SS / +10.5 ps FF | top sign-off, build of 88cb489 |
-| Flat setup / hold, `func` | 0 | +6.8 ps SS / +9.9 ps FF | `make checks` (flat timing), build of 88cb489 |
+| Line and branch coverage | 90% | 99.7% / 98.6% (top), 99.5% / 98.0% (partition) | top and partition sign-off, release run |
+| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% | partition sign-off, release run |
+| Mutants, all / control, top | 85% / 70% | **83.3%** (25 of 30, listed) / 80% | top sign-off, release run |
+| Partition cells, synthesized | 162,000 (sign-off bar) | 80,905 | partition sign-off, release run |
+| Top cells, synthesized | 60,000 (sign-off bar) | 28,061 | top sign-off, release run |
+| Partition setup / hold, extracted | 0 | +7.9 ps SS / +8.6 ps | partition sign-off, release run |
+| Top setup / hold, extracted | 0 | +6.8 ps SS / +10.5 ps FF | top sign-off, release run |
+| Flat setup / hold, `func` | 0 | +6.8 ps SS / +9.9 ps FF | `make checks` (flat timing), release run |
 | Flat insertion / skew | 595 ps / 100 ps | 549.7 / 81.6 ps SS, 366.4 / 47.4 ps FF | `make checks` (flat clock report), same |
-| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 42.5 ps, 28.3 ps | partition sign-off, e4cef57 |
-| Top port skew, clock-pin slew at TT | 50 ps (`clk_core`), 60 ps | 8.2 ps, 47.8 ps | top sign-off, build of 88cb489 |
-| IR drop, partition / top | 0.5% / 2.5% | 0.40% / 1.28% (worst rail) | both sign-offs |
-| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs |
-| Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs |
-| Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs |
-| Partition utilization, channels | 54% +- 1, 10 um | 53.94%, 8.64 um | `make check-targets`, build of 88cb489 |
-| SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.62%; partition 17.7%, 1.77%) | `make check-targets`, build of 88cb489 |
+| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 42.5 ps, 28.3 ps | partition sign-off, release run |
+| Top port skew, clock-pin slew at TT | 50 ps (`clk_core`), 60 ps | 8.2 ps, 47.8 ps | top sign-off, release run |
+| IR drop, partition / top | 0.5% / 2.5% | 0.40% / 1.28% (worst rail) | both sign-offs, release run |
+| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs, release run |
+| Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs, release run |
+| Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs, release run |
+| Partition utilization, channels | 54% +- 1, 10 um | 53.94%, 8.64 um | `make check-targets`, release run |
+| SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.62%; partition 17.7%, 1.77%) | `make check-targets`, release run |
 
 ## Status
 
@@ -71,11 +76,17 @@ Closed:
 - `make checks` on the final pair: reset simulation of RTL and netlists,
   scan flush of all 37 chains, flat timing in both modes at SS and FF, the
   flat clock report, the utilization, SLVT, hold-buffer and channel
-  targets, and the feed points: `make -k checks` passed whole (94 minutes,
+  targets, and the feed points: all passed in the release run (51 minutes,
   beside the top's sign-off).
 - `make handoff` writes both levels' views and the flat clock report into
-  `build/handoff` with a manifest; `make port-budgets` writes the port-budget
-  and beam-handoff tables of the integration notes from the final pair.
+  `build/handoff` with a manifest (28 files; passed in the release run, 6.5
+  minutes); `make port-budgets` writes the port-budget and beam-handoff
+  tables of the integration notes from the final pair.
+- The release run: `make signoff` from a clean checkout of bda88c7 took
+  4 h 17 min 14 s on this machine (Run record: release run). Since 8d9cd1a
+  `make signoff` fails unless both levels read SIGNOFF PASS (`signoff`
+  itself exits 0 on OPEN); at the release commit it read only exit
+  statuses, and so ended with status 0 with the top OPEN.
 - CI runs the function checks of both levels beside the flow through
   placement; the CI of commit d764680 passed in 1,369 s (23 minutes), over the
   20-minute aim and within the 180-minute bound.
@@ -89,9 +100,6 @@ Open:
   the bench, because signoff's design check refuses probes inside the
   design. The top, and so the block, cannot read SIGNOFF PASS until a
   better test catches one more.
-- The release run: no `make signoff` from a clean checkout has been timed.
-  From the stage times of this build it takes about 4 h 40 min
-  (Run record: stage times of `make signoff`).
 
 ## Using the repository
 
@@ -108,7 +116,7 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make pictures` | Floorplan pictures from the placed databases |
 | `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic`, `make views-calamine_rsic` | The partition's ECO, the flow to GDS, and the hand-off views of each level (LEF and a Liberty view for each corner, each written in a session of its own) |
 | `make checks` | The project's own checks of the routed design |
-| `make signoff` | Both levels to GDS, both whole `signoff run`s and the own checks (simulations beside flat analyses), then `make handoff`; times in `build/signoff/times.txt` |
+| `make signoff` | Both levels to GDS, both whole `signoff run`s and the own checks (simulations beside flat analyses), then `make handoff`; times in `build/signoff/times.txt`; fails unless every part passed and both levels read SIGNOFF PASS |
 | `make handoff` | The views of both levels and the flat clock report in `build/handoff`, with a manifest |
 | `make port-budgets` | The port-budget tables of the integration notes, timed flat on the routed pair |
 
