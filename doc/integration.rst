@@ -20,7 +20,9 @@ partition at the 54% outline (flow of 66f950c, after its ECO) and the top
 on its views (flow of c4c53a0, after its ECO), unless a row names another
 run. The earlier pair, the top of 2dbc0d1 on the partition of 02e75bc, had
 a wider partition; the rebuild changed the outline and the pin positions but
-not the pin order, layers, clocks, budgets or protocols.
+not the pin order, layers, clocks, budgets or protocols. The release run,
+``make signoff`` from a clean checkout of bda88c7 (Run record: release run),
+built the same databases byte for byte and gave the same figures.
 
 2. Outline and pins
 ===================

@@ -13,13 +13,15 @@ integration reads the Calamine-RSIC Integration Notes.
 **The block is not signed off.** The antenna partition is: its whole
 ``signoff run`` reads SIGNOFF PASS. The top level is not: its mutant check
 stays open (section 3), and with an open item neither the top's whole run
-nor its ``--release`` run can pass. The release run, one ``make signoff``
-from a clean checkout of the release commit, has not been made yet
-(section 5).
+nor its ``--release`` run can pass.
 
-The figures of this note come from the build of commit 88cb489: the
-partition's flow scripts are those of 66f950c (unchanged since), the top's
-are those of c4c53a0, and the RTL is that of 691beef.
+The release commit is bda88c7. The figures of this note come from its
+release run, one ``make signoff`` from a clean checkout of that commit
+(section 5; Run record: release run). Its databases are byte for byte those
+of the earlier stage-by-stage build of commit 88cb489, whose partition flow
+scripts are those of 66f950c, top flow scripts those of c4c53a0, and RTL
+that of 691beef; later commits change documents and ``make signoff``'s
+verdict gate only.
 
 2. Verdicts
 ===========
@@ -57,14 +59,14 @@ Both levels have one list of open items, ``tb/pending``, which holds one row:
   equivalence proofs, which do not finish at this size. The survivors are
   listed in the Calamine-RSIC Integration Notes, section 12.
 
-The release run (section 5) is open as well.
 
 4. Figures
 ==========
 
-The figures below come from the build of 88cb489. The whole sign-off runs
-are rows 27 (partition, at e4cef57) and 30 (top) of the run table in
-``runs/index.rst``; the own checks are ``make checks`` on the same build.
+The figures below come from the release run of bda88c7: its whole
+sign-off runs are rows 31 (partition) and 32 (top) of the run table in
+``runs/index.rst``, and the own checks are those of the same ``make
+signoff``.
 
 ==================================  ==================  ==========================================
 Figure                              Limit               Measured
@@ -91,11 +93,17 @@ Slot window, pass, handoff          71,000 / 2,000 / 8  59,369 / 1,791 / 6 cycle
 ``make signoff`` from a clean checkout builds both levels from the RTL,
 runs the partition's whole sign-off beside the top's flow, then the top's
 whole sign-off beside the project's own checks (``make checks``), and ends
-with ``make handoff``. Its times go to ``build/signoff/times.txt``. From the
-stage times measured on the build of this note, it takes about 4 h 40 min on
-this machine (Run record: stage times of ``make signoff``). It has not been run from a clean checkout; until
-it has, the figures above are those of the stage-by-stage build, which ran
-the same scripts in the same order.
+with ``make handoff``. Its times go to ``build/signoff/times.txt``.
+
+The release run, from a clean checkout of bda88c7 on this machine (15
+cores), took 4 h 17 min 14 s: 3 h 12 min for the partition to its abstract
+and its sign-off beside the top's flow, 58 min 35 s for the top's sign-off
+beside the own checks, and 6 min 27 s for ``make handoff`` (Run record:
+release run). The partition read SIGNOFF PASS, the top SIGNOFF OPEN on its
+mutants alone, and the own checks and the hand-off passed. At bda88c7
+``make signoff`` read only exit statuses, so it ended with status 0 with
+the top OPEN; from 8d9cd1a on it fails unless both levels read SIGNOFF
+PASS.
 
 6. Deliverables
 ===============

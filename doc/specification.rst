@@ -1320,7 +1320,9 @@ Placed figures are at SS in ``func`` mode, with ideal clocks and placement
 parasitics. The bench figures come from ``signoff run --only bench`` on commit
 81aeb07, in which all twelve bench runs passed on the RTL. "Build of
 88cb489" is the rebuilt pair: the partition of flow 66f950c and the top of
-flow c4c53a0.
+flow c4c53a0. The release run, ``make signoff`` from a clean checkout of
+bda88c7 (Run record: release run), built the same databases byte for byte
+and gave the same figures, in 4 h 17 min.
 
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Figure                           | Planned            | Run                        | Result                       |
