@@ -245,9 +245,12 @@ lint:
 # ----------------------------------------------------------------------------
 # The function checks of both levels and the flow through placement run side
 # by side on the 15 cores.
-.PHONY: ci-function-top ci-function-partition
+.PHONY: ci-function-top ci-function-partition ci-rules
 ci:
-	$(MAKE) -j 3 ci-function-top ci-function-partition ci-flow THREADS=6
+	$(MAKE) -j 4 ci-function-top ci-function-partition ci-flow ci-rules THREADS=6
+
+ci-rules:
+	SCRATCH=$(abspath $(BUILD))/ci_scratch scripts/rules_check
 
 ci-function-top:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_top
@@ -267,13 +270,18 @@ ci-flow: place-$(PARTITION) synth-$(TOP)
 # The checks that signoff does not make. The routed views (final.v, final.odb
 # and the SPEF) come from the routing stages; until they exist these targets
 # fail, as a check that cannot run must.
-.PHONY: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing check-targets checks pictures
+.PHONY: reset-xcheck reset-xcheck-netlist scan-flush rules-check clock-report flat-timing check-targets checks pictures
 
 reset-xcheck:
 	scripts/reset_xcheck
 
 reset-xcheck-netlist:
 	scripts/reset_xcheck netlist $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v
+
+# The partition clock-gating and engine-valid rules, on the RTL with the top's
+# bench; needs no layout.
+rules-check:
+	scripts/rules_check
 
 scan-flush:
 	scripts/scan_flush $(PARTITION) $(BUILD)/$(PARTITION)/final.v
@@ -301,7 +309,7 @@ bumps: $(BUILD)/$(TOP)/3_pdn.odb
 	TOP_DB=$(BUILD)/$(TOP)/3_pdn.odb OUT=signoff/$(TOP).bumps.toml \
 		openroad -threads 1 -no_init -no_splash -exit scripts/bump_sources.tcl
 
-checks: reset-xcheck reset-xcheck-netlist scan-flush clock-report flat-timing check-targets bumps-check
+checks: reset-xcheck reset-xcheck-netlist scan-flush rules-check clock-report flat-timing check-targets bumps-check
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -354,7 +362,7 @@ signoff-checks:
 
 .PHONY: checks-simulation checks-analysis
 checks-simulation:
-	$(MAKE) -j 1 -k reset-xcheck reset-xcheck-netlist scan-flush
+	$(MAKE) -j 1 -k reset-xcheck reset-xcheck-netlist scan-flush rules-check
 
 checks-analysis:
 	$(MAKE) -j 1 -k clock-report flat-timing check-targets bumps-check

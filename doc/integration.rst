@@ -507,6 +507,13 @@ of 88cb489 and the partition's sign-off at e4cef57 (the same draws as
 before the rebuild).
 The partition's survivors are within its bars (28 of 30 and 18 of 20
 caught), and so are the top's control survivors (16 of 20, 14 needed).
+Two of the top's survivors break rules that no port shows: the partition's
+clock gate passing edges while its ``rst`` and ``clk_enable`` registers are
+low (Calamine-RSIC Specification, section 7.2), and the engine's input valid
+high after a reset (section 3.3). ``make rules-check`` (scripts/rules_check)
+checks both rules on the RTL alone, under the twelve runs of the top's
+bench, and fails on RTL with either change; signoff's mutant check does not
+run it, so the figure above stands.
 
 =========  =======  ====================================================================================
 Level      Draw     Mutant

@@ -379,7 +379,8 @@ F25            1,693     last frame, output ends at cycle 1,770
 The engine takes samples only in the cycles of these frames. Its input valid
 is 0 in every ``rst`` cycle and from the end of ``rst`` until the first frame
 of the next pass, so no sample enters the pipeline between a reset and a
-pass start.
+pass start. ``make rules-check`` checks this on the RTL alone, from each
+``rst`` cycle to the next ``pass_start``, under the top's bench runs.
 
 The inverse frame of window w + 1 starts at least N cycles before the forward
 frame of window w, and the first corrected word of window w leaves the engine
@@ -795,7 +796,10 @@ gated clock therefore runs in every cycle from arm to ``slot_done`` and is
 stopped in phase idle, from the fourth cycle after ``slot_done`` until the
 next slot with work starts, except during a core reset. A slot abandoned by a
 strobe keeps it running into the slot that replaces it, and a slot without
-work leaves it stopped.
+work leaves it stopped. The first rule of this paragraph (the gate passes
+exactly the edges that follow a cycle with ``rst`` or ``clk_enable`` high) is
+checked on the RTL alone by ``make rules-check``, under the top's bench runs;
+no port of the block shows it, and the netlists are not checked.
 
 7.3 Insertion budget
 --------------------

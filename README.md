@@ -97,9 +97,11 @@ Open:
   attempts). The five survivors change no output at the ports in any bench
   run or in 40 random sequences. The partition clock-gating and engine-valid
   rules (Calamine-RSIC Specification, sections 7.2 and 3.3) have no check in
-  the bench, because signoff's design check refuses probes inside the
-  design. The top, and so the block, cannot read SIGNOFF PASS until a
-  better test catches one more.
+  signoff's bench, because its design check refuses probes inside the
+  design; `make rules-check` checks both on the RTL alone under the bench's
+  twelve runs, and fails on RTL with either change, but signoff's mutant
+  check does not run it. The top, and so the block, cannot read SIGNOFF PASS
+  until a better test in signoff's bench catches one more.
 
 ## Using the repository
 
@@ -110,12 +112,12 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): lock, design, bench, coverage and mutant checks of both levels, side by side with the partition flow through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; early sign-off of both levels; the floorplan and scan check |
+| `make ci` | The test command (run by `.ci/run`): lock, design, bench, coverage and mutant checks of both levels, side by side with the partition flow through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; early sign-off of both levels; the floorplan and scan check; `make rules-check` |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place-rsic_antenna`, `make place-calamine_rsic` | The flow through placement of one level |
 | `make pictures` | Floorplan pictures from the placed databases |
 | `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic`, `make views-calamine_rsic` | The partition's ECO, the flow to GDS, and the hand-off views of each level (LEF and a Liberty view for each corner, each written in a session of its own) |
-| `make checks` | The project's own checks of the routed design |
+| `make checks` | The project's own checks of the routed design, and `make rules-check` (the partition clock-gating and engine-valid rules on the RTL, with the top's bench) |
 | `make signoff` | Both levels to GDS, both whole `signoff run`s and the own checks (simulations beside flat analyses), then `make handoff`; times in `build/signoff/times.txt`; fails unless every part passed and both levels read SIGNOFF PASS |
 | `make handoff` | The views of both levels and the flat clock report in `build/handoff`, with a manifest |
 | `make port-budgets` | The port-budget tables of the integration notes, timed flat on the routed pair |
