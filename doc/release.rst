@@ -20,8 +20,9 @@ release run, one ``make signoff`` from a clean checkout of that commit
 (section 5; Run record: release run). Its databases are byte for byte those
 of the earlier stage-by-stage build of commit 88cb489, whose partition flow
 scripts are those of 66f950c, top flow scripts those of c4c53a0, and RTL
-that of 691beef; later commits change documents and ``make signoff``'s
-verdict gate only.
+that of 691beef. Later commits change no design, flow or sign-off input:
+they add ``make signoff``'s verdict gate and an own check on the RTL
+(``make rules-check``, section 3), and change documents.
 
 2. Verdicts
 ===========
@@ -56,8 +57,11 @@ Both levels have one list of open items, ``tb/pending``, which holds one row:
   checks of the partition clock gating and of the engine valid
   (Calamine-RSIC Specification, sections 7.2 and 3.3), which need probes
   inside the design that signoff's design check refuses; and signoff's own
-  equivalence proofs, which do not finish at this size. The survivors are
-  listed in the Calamine-RSIC Integration Notes, section 12.
+  equivalence proofs, which do not finish at this size. A fourth check,
+  ``make rules-check``, tests the clock-gating and engine-valid rules on the
+  RTL alone under the bench's twelve runs and fails on RTL with either
+  change; signoff's mutant check does not run it. The survivors are listed
+  in the Calamine-RSIC Integration Notes, section 12.
 
 
 4. Figures
