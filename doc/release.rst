@@ -20,8 +20,9 @@ release run, one ``make signoff`` from a clean checkout of that commit
 (section 5; Run record: release run). Its databases are byte for byte those
 of the earlier stage-by-stage build of commit 88cb489, whose partition flow
 scripts are those of 66f950c, top flow scripts those of c4c53a0, and RTL
-that of 691beef. Later commits change no design, flow or sign-off input:
-they add ``make signoff``'s verdict gate and an own check on the RTL
+that of 691beef. Later commits change no RTL, bench, flow script or
+constraint: the reason of the one ``tb/pending`` row gains the fourth
+attempt of section 3, and the commits add ``make signoff``'s verdict gate and an own check on the RTL
 (``make rules-check``, section 3), and change documents.
 
 2. Verdicts
