@@ -29,16 +29,19 @@ attempt of section 3, and the commits add ``make signoff``'s verdict gate and an
 ===========
 
 Each level's whole ``signoff run`` and its ``signoff run --release`` (the
-release bars, where an open item fails) read as listed below. The
-``--release`` runs wrote to folders of their own (``--out``), on the same
-build.
+release bars, where an open item fails) read as listed below. The whole
+runs are those of the release run; the ``--release`` runs were made right
+after it on its build, each into a folder of its own (``--out``). In the
+release run's clone the lock check is not applicable (it holds no copy of
+the locked limits); ``signoff run --only lock`` in the working checkout, on
+the same configuration files, passed at both levels.
 
 =================  ==========================================  ==========================================
-Level              ``signoff run``                             ``signoff run --release``
+Level              ``signoff run`` (release run, bda88c7)      ``signoff run --release`` (same build)
 =================  ==========================================  ==========================================
-``rsic_antenna``   SIGNOFF PASS, 29 passed (e4cef57)           SIGNOFF PASS, 29 passed
-``calamine_rsic``  SIGNOFF OPEN, 28 passed; open: mutants      SIGNOFF FAIL, 29 passed; failed: mutants
-                   (build of 88cb489, ``--record``)            (25 of 30 caught, 26 needed)
+``rsic_antenna``   SIGNOFF PASS, 28 passed                     SIGNOFF PASS, 28 passed
+``calamine_rsic``  SIGNOFF OPEN, 28 passed; open: mutants      SIGNOFF FAIL, 28 passed; failed: mutants
+                                                               (25 of 30 caught, 26 needed)
 =================  ==========================================  ==========================================
 
 The top's ``--release`` run fails on the one item that its whole run lists

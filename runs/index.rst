@@ -50,6 +50,8 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 30  2026-12-25 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        88cb489 [24]
 31  2026-12-25 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       bda88c7 [25]
 32  2026-12-25 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        bda88c7 [26]
+33  2026-12-25 rsic_antenna  signoff --release  +7.9      0.0        +8.6   --       0     12,812       bda88c7 [27]
+34  2026-12-25 calamine_rsic signoff --release  +6.8      0.0        +10.5  --       0     4,940        bda88c7 [27]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -115,6 +117,9 @@ SIGNOFF PASS, 28 passed (lock not applicable in the clone). [26] The top's
 whole sign-off of the release run, beside the own checks: SIGNOFF OPEN, 28
 passed, open only mutants (25 of 30); its record check passed. The own
 checks and ``make handoff`` passed; the run took 4 h 17 min.
+[27] ``signoff run --release`` on the release run's build, each level in
+a folder of its own: the partition SIGNOFF PASS, 28 passed; the top SIGNOFF
+FAIL, 28 passed, failed only mutants (25 of 30).
 
 Records:
 

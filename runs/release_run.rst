@@ -165,3 +165,18 @@ Scan flush                             37 chains
 
 ``runs/signoff.csv`` was not written again: the top's record check found
 the release run's figures within its recorded values.
+
+5. ``signoff run --release`` on the release build
+=================================================
+
+Right after the release run, ``signoff run --release`` ran on its build for
+each level, side by side (``-j 5`` and ``-j 9``), each into a folder of its
+own:
+
+.. code-block:: text
+
+   SIGNOFF PASS rsic_antenna: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL calamine_rsic (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+At the release bars the top's one open item, its mutant draw, fails; every
+other check of both levels passes.
