@@ -245,9 +245,9 @@ lint:
 # ----------------------------------------------------------------------------
 # The function checks of both levels and the flow through placement run side
 # by side on the 15 cores.
-.PHONY: ci-function-top ci-function-partition ci-rules
+.PHONY: ci-function-top ci-function-partition ci-rules ci-flow-partition ci-flow-top
 ci:
-	$(MAKE) -j 4 ci-function-top ci-function-partition ci-flow ci-rules THREADS=6
+	$(MAKE) -j 5 ci-function-top ci-function-partition ci-flow-partition ci-flow-top ci-rules THREADS=6
 
 ci-rules:
 	SCRATCH=$(abspath $(BUILD))/ci_scratch scripts/rules_check
@@ -258,10 +258,16 @@ ci-function-top:
 ci-function-partition:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/signoff/ci_partition
 
-ci-flow: place-$(PARTITION) synth-$(TOP)
+# The partition's placement is the longest part, so the top's early run
+# goes beside it as soon as the top is synthesised.
+ci-flow: ci-flow-partition ci-flow-top
+
+ci-flow-partition: place-$(PARTITION)
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/4_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v
 	$(MAKE) check-$(PARTITION)
+
+ci-flow-top: synth-$(TOP)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v
 
 
 # ----------------------------------------------------------------------------
@@ -270,7 +276,7 @@ ci-flow: place-$(PARTITION) synth-$(TOP)
 # The checks that signoff does not make. The routed views (final.v, final.odb
 # and the SPEF) come from the routing stages; until they exist these targets
 # fail, as a check that cannot run must.
-.PHONY: reset-xcheck reset-xcheck-netlist scan-flush rules-check clock-report flat-timing check-targets checks pictures
+.PHONY: reset-xcheck reset-xcheck-netlist scan-flush scan-flush-$(PARTITION) scan-flush-$(TOP) rules-check clock-report flat-timing view-correlation check-targets checks pictures
 
 reset-xcheck:
 	scripts/reset_xcheck
@@ -283,8 +289,12 @@ reset-xcheck-netlist:
 rules-check:
 	scripts/rules_check
 
-scan-flush:
+scan-flush: scan-flush-$(PARTITION) scan-flush-$(TOP)
+
+scan-flush-$(PARTITION):
 	scripts/scan_flush $(PARTITION) $(BUILD)/$(PARTITION)/final.v
+
+scan-flush-$(TOP):
 	scripts/scan_flush $(TOP) $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v
 
 clock-report:
@@ -295,8 +305,15 @@ flat-timing:
 	scripts/flat_timing TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
 		TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef
 
+# The Liberty views of both levels at every corner against their routed
+# netlists. It reads the views without building them, so a missing view
+# fails it.
+view-correlation:
+	scripts/view_correlation BUILD=$(BUILD)
+
 check-targets:
 	PARTITION_DB=$(BUILD)/$(PARTITION)/final.odb TOP_DB=$(BUILD)/$(TOP)/final.odb \
+		PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef \
 		openroad -threads 2 -no_init -no_splash -exit scripts/check_targets.tcl
 
 # The committed feed points must be those that the top's grid gives.
@@ -309,7 +326,7 @@ bumps: $(BUILD)/$(TOP)/3_pdn.odb
 	TOP_DB=$(BUILD)/$(TOP)/3_pdn.odb OUT=signoff/$(TOP).bumps.toml \
 		openroad -threads 1 -no_init -no_splash -exit scripts/bump_sources.tcl
 
-checks: reset-xcheck reset-xcheck-netlist scan-flush rules-check clock-report flat-timing check-targets bumps-check
+checks: reset-xcheck reset-xcheck-netlist scan-flush rules-check clock-report flat-timing view-correlation check-targets bumps-check
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -354,18 +371,20 @@ signoff-verdicts:
 		echo "$$level: SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || status=1; \
 	done; exit $$status
 
-# The simulations (reset and scan flush) run beside the flat analyses (clock
-# report, flat timing, targets, feed points); each group runs in order, since
-# the RTL and netlist reset simulations share a scratch folder.
+# The simulations (reset, scan flush, rules) run beside the flat analyses
+# (clock report, flat timing, view correlation, targets, feed points). Every
+# simulation has a scratch folder of its own, so they run two at a time, the
+# top's scan flush first as the longest; the netlist simulations take up to
+# 4.5 GB each. The analyses run in order.
 signoff-checks:
 	status=0; $(MAKE) -k -j 2 checks-simulation checks-analysis || status=$$?; echo $$status > $(SIGNOFF_LOG)/checks.status
 
 .PHONY: checks-simulation checks-analysis
 checks-simulation:
-	$(MAKE) -j 1 -k reset-xcheck reset-xcheck-netlist scan-flush rules-check
+	$(MAKE) -j 2 -k scan-flush-$(TOP) reset-xcheck-netlist scan-flush-$(PARTITION) rules-check reset-xcheck
 
 checks-analysis:
-	$(MAKE) -j 1 -k clock-report flat-timing check-targets bumps-check
+	$(MAKE) -j 1 -k clock-report flat-timing view-correlation check-targets bumps-check
 
 # Floorplan pictures of the placed levels, for the run records
 PICTURE_LEFS := $(foreach flavour,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -377,6 +396,17 @@ pictures: place-$(PARTITION) place-$(TOP)
 			> $(BUILD)/$$level/logs/write_def.log 2>&1 || { tail -5 $(BUILD)/$$level/logs/write_def.log; exit 1; }; \
 		$(PYTHON) scripts/layout_picture.py $(BUILD)/$$level/4_place.def $(BUILD)/$$level/4_place.png $(PICTURE_LEFS); \
 	done
+
+# Routed top with the partitions' placed contents, for the README, from the
+# DEFs that the final stage writes beside each database. It has no layout
+# prerequisite, so a missing DEF fails it instead of starting a layout run.
+# KLayout crashes in the Qt painter under -zz, which has no GUI application,
+# so it runs with -z on Qt's offscreen platform.
+.PHONY: top-picture
+top-picture:
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/top_picture.py \
+		-rd top_def=$(BUILD)/$(TOP)/final.def -rd partition_def=$(BUILD)/$(PARTITION)/final.def \
+		-rd lefs="$(filter-out --lef,$(PICTURE_LEFS))" -rd png=$(BUILD)/$(TOP)/top_contents.png
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff/ci_top $(BUILD)/signoff/ci_partition
@@ -444,3 +474,14 @@ PAIR ?= the routed pair in $(BUILD)
 port-budgets:
 	scripts/port_budgets "PAIR=$(PAIR)" TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
 		TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef
+
+# ----------------------------------------------------------------------------
+# Partition area and power
+# ----------------------------------------------------------------------------
+# Area and power of the final partition by unit and cell class, on the
+# workload's activity at TT, into $(BUILD)/$(PARTITION)/area_power. It reads
+# the final views and starts no layout stage.
+.PHONY: area-power
+
+area-power:
+	scripts/area_power BUILD=$(BUILD)

@@ -224,6 +224,32 @@ in the top's Liberty views are not the insertion to balance against: on the
 views of the rebuilt pair they read 215.9 and 223.6 ps at SS, against the
 flat mean of 507.3 ps. The flat figures above are the ones to use.
 
+The SRAM clock pins are planned about 80 ps ahead of the registers of their
+partition at SS (Calamine-RSIC Specification, section 7.4). The clock stage
+only warns when its branch misses that offset, so ``make check-targets``
+measures it on the routed partition alone and fails when any SRAM clock pin
+lies outside the window. The specification gives no tolerance, and the check
+takes the window from the planned 80 ps ahead to the register mean, because
+an SRAM clock pin behind its registers would lose the hold margin that the
+branch is built for. Arrivals are late arrivals of the rising ``clk_core``
+edge from the partition clock pin in ``func`` mode at SS, with the
+partition's SPEF and the 5% derate of its SDC. The environment variable
+``SRAM_OFFSET_WINDOW`` can narrow the window but not widen it. The figures of
+the build of 88cb489 are listed below, against the mean of 283.5 ps over the
+partition's 12,296 registers.
+
+==============================  ========  ==========================
+SRAM clock pin                  Arrival   Offset from register mean
+==============================  ========  ==========================
+``g_macro[0].u_sram``           253.8 ps  -29.7 ps
+``g_macro[1].u_sram``           257.9 ps  -25.6 ps
+``g_macro[2].u_sram``           260.2 ps  -23.3 ps
+``g_macro[3].u_sram``           261.5 ps  -21.9 ps
+==============================  ========  ==========================
+
+The branch therefore stands 25.1 ps ahead on average, inside the window but
+55 ps short of the plan. The FF corner is not measured by this check.
+
 6. Port timing
 ==============
 
@@ -435,6 +461,33 @@ is not a strobe: it counts only once it has been seen low after the reset
 either reset is in the Calamine-RSIC Interface, section 3.3. Both resets
 must be applied after scan shift before functional use.
 
+The reset simulation (``make reset-xcheck`` on the RTL, ``make
+reset-xcheck-netlist`` on both final netlists) runs in Icarus from unknown
+register contents, with both resets held for their minimum length and every
+data input unknown. Each control output (``reg_ack``, ``slot_done``,
+``wb_valid`` and the partitions' ``done``, ``stat_*`` and ``wb_valid``) must
+be known from the time its reset has acted until 500 ns after the resets
+end. In the RTL an unknown condition takes the else arm of an ``if``, so
+while a reset synchronizer still holds unknown values the logic behind it
+runs its functional path instead of its reset, and that path can set a
+register without reset. With the reset of ``reg_ack`` removed, the default
+arm of the register port state clears ``reg_ack`` in the second ``clk_reg``
+edge, and the RTL run from unknown contents passes on that change. The RTL
+is therefore simulated twice: once from unknown contents, and once with each
+synchronizer output held at 1 from the start until it asserts by itself. The
+second run fails on that change. The netlists get only the first run,
+because a gate passes an unknown select on to its output wherever its data
+inputs differ. An unknown condition met after the resets is still resolved
+optimistically in the RTL runs and is caught only by the netlist run.
+
+Every simulation of the project's own checks (reset, scan flush and the
+rules check) reads one corrected copy of the kit's SRAM model, written into
+its scratch folder at run time by ``scripts/checks.tcl``. The kit's model
+ORs the write data into the stored word, and the copy stores the data. A
+check stops if the kit's model no longer holds that write exactly once.
+Each simulation has a scratch folder of its own under ``$SCRATCH``, so
+``make`` runs them side by side.
+
 10. Scan
 ========
 
@@ -499,7 +552,11 @@ Item                                  Figure and cause
 ``calamine_rsic:mutants:all``         25 of 30 caught, 26 needed (top sign-off run of commit 691beef,
                                       and again on the build of 88cb489). The five survivors change
                                       nothing that the specification defines at the ports (listed
-                                      below).
+                                      below). The row is a fault of the tool: signoff's proofs run
+                                      under 20 s of CPU whatever ``patience`` is, and read the kit's
+                                      clock-gate cell as a black box whose enable pin they observe,
+                                      so the clock-gate enable mutant is never replaced (Run record:
+                                      the top's mutant survivors and signoff's proofs).
 ====================================  ====================================================================
 
 The surviving mutants are listed below, from the top's sign-off of the build
@@ -513,7 +570,8 @@ low (Calamine-RSIC Specification, section 7.2), and the engine's input valid
 high after a reset (section 3.3). ``make rules-check`` (scripts/rules_check)
 checks both rules on the RTL alone, under the twelve runs of the top's
 bench, and fails on RTL with either change; signoff's mutant check does not
-run it, so the figure above stands.
+run it, so the figure above stands, and ``make rules-check`` stands in for
+signoff on these two rules.
 
 =========  =======  ====================================================================================
 Level      Draw     Mutant

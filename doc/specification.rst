@@ -846,6 +846,11 @@ buffers. At the clock stage the target was 251 ps (the register mean of
 keeps the fastest branch with a warning in that case instead of stopping,
 so the SRAM clock pins arrive close to the register mean.
 
+The offset window is therefore -80 to 0 ps at SS, against the mean of the
+partition's registers: an SRAM clock pin may arrive up to the planned 80 ps
+ahead, and never behind, since a late SRAM clock takes hold margin from the
+SRAM inputs at FF. ``make check-targets`` fails on a pin outside it.
+
 The arrivals on the routed partition of commit 02e75bc are listed below.
 They are mean late arrivals of the rising ``clk_core`` edge from the
 partition clock pin in ``func`` mode, with the partition's extracted

@@ -5,9 +5,13 @@
 
 # Run under openroad. PARTITION_DB and TOP_DB name the routed databases of
 # the two levels (default build/LEVEL/final.odb); either may be "none" to
-# check one level alone, which fails the check.
+# check one level alone, which fails the check. PARTITION_SPEF names the
+# partition's parasitics (default build/rsic_antenna/final.spef).
+# SRAM_OFFSET_WINDOW ("LOW HIGH" in ps) narrows the SRAM clock window, to
+# show the check failing; it cannot widen it.
 set script_dir [file dirname [file normalize [info script]]]
 set repository [file dirname $script_dir]
+source $repository/flow/lib/kit.tcl
 
 set check      check_targets
 set design     calamine_rsic
@@ -20,6 +24,7 @@ set utilization_tolerance 1.0
 set channel_limit         10.0
 set slvt_limit            32.0
 set hold_limit            10.0
+set sram_offset_window    {-80.0 0.0}
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -28,8 +33,9 @@ proc setting {name default} {
     return $default
 }
 
-set partition_db [setting PARTITION_DB $repository/build/$partition/final.odb]
-set top_db       [setting TOP_DB $repository/build/$design/final.odb]
+set partition_db   [setting PARTITION_DB $repository/build/$partition/final.odb]
+set top_db         [setting TOP_DB $repository/build/$design/final.odb]
+set partition_spef [setting PARTITION_SPEF $repository/build/$partition/final.spef]
 
 # ----------------------------------------------------------------------------
 # Reporting
@@ -122,6 +128,145 @@ proc census {block} {
         }
     }
     return $result
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Late arrival in ps of the rising clk_core edge at a clock pin, or "".
+proc late_arrival {pin} {
+    set latest ""
+    foreach vertex [$pin vertices] {
+        if {$vertex eq "NULL"} continue
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+            if {$clock ne "clk_core" || $mark ne "^"} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+        $paths finish
+    }
+    return $latest
+}
+
+# Drivers with loads that the SPEF left without parasitics. The tree's
+# dummy loads (clkload) drive nothing and have no wire.
+proc unannotated_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set missing {}
+    set sections 0
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
+            incr sections
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            set pin [sta::find_pin $name]
+            if {$pin eq "" || $pin eq "NULL"} {
+                error "unannotated driver $name not found"
+            }
+            set loads 0
+            foreach vertex [$pin vertices] {
+                if {$vertex eq "NULL"} continue
+                set edges [$vertex out_edge_iterator]
+                while {[$edges has_next]} {
+                    if {[[$edges next] role] eq "wire"} {
+                        incr loads
+                    }
+                }
+                $edges finish
+            }
+            if {$loads} {
+                lappend missing $name
+            }
+        } elseif {[string trim $line] ne ""} {
+            error "annotation report line not understood: $line"
+        }
+    }
+    if {$sections != 2} {
+        error "annotation report not understood"
+    }
+    return $missing
+}
+
+proc sram_clock_offset {} {
+    global repository partition partition_db partition_spef sram_cell sram_offset_window
+
+    # The window may be narrowed, never widened.
+    lassign $sram_offset_window low high
+    set window [setting SRAM_OFFSET_WINDOW $sram_offset_window]
+    if {[llength $window] != 2 || ![string is double -strict [lindex $window 0]]
+        || ![string is double -strict [lindex $window 1]]} {
+        abort "SRAM_OFFSET_WINDOW must be two numbers in ps, not $window"
+    }
+    lassign $window window_low window_high
+    if {$window_low < $low || $window_high > $high || $window_low >= $window_high} {
+        abort "SRAM_OFFSET_WINDOW $window is not inside $low to $high ps"
+    }
+
+    # Partition at SS
+    if {![file readable $partition_spef]} {
+        abort "missing parasitics $partition_spef"
+    }
+    suppress_message STA 1212
+    foreach library [concat [kit_liberty slow] [list [kit_sram_liberty]]] {
+        read_liberty $library
+    }
+    read_db $partition_db
+    if {[[ord::get_db_block] getName] ne $partition} {
+        abort "$partition_db holds [[ord::get_db_block] getName], not $partition"
+    }
+    read_spef $partition_spef
+    set ::clock_tree_built 1
+    read_sdc $repository/flow/sdc/$partition.func.sdc
+    set_propagated_clock [all_clocks]
+    set missing [unannotated_drivers]
+    if {[llength $missing]} {
+        item FAIL "SRAM clock parasitics" "[llength $missing] loaded drivers without parasitics, first [lindex $missing 0]"
+        return
+    }
+
+    # Registers are every sequential cell but the clock gates and the SRAMs.
+    sta::worst_slack_cmd max
+    set registers {}
+    set srams {}
+    set unclocked {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set cell [[[$pin instance] cell] name]
+        if {[string match ICG* $cell]} continue
+        set time [late_arrival $pin]
+        if {$time eq ""} {
+            lappend unclocked [get_full_name $pin]
+        } elseif {$cell eq $sram_cell} {
+            lappend srams [list [get_full_name $pin] $time]
+        } else {
+            lappend registers $time
+        }
+    }
+    if {[llength $unclocked] || ![llength $registers] || [llength $srams] != 4} {
+        item FAIL "SRAM clock offset" "[llength $registers] registers and [llength $srams] SRAM clock pins\
+            reached by clk_core, [llength $unclocked] clock pins not, first [lindex $unclocked 0]"
+        return
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+    item INFO "$partition registers, SS" [format "%d, mean %.1f ps, %.1f to %.1f ps" [llength $registers] \
+        $mean [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+
+    set offsets {}
+    foreach entry [lsort -index 0 $srams] {
+        lassign $entry name time
+        set offset [expr {$time - $mean}]
+        lappend offsets $offset
+        item [limit_verdict [expr {$offset >= $window_low && $offset <= $window_high}]] "SRAM clock [lindex [split $name /] 1]" \
+            [format "%.1f ps, offset %+.1f from the register mean, window %+.0f to %+.0f" \
+                 $time $offset $window_low $window_high]
+    }
+    item INFO "SRAM clock offset, SS" [format "mean %+.1f ps, %+.1f to %+.1f" \
+        [expr {[tcl::mathop::+ {*}$offsets] / 4.0}] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 set blocks {}
@@ -243,6 +388,22 @@ if {[catch {
     }
     if {[array size counts] < 2} {
         item FAIL "whole block" "both databases are needed"
+    }
+
+    # ------------------------------------------------------------------------
+    # SRAM clock offset
+    # ------------------------------------------------------------------------
+    # The SRAM clock pins are planned about 80 ps ahead of the partition's
+    # register mean at SS (Calamine-RSIC Specification, section 7.4), and the
+    # clock stage only warns when its branch misses that. The specification
+    # gives no tolerance, so every pin must arrive between the planned offset
+    # and the register mean. Arrivals are late arrivals of the rising
+    # clk_core edge from the partition clock pin in func mode at SS, with the
+    # partition's SPEF and the 5% derate of its SDC.
+    if {$partition_db eq "none"} {
+        item FAIL "SRAM clock offset" "no partition database read"
+    } else {
+        sram_clock_offset
     }
 
     # ------------------------------------------------------------------------

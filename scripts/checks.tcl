@@ -183,7 +183,7 @@ proc write_cell_models {check folder} {
     } {
         lappend sources $kit_verilog_dir/stdcell/$name
     }
-    require_files $check [concat $sources [list $kit_verilog_dir/fakeram_256x128.v]]
+    require_files $check $sources
 
     set models {}
     foreach source $sources {
@@ -220,28 +220,49 @@ proc write_cell_models {check folder} {
     close $handle
     lappend models $model
 
-    # Icarus cannot parse the macro's edge-sensitive path either.
-    set handle [open $kit_verilog_dir/fakeram_256x128.v]
+    lappend models [write_sram_model $check $folder]
+    return $models
+}
+
+# The kit's SRAM model ORs the write data into the stored word
+# ('mem[addr_in] <= (wd_in) | (mem[addr_in])'), so a word written twice
+# holds the OR of both. Every simulation of the checks reads this copy
+# instead, which stores the data as the RAM does and has no timing section,
+# since Icarus cannot parse its edge-sensitive path. The check stops if the
+# kit's model no longer holds that write exactly once.
+proc write_sram_model {check folder} {
+    global kit_verilog_dir
+    set source $kit_verilog_dir/fakeram_256x128.v
+    require_files $check [list $source]
+    set handle [open $source]
     set text [untimed [read $handle]]
     close $handle
     if {[regexp {\mspecify\M} $text]} {
-        abort $check "timing section left in fakeram_256x128.v"
+        abort $check "timing section left in $source"
     }
+    set edits [regsub -all {mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);} $text {mem[addr_in] <= wd_in;} text]
+    if {$edits != 1} {
+        abort $check "found the SRAM model's write $edits times in $source, expected once"
+    }
+    file mkdir $folder
     set model $folder/fakeram_256x128.v
     set handle [open $model w]
     puts -nonewline $handle $text
     close $handle
-    lappend models $model
-    return $models
+    return $model
 }
 
-# RTL in compile order, packages first.
-proc rtl_files {check} {
+# RTL in compile order, packages first, from rtl/ or another copy of it.
+proc rtl_files {check {folder ""}} {
     global repository
-    set first [list $repository/rtl/rsic_pkg.sv $repository/rtl/rsic_twiddle_pkg.sv]
+    if {$folder eq ""} {
+        set folder $repository/rtl
+    }
+    set folder [file normalize $folder]
+    set first [list $folder/rsic_pkg.sv $folder/rsic_twiddle_pkg.sv]
     require_files $check $first
     set files $first
-    foreach file [lsort [glob -nocomplain $repository/rtl/*.sv]] {
+    foreach file [lsort [glob -nocomplain $folder/*.sv]] {
         if {$file ni $first} {
             lappend files $file
         }

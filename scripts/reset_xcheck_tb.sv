@@ -1,6 +1,6 @@
 // ============================================================================
 // reset_xcheck_tb.sv
-// Unknown control outputs after reset from X start
+// Unknown control outputs after reset from unknown starts
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -89,6 +89,25 @@ module reset_xcheck_tb;
     #(REGISTER_RESET_LENGTH);
     rst_reg_n = 1'b1;
   end
+
+  // Reset synchronizers asserted from the start
+  // With +reset_start each synchronizer output is held at 1 until its reset
+  // has acted, and then it must read 1 by itself.
+  `define RESET_START(name, signal, until) \
+    initial begin \
+      if ($test$plusargs("reset_start")) begin \
+        force signal = 1'b1; \
+        #(until); \
+        release signal; \
+        #0; \
+        $display("START %s %0.3f %b", name, $realtime, signal); \
+      end \
+    end
+
+`ifdef RESET_STARTS
+  // Written by reset_xcheck from the synchronizers of calamine_rsic
+  `include "reset_xcheck_starts.svh"
+`endif
 
   // Watched outputs
   // Every signal starts unknown. An output passes when it is known from its

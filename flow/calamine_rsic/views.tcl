@@ -29,6 +29,107 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+
+# write_timing_model ends each clock tree at the partition clock pins and
+# leaves out the insertion inside the partitions, which their views carry as
+# clock-tree-path arcs. Every clock-tree-path arc of the view is therefore
+# given the latency that sta reports with that internal latency included,
+# from the port to the earliest and the latest register or SRAM clock pin.
+# A clock without a measured latency for both edges, or without both arcs,
+# fails the stage.
+proc clock_insertion {report} {
+    tee -file $report -quiet {report_clock_latency -include_internal_latency -digits 5}
+    set handle [open $report]
+    set lines [split [read $handle] \n]
+    close $handle
+    set clock ""
+    set edge ""
+    set latency {}
+    foreach line $lines {
+        if {[regexp {^Clock (\S+)$} $line -> clock]} {
+            set edge ""
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+            if {$from ne $to} {
+                error "clock $clock has an inverting tree path ($from -> $to), see $report"
+            }
+            set edge $from
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+            if {$clock eq "" || $edge eq ""} {
+                error "clock latency report not understood at '$line', see $report"
+            }
+            dict set latency $clock $edge min $early
+            dict set latency $clock $edge max $late
+        }
+    }
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach edge {rise fall} {
+            if {![dict exists $latency $name $edge]} {
+                error "no $edge latency of $name in $report"
+            }
+        }
+    }
+    return $latency
+}
+
+proc set_clock_tree_arcs {file latency} {
+    set port_clock {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set port_clock [get_full_name $source] [get_name $clock]
+        }
+    }
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set out {}
+    set pin ""
+    set sense ""
+    set side ""
+    set edge ""
+    set replaced {}
+    foreach line $lines {
+        if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+        } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+            set sense ""
+            set side ""
+            set edge ""
+        } elseif {[regexp {^\s*timing_sense : (\S+);} $line -> sense]} {
+        } elseif {[regexp {^\s*timing_type : (min|max)_clock_tree_path;} $line -> side]} {
+            if {$sense ne "positive_unate" || ![dict exists $port_clock $pin]} {
+                error "clock-tree-path arc on $pin with sense '$sense' in $file cannot be set"
+            }
+        } elseif {$side ne "" && [regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge]} {
+        } elseif {$side ne "" && $edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head old tail]} {
+            if {[dict exists $replaced $pin $side $edge]} {
+                error "two ${side}_clock_tree_path arcs ($edge) on $pin in $file"
+            }
+            set value [dict get $latency [dict get $port_clock $pin] $edge $side]
+            set line [format "%s%.5f%s" $head $value $tail]
+            dict set replaced $pin $side $edge [list $old $value]
+            set edge ""
+        }
+        lappend out $line
+    }
+    dict for {pin clock} $port_clock {
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                if {![dict exists $replaced $pin $side $edge]} {
+                    error "no ${side}_clock_tree_path arc ($edge) on $pin in $file"
+                }
+                lassign [dict get $replaced $pin $side $edge] old value
+                puts [format "views: %-8s %s %-4s insertion %9.2f ps, write_timing_model gave %9.2f ps" \
+                    $pin $side $edge $value $old]
+            }
+        }
+    }
+    set handle [open $file w]
+    puts -nonewline $handle [join $out \n]
+    close $handle
+}
+
+set_clock_tree_arcs $out_dir/${design}_$corner.lib [clock_insertion $report_dir/views_clock_latency.$corner.txt]
+
 # The abstract's obstructions end at the core's east edge (x 691.2 um of the
 # die's 692.928 um) and start at the die's west edge, so the east margin was
 # left open on every layer. The chip must keep out of the whole outline, and
