@@ -52,6 +52,7 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 32  2026-12-25 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        bda88c7 [26]
 33  2026-12-25 rsic_antenna  signoff --release  +7.9      0.0        +8.6   --       0     12,812       bda88c7 [27]
 34  2026-12-25 calamine_rsic signoff --release  +6.8      0.0        +10.5  --       0     4,940        bda88c7 [27]
+35  2026-12-26 calamine_rsic signoff mutants    --        --         --     --       --    --           bcf4611 [28]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -120,6 +121,10 @@ checks and ``make handoff`` passed; the run took 4 h 17 min.
 [27] ``signoff run --release`` on the release run's build, each level in
 a folder of its own: the partition SIGNOFF PASS, 28 passed; the top SIGNOFF
 FAIL, 28 passed, failed only mutants (25 of 30).
+[28] ``signoff run --only mutants`` at ``patience`` 16, in a copy of the
+top's configuration: OPEN, 25 of 30 and 16 of 20, the same survivors; 9 min
+2 s at ``-j 8``. The proofs ran under 20 s of CPU as at 4 (Run record: the
+top's mutant survivors and signoff's proofs).
 
 Records:
 
@@ -135,3 +140,4 @@ Records:
 - Run record: top rebuild at the 54% outline.
 - Run record: stage times of ``make signoff``.
 - Run record: release run (``make signoff``, bda88c7).
+- Run record: the top's mutant survivors and signoff's proofs.
