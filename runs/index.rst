@@ -141,3 +141,4 @@ Records:
 - Run record: stage times of ``make signoff``.
 - Run record: release run (``make signoff``, bda88c7).
 - Run record: the top's mutant survivors and signoff's proofs.
+- Run record: partition area and power baseline.
