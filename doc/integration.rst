@@ -219,10 +219,13 @@ SRAM groups ahead of their partition           25.1 ps    12.9 ps    same
 =============================================  =========  =========  ================================
 
 The ``clk_reg`` figure is the mean of early and late arrivals over its 83
-registers, as sign-off measures it. The clock-tree-path arcs of ``clk_core``
-in the top's Liberty views are not the insertion to balance against: on the
-views of the rebuilt pair they read 215.9 and 223.6 ps at SS, against the
-flat mean of 507.3 ps. The flat figures above are the ones to use.
+registers, as sign-off measures it. The top's Liberty views give the
+insertion of both clocks as their clock-tree-path arcs, from the pin to the
+earliest and the latest register or SRAM clock pin, the partitions' inside
+insertion included (section 13.2). Those arcs carry no derate and no input
+drive, so they lie below the flat figures above, which include the 5% derate
+and the SDC's ``BUFx4`` on the pin. The port budgets of section 6 stay
+counted from the flat mean register arrival.
 
 The SRAM clock pins are planned about 80 ps ahead of the registers of their
 partition at SS (Calamine-RSIC Specification, section 7.4). The clock stage
@@ -603,6 +606,9 @@ rebuilt pair (``make checks``, build of 88cb489).
 13. Hand-off views
 ==================
 
+13.1 Views
+----------
+
 The views below are built by ``make handoff`` into ``build/handoff``, one
 folder for each level, with ``manifest.txt`` giving each file's level, view,
 make target, stage and SHA-256. ``make handoff`` starts no layout stage: it
@@ -636,3 +642,142 @@ Flat clock report   ``clock-report``                ``scripts/clock_report``, in
 The SRAM's LEF, Liberty and model are the kit's and are named in the
 manifest, not copied. Flat timing of the block needs both netlists, the top's
 SPEF and the partition's SPEF read on each of the four copies.
+
+13.2 Liberty views
+------------------
+
+Each level has a Liberty view at SS, TT and FF, written by OpenSTA's
+``write_timing_model`` from the routed database and its SPEF in a session
+that holds its corner alone. The functional SDC is read without its driving
+cell and its derates, and with ``scan_en`` free. Every arc is referenced to
+the level's clock pin: setup and hold of each input and the clock to output
+of each output run through the whole clock tree from that pin, inside the
+partitions too. Because ``scan_en`` is free, both settings of every scan
+multiplexer are timed, so one view serves ``func`` and ``shift``. The
+``shift`` SDC differs only in its periods and scan budgets, which enter no
+arc.
+
+The clock-tree-path arcs give the insertion from the clock pin to the
+earliest (``min_clock_tree_path``) and the latest (``max_clock_tree_path``)
+register or SRAM clock pin. ``write_timing_model`` ends the tree at the
+partition clock pins and leaves out the insertion inside the partitions, so
+the top's views stage replaces each arc's value with the latency that
+``report_clock_latency -include_internal_latency`` gives in the same session.
+That latency adds the partition view's own clock-tree-path arcs at each
+partition clock pin. The stage fails when a clock has no measured latency or
+lacks one of the arcs. The data arcs are not changed, since they already run
+through the partition views, whose arcs are referenced to the partition's
+clock pin.
+
+The insertion of the rising clock edge in the views of the rebuilt pair is
+listed below, in ps (top views written by the views stage of fa45534 on
+the build of 88cb489). The falling edge has arcs of its own, written the
+same way.
+
+=================  =============  ===============  ===============  ===============
+Level              Clock          SS, min / max    TT, min / max    FF, min / max
+=================  =============  ===============  ===============  ===============
+``rsic_antenna``   ``clk``        187.9 / 265.9    148.1 / 197.4    125.5 / 167.5
+``calamine_rsic``  ``clk_core``   403.8 / 489.5    330.0 / 386.3    287.4 / 338.5
+``calamine_rsic``  ``clk_reg``    134.5 / 175.1    113.4 / 150.8    102.0 / 137.5
+=================  =============  ===============  ===============  ===============
+
+The views carry no derate and assume an ideal edge at the pin, so the latest
+``clk_core`` insertion of 489.5 ps at SS compares with 549.7 ps in the flat
+clock report, which has the 5% derate and the ``BUFx4`` on the pin. Before
+this change the top's ``clk_core`` arcs read 215.9 and 223.6 ps at SS, the
+arrival at the partition clock pins alone. At FF the earliest ``clk_core``
+sink is a spine register, so its minimum arc was already right, while the
+maximum arc read 171.0 ps, below the minimum.
+
+The chip must allow for the following properties of the views:
+
+- Each output has one clock-to-output table, the late one, because
+  ``write_timing_model`` writes no early table. The netlist's earliest
+  output change comes sooner by up to 24.6 ps at SS (section 13.3), which
+  hold at the block's outputs must not depend on. Section 6 already has the
+  outputs change from 0 ps after the edge.
+- The setup, hold and clock-tree-path arcs are single values taken with an
+  ideal edge at the pin. A slower edge at a pin slows the first stages
+  behind it, by up to 18.2 ps at SS under the ``BUFx4`` drive of section 6.
+  Inside the top's views the partition pins see the top's own wires, and on
+  the scan inputs this reaches 45.7 ps (section 13.3).
+- The views hold no derate, the 10% of the SRAM's typical-only view
+  included. Every arc through an SRAM is an estimate (section 11).
+- ``VDD`` and ``VSS`` appear as input pins without arcs, because the writer
+  takes every port of the database. They carry no timing.
+
+13.3 Correlation with the netlists
+----------------------------------
+
+``make view-correlation`` (``scripts/view_correlation``) times every view
+against its routed netlist at each corner. The view's cell is placed once in
+a generated wrapper whose ports carry the names of its pins. The netlist is
+the partition's ``final.v`` with its SPEF, or the top read flat as the clock
+report reads it. Both sides read the level's functional SDC with the changes
+of the views stage (no derate, ``scan_en`` free, no source latency,
+propagated clocks) but keep its ``BUFx4`` drive and 5 fF load, so that the
+comparison holds for the interface of section 6. The SDC is read before the
+tree is taken as built, so that its port delays name no reference pin, and
+each input is then launched at 0 ps from each clock whose registers it
+reaches. The quantities are listed below.
+
+======================  =====================================================  ==========================
+Quantity                Netlist                                                View
+======================  =====================================================  ==========================
+Setup of an input       Largest data delay less capture latency plus setup     The same, through the
+                        time over the port's path ends, per capture clock      view's arc
+Hold of an input        Largest capture latency less data delay plus hold      The same
+                        time, per capture clock
+Clock to output         Latest and earliest arrival at the port after the      The same
+                        launching edge, over both output edges
+Insertion               Earliest and latest arrival at a register or SRAM      ``report_clock_latency
+                        clock pin, clock gates left out, each clock edge       -include_internal_latency``
+======================  =====================================================  ==========================
+
+Every difference, view less netlist, must lie within 20 ps. Both sides read
+the same SPEF, so extraction adds nothing, and the output tables are
+interpolated at 5 fF within 3 ps. Timed with an ideal edge at every input,
+as the views are written, the partition's view and netlist agree at SS
+within 0.4 ps on everything but the earliest clock to output. The remaining
+difference is the ``BUFx4``'s slew, which the single-valued arcs cannot
+follow. It reaches 18.2 ps at the partition's own pins at SS (``scan_en``),
+and 20 ps is that figure rounded up. The check also fails on a port or a
+quantity found on one side only, on an arc of the view that was not
+measured, on a group with nothing compared, and on any file, report line or
+session that it cannot read. The supply pins are left out of the port
+comparison.
+
+The largest differences on the rebuilt pair (build of 88cb489, check of
+fa45534) are listed below, in ps, with the number of quantities beyond the
+tolerance.
+
+=================  =======  =========  =========  =========  ===========  ===========  ======
+Level              Corner   Insertion  Setup      Hold       Output, min  Output, max  Misses
+=================  =======  =========  =========  =========  ===========  ===========  ======
+``rsic_antenna``   SS       -10.8      -18.2      -7.0       +24.0        -1.0         49
+``rsic_antenna``   TT       -4.2       -15.4      +5.4       +19.4        +2.2         0
+``rsic_antenna``   FF       +3.5       -11.2      +5.3       +16.3        +2.9         0
+``calamine_rsic``  SS       -19.2      -45.7      +40.0      +24.6        -10.7        38
+``calamine_rsic``  TT       -14.3      -36.4      +34.5      +20.2        -6.5         34
+``calamine_rsic``  FF       -5.5       -29.4      +26.8      +16.1        -3.8         27
+=================  =======  =========  =========  =========  ===========  ===========  ======
+
+The check therefore fails on the rebuilt pair, for two causes. The earliest
+clock to output of the ``wb_*`` and ``slot_done`` outputs lies up to 24.6 ps
+before the view's single late table. The top's scan inputs (16 of
+``scan_in[35:0]``) and ``scan_en`` reach the partitions over long top-level
+wires, whose slew at the partition pin (233 ps on ``scan_in[11]`` at SS) the
+partition view's single-valued arcs cannot follow. There the top's view is
+optimistic for setup by up to 45.7 ps and pessimistic for hold by up to
+40.0 ps. These differences stay when the top is timed with an ideal edge at
+its own pins, so they come from the partition pins inside. Every other quantity is within the tolerance. Run record: view
+correlation gives the run, the failing ports and the check's own failure on
+a changed view.
+
+The check takes about 31 minutes. The flat top needs about 4 GB and
+10 minutes for each corner, so its three sessions run one after another
+beside all the others. It does not compare the output slew tables, the pin
+capacitances other than through the drive, the ``shift`` SDC, the LEF, or
+the two data edges of an input apart (each input's setup and hold is the
+worse of the two).

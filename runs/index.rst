@@ -142,3 +142,4 @@ Records:
 - Run record: release run (``make signoff``, bda88c7).
 - Run record: the top's mutant survivors and signoff's proofs.
 - Run record: partition area and power baseline.
+- Run record: Liberty view correlation.

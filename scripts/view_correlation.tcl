@@ -11,7 +11,6 @@ set level      [setting LEVEL ""]
 set side       [setting SIDE ""]
 set view       [setting VIEW ""]
 set report_dir [setting REPORT_DIR /var/cache/rsic/scripts/view_correlation]
-set sram_cell  fakeram_256x128
 file mkdir $report_dir
 
 if {$level ni [list $partition $design]} {
@@ -127,9 +126,9 @@ elapsed "design read"
 # Constraints
 # ----------------------------------------------------------------------------
 # The SDC is read before the tree is taken as built, so that its port delays
-# name the clock alone and no reference pin. They are replaced below with
-# launches from each clock in turn. The views are written with scan_en free
-# and without derates, and so are both sides here.
+# name the clock alone and no reference pin, which lets the input delays be
+# replaced below. The views are written with scan_en free and without
+# derates, and so are both sides here.
 set sdc $repository/flow/sdc/$level.func.sdc
 require_files $check [list $sdc]
 set ::clock_tree_built 0
