@@ -155,7 +155,8 @@ ECO_LIB := flow/lib/eco.tcl
 ABSTRACT     := $(BUILD)/$(PARTITION)/abstract
 ABSTRACT_LEF  := $(ABSTRACT)/$(PARTITION).lef
 ABSTRACT_LIBS := $(foreach corner,$(CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner).lib)
-ABSTRACT_OUT  := $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
+ABSTRACT_EARLY := $(foreach corner,$(CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner)_early.lib)
+ABSTRACT_OUT  := $(ABSTRACT_LEF) $(ABSTRACT_LIBS) $(ABSTRACT_EARLY)
 
 $(eval $(call level_rules,$(PARTITION),))
 $(eval $(call level_rules,$(TOP),$(ABSTRACT_LEF),$(BUILD)/$(PARTITION)/final.gds,$(ABSTRACT_LIBS)))
@@ -191,7 +192,8 @@ $(eval $(call eco_rules,$(TOP),$(ABSTRACT_LIBS)))
 # ----------------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------------
-# Each Liberty view is written in a session that holds its corner alone.
+# Each corner's late and early Liberty views are written in a session that
+# holds that corner alone.
 $(ABSTRACT)/abstract.inputs: $(BUILD)/$(PARTITION)/final.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/$(PARTITION)/setup.tcl flow/sdc/$(PARTITION).func.sdc FORCE
 	$(stamp)
 
@@ -209,10 +211,11 @@ abstract-$(PARTITION): $(ABSTRACT_OUT)
 # ----------------------------------------------------------------------------
 # Top hand-off views
 # ----------------------------------------------------------------------------
-# The top's LEF abstract and a Liberty view for each corner, each corner in a
-# session of its own; the GDS, netlist, SPEF and SDC are final.* of the top.
+# The top's LEF abstract and a late and an early Liberty view for each corner,
+# each corner in a session of its own; the GDS, netlist, SPEF and SDC are
+# final.* of the top.
 TOP_VIEWS     := $(BUILD)/$(TOP)/views
-TOP_VIEWS_OUT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+TOP_VIEWS_OUT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner)_early.lib)
 
 $(TOP_VIEWS)/views.inputs: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(ABSTRACT_OUT) $(FLOW_LIB) flow/$(TOP)/views.tcl flow/$(TOP)/setup.tcl flow/sdc/$(TOP).func.sdc FORCE
 	$(stamp)

@@ -625,6 +625,8 @@ LEF                 ``abstract-rsic_antenna``,      Abstract (``flow/lib/abstrac
                     ``views-calamine_rsic``         (``flow/calamine_rsic/views.tcl``)
 Liberty SS, TT, FF  ``abstract-rsic_antenna``,      As the LEF, each corner written in a session of its
                     ``views-calamine_rsic``         own, from an SDC without ``set_driving_cell``
+Liberty, early      ``abstract-rsic_antenna``,      SS, TT and FF, each written in the late view's
+                    ``views-calamine_rsic``         session (section 13.2)
 Netlist, timing     ``final-rsic_antenna``,         Final stage (``flow/lib/final.tcl``)
                     ``final-calamine_rsic``
 Netlist, LVS        ``handoff``                     Hand-off (``flow/lib/handoff.tcl``), every
@@ -646,13 +648,13 @@ SPEF and the partition's SPEF read on each of the four copies.
 13.2 Liberty views
 ------------------
 
-Each level has a Liberty view at SS, TT and FF, written by OpenSTA's
-``write_timing_model`` from the routed database and its SPEF in a session
-that holds its corner alone. The functional SDC is read without its driving
-cell and its derates, and with ``scan_en`` free. Every arc is referenced to
-the level's clock pin: setup and hold of each input and the clock to output
-of each output run through the whole clock tree from that pin, inside the
-partitions too. Because ``scan_en`` is free, both settings of every scan
+Each level has a late and an early Liberty view at SS, TT and FF. The late
+view is written by OpenSTA's ``write_timing_model`` from the routed database
+and its SPEF in a session that holds its corner alone. The functional SDC is
+read without its driving cell and its derates, and with ``scan_en`` free.
+Every arc is referenced to the level's clock pin: setup and hold of each
+input and the clock to output of each output run through the whole clock
+tree from that pin, inside the partitions too. Because ``scan_en`` is free, both settings of every scan
 multiplexer are timed, so one view serves ``func`` and ``shift``. The
 ``shift`` SDC differs only in its periods and scan budgets, which enter no
 arc.
@@ -690,15 +692,48 @@ arrival at the partition clock pins alone. At FF the earliest ``clk_core``
 sink is a spine register, so its minimum arc was already right, while the
 maximum arc read 171.0 ps, below the minimum.
 
+``write_timing_model`` gives each output a single clock-to-output table,
+taken from the late analysis. The early view (``rsic_antenna_slow_early.lib``
+and so on) carries the earliest output change instead and is read by the
+chip as the min library (``read_liberty -min`` in OpenSTA). Its cell and
+pins are those of the late view, and its library name ends in ``_early``.
+It differs from the late view only in the delay tables (``cell_rise``,
+``cell_fall``) of the clock-to-output arcs. In the late view's session each
+output is loaded in turn with each index of its table (1.44 to 92.16 fF),
+the earliest and the latest arrival at the port are measured, and the late
+value is moved by their difference. Both arrivals end in the output's one
+driver, so the early table keeps the late table's load axis and never lies
+above it. Tables of the earliest arrival alone would be almost the same,
+because the late tables lie within 0.03 ps (partition) and 0.12 ps (top) of
+the latest arrival measured at their indices. The top's stage reads the
+partition's early view as its min library only after its own late view is
+written, so the late view cannot depend on it. The stage fails when a
+clock-to-output arc of the late view is not measured, when an output with
+clocked arrivals has no arc, and on an arc type that it does not handle,
+such as a combinational arc.
+
+The range of the early less the late value over every clock-to-output table
+and load index is listed below, in ps (first early views, on the build of
+88cb489). The largest differences are on the falling edge of ``wb_addr[9]``
+in the partition and of ``wb_valid[2]`` at the top.
+
+=================  ===============  ===============  ===============
+Level              SS               TT               FF
+=================  ===============  ===============  ===============
+``rsic_antenna``   -24.2 to -13.4   -17.6 to -10.1   -13.2 to -7.8
+``calamine_rsic``  -32.4 to -10.6   -22.2 to -7.8    -17.1 to -6.1
+=================  ===============  ===============  ===============
+
+With the early view the chip can time hold at the block's outputs from
+their earliest change, instead of from the 0 ps of section 6.
+
 The chip must allow for the following properties of the views:
 
-- Each output has one clock-to-output table, the late one, because
-  ``write_timing_model`` writes no early table. The netlist's earliest
-  output change comes sooner by up to 24.6 ps at SS (section 13.3), which
-  hold at the block's outputs must not depend on. Section 6 already has the
-  outputs change from 0 ps after the edge.
-- The setup, hold and clock-tree-path arcs are single values taken with an
-  ideal edge at the pin. A slower edge at a pin slows the first stages
+- The early view's output transition tables are the late view's, so an
+  early analysis at the chip sees the late output slew.
+- The setup, hold and clock-tree-path arcs, and the early view's move of
+  each clock-to-output table, are single values taken with an ideal edge at
+  the pin. A slower edge at a pin slows the first stages
   behind it, by up to 18.2 ps at SS under the ``BUFx4`` drive of section 6.
   Inside the top's views the partition pins see the top's own wires, and on
   the scan inputs this reaches 45.7 ps (section 13.3).
@@ -710,9 +745,13 @@ The chip must allow for the following properties of the views:
 13.3 Correlation with the netlists
 ----------------------------------
 
-``make view-correlation`` (``scripts/view_correlation``) times every view
-against its routed netlist at each corner. The view's cell is placed once in
-a generated wrapper whose ports carry the names of its pins. The netlist is
+``make view-correlation`` (``scripts/view_correlation``) times the late and
+early views of each level against its routed netlist at each corner. The
+view's cell is placed once in a generated wrapper whose ports carry the
+names of its pins. The early view is read as the min library, as a chip
+reads it, so the hold, the earliest insertion and the earliest clock to
+output are taken through the early view and the other quantities through
+the late one. The netlist is
 the partition's ``final.v`` with its SPEF, or the top read flat as the clock
 report reads it. Both sides read the level's functional SDC with the changes
 of the views stage (no derate, ``scan_en`` free, no source latency,
@@ -730,7 +769,7 @@ Setup of an input       Largest data delay less capture latency plus setup     T
 Hold of an input        Largest capture latency less data delay plus hold      The same
                         time, per capture clock
 Clock to output         Latest and earliest arrival at the port after the      The same
-                        launching edge, over both output edges
+                        launching edge, for each output edge
 Insertion               Earliest and latest arrival at a register or SRAM      ``report_clock_latency
                         clock pin, clock gates left out, each clock edge       -include_internal_latency``
 ======================  =====================================================  ==========================
@@ -738,44 +777,48 @@ Insertion               Earliest and latest arrival at a register or SRAM      `
 Every difference, view less netlist, must lie within 20 ps. Both sides read
 the same SPEF, so extraction adds nothing, and the output tables are
 interpolated at 5 fF within 3 ps. Timed with an ideal edge at every input,
-as the views are written, the partition's view and netlist agree at SS
-within 0.4 ps on everything but the earliest clock to output. The remaining
-difference is the ``BUFx4``'s slew, which the single-valued arcs cannot
-follow. It reaches 18.2 ps at the partition's own pins at SS (``scan_en``),
-and 20 ps is that figure rounded up. The check also fails on a port or a
-quantity found on one side only, on an arc of the view that was not
-measured, on a group with nothing compared, and on any file, report line or
-session that it cannot read. The supply pins are left out of the port
-comparison.
+as the views are written, the partition's late view and netlist agreed at SS
+within 0.4 ps on everything but the earliest clock to output, which the late
+view alone cannot give. The remaining difference is the ``BUFx4``'s slew,
+which the single-valued arcs cannot follow. It reaches 18.2 ps at the
+partition's own pins at SS (``scan_en``), and 20 ps is that figure rounded
+up. The check also fails on a missing early view, on one whose library is
+not the late view's name with ``_early`` or whose cell has another number
+of arc sets, on a port or a quantity found on one side only, on an arc of
+either view that was not measured, on a group with nothing compared, and on
+any file, report line or session that it cannot read. The supply pins are
+left out of the port comparison.
 
-The largest differences on the rebuilt pair (build of 88cb489, check of
-fa45534) are listed below, in ps, with the number of quantities beyond the
+The largest differences on the rebuilt pair (build of 88cb489, first early
+views) are listed below, in ps, with the number of quantities beyond the
 tolerance.
 
 =================  =======  =========  =========  =========  ===========  ===========  ======
 Level              Corner   Insertion  Setup      Hold       Output, min  Output, max  Misses
 =================  =======  =========  =========  =========  ===========  ===========  ======
-``rsic_antenna``   SS       -10.8      -18.2      -7.0       +24.0        -1.0         49
-``rsic_antenna``   TT       -4.2       -15.4      +5.4       +19.4        +2.2         0
-``rsic_antenna``   FF       +3.5       -11.2      +5.3       +16.3        +2.9         0
-``calamine_rsic``  SS       -19.2      -45.7      +40.0      +24.6        -10.7        38
-``calamine_rsic``  TT       -14.3      -36.4      +34.5      +20.2        -6.5         34
-``calamine_rsic``  FF       -5.5       -29.4      +26.8      +16.1        -3.8         27
+``rsic_antenna``   SS       -10.8      -18.2      -7.0       +0.5         -1.0         0
+``rsic_antenna``   TT       -4.2       -15.4      +5.4       +2.8         +2.2         0
+``rsic_antenna``   FF       +3.5       -11.2      +5.3       +3.4         +2.9         0
+``calamine_rsic``  SS       -19.2      -45.7      +40.0      -9.3         -11.0        33
+``calamine_rsic``  TT       -14.3      -36.4      +34.5      -5.3         -6.5         33
+``calamine_rsic``  FF       -5.5       -29.4      +26.8      -2.8         -3.8         27
 =================  =======  =========  =========  =========  ===========  ===========  ======
 
-The check therefore fails on the rebuilt pair, for two causes. The earliest
-clock to output of the ``wb_*`` and ``slot_done`` outputs lies up to 24.6 ps
-before the view's single late table. The top's scan inputs (16 of
-``scan_in[35:0]``) and ``scan_en`` reach the partitions over long top-level
-wires, whose slew at the partition pin (233 ps on ``scan_in[11]`` at SS) the
-partition view's single-valued arcs cannot follow. There the top's view is
-optimistic for setup by up to 45.7 ps and pessimistic for hold by up to
-40.0 ps. These differences stay when the top is timed with an ideal edge at
-its own pins, so they come from the partition pins inside. Every other quantity is within the tolerance. Run record: view
-correlation gives the run, the failing ports and the check's own failure on
-a changed view.
+The check therefore fails on the rebuilt pair for one cause. The top's scan
+inputs (16 of ``scan_in[35:0]``) and ``scan_en`` reach the partitions over
+long top-level wires, whose slew at the partition pin (233 ps on
+``scan_in[11]`` at SS) the partition view's single-valued arcs cannot
+follow. There the top's view is optimistic for setup by up to 45.7 ps and
+pessimistic for hold by up to 40.0 ps. These differences stay when the top
+is timed with an ideal edge at its own pins, so they come from the partition
+pins inside. Every other quantity is within the tolerance. Before the early
+views, the earliest clock to output of the ``wb_*`` and ``slot_done``
+outputs lay up to 24.6 ps before the late view's table, beyond the
+tolerance on 49 partition and 5 top outputs at SS.
+Run record: view correlation gives the runs, the failing ports and the
+check's own failures on changed views.
 
-The check takes about 31 minutes. The flat top needs about 4 GB and
+The check takes about 34 minutes. The flat top needs about 4 GB and
 10 minutes for each corner, so its three sessions run one after another
 beside all the others. It does not compare the output slew tables, the pin
 capacitances other than through the drive, the ``shift`` SDC, the LEF, or

@@ -216,3 +216,119 @@ the ``BUFx4`` drive, the LEF, derated timing, the SRAM derate and the
 views are written with ``scan_en`` free, which times both settings of every
 scan multiplexer, and the ``shift`` SDC changes only periods and budgets.
 The two diagnostic runs without the driving cell covered SS alone.
+
+7. Early views
+==============
+
+The first cause of section 4 is removed by an early view of each level and
+corner (``rsic_antenna_slow_early.lib`` and so on), which a chip reads as
+its min library. It is written in the session of the late view, by the
+abstract stage (``flow/lib/abstract.tcl``) and the top's views stage
+(``flow/calamine_rsic/views.tcl``), and equals the late view except for its
+library name and the delay tables of the clock-to-output arcs. For each
+output, edge and load index of the late table, the stage loads every output
+with the index value, measures the earliest and the latest arrival at the
+port, and moves the late value by their difference. The late table and both
+arrivals share the output's one driver, so this keeps the late table's load
+axis and its treatment of the internal net, and the early table cannot lie
+above the late one. Taking the earliest arrival alone would have given
+nearly the same values, since the late tables lie within 0.03 ps
+(partition) and 0.12 ps (top) of the latest arrival at their indices. The
+top's stage reads the partition's early view with ``read_liberty -min``
+after its late view is written. In a probe session of the top at FF, a
+library read after the link did not reach the delays until they were
+invalidated (``sta::delays_invalid``). Before that, ``scan_out[0]`` kept its
+earliest arrival of 489.5 ps. After it, the 32 ``scan_out`` ports that pass
+through the partition moved (``scan_out[0]`` to 480.7 ps), and no latest
+arrival changed. The ``wb_*`` and ``slot_done`` ports of the top are driven
+by spine registers. The runs of this section used the databases of
+section 4 with the stages and the check of this change, made on 3a3740c.
+
+The stages gave the following at SS (``abstract_slow.log``,
+``views_slow.log``):
+
+.. code-block:: text
+
+   early view: 302 tables of 151 outputs at 7 loads, early less late -24.20 to -13.36 ps (-24.20 at wb_addr[9] fall, 2.88 fF)
+   early view: the late tables lie within 0.03 ps of the latest arrival at their loads
+   early view: 534 tables of 267 outputs at 7 loads, early less late -32.39 to -10.63 ps (-32.39 at wb_valid[2] fall, 1.44 fF)
+   early view: the late tables lie within 0.12 ps of the latest arrival at their loads
+
+The partition's sessions took 90 to 116 s and up to 1.8 GB, the top's 51 to
+63 s and up to 1.1 GB, each at three threads. The late views and both LEF
+files are byte for byte those in the build folder (SHA-256 of each of the
+six late views and two LEF files compared). The stages were then run again
+with the final text of both scripts, which gave the same files.
+
+The correlation check now reads the early view as the min library in the
+wrapper, so hold, the earliest insertion and the earliest clock to output
+are taken through it, and it stops when an early view is missing, when its
+library is not named as the late one with ``_early``, or when its cell has
+another number of arc sets than the late one. It also keeps the two output
+edges apart. Over both edges, a copy of the partition's FF early view with
+the ``cell_rise`` table of ``wb_addr[10]`` raised by 30 ps passed
+(+8.7 ps), because the unchanged falling edge then gave the earliest change.
+
+The whole check ran in 2,035 s of sessions and ended with ``FAIL
+view_correlation: 6 of 56 items missed``. The earliest clock to output
+before (section 4, late view only) and after is given below, view less
+netlist in ps, with the quantities beyond 20 ps. Before, one value was
+compared per port, and after, one per port and edge.
+
+=================  =======  ===============  ======  ===============  ======
+Level              Corner   Before           Misses  After            Misses
+=================  =======  ===============  ======  ===============  ======
+``rsic_antenna``   SS       +13.9 to +24.0   49      +0.3 to +0.5     0
+``rsic_antenna``   TT       +12.9 to +19.4   0       +2.6 to +2.8     0
+``rsic_antenna``   FF       +11.3 to +16.3   0       +3.2 to +3.4     0
+``calamine_rsic``  SS       +10.6 to +24.6   5       -9.3 to +1.8     0
+``calamine_rsic``  TT       +9.6 to +20.2    1       -5.3 to +2.7     0
+``calamine_rsic``  FF       +8.5 to +16.1    0       -2.8 to +2.4     0
+=================  =======  ===============  ======  ===============  ======
+
+Every other row of the table of section 4 is unchanged, except the latest
+clock to output of the top at SS, whose edge on its own reaches -11.0 ps
+(``scan_out[6]``, falling). The earlier run of the same views with both
+edges together gave the same table within 0.3 ps. The six misses left are
+the top's setup and hold at its scan inputs at each corner (section 4).
+The ``wb_valid[2]`` and ``slot_done`` outputs of the top now read 4.2 and
+4.8 ps earlier in the view than in the netlist at SS.
+
+The check's own failures were seen on the partition at FF alone
+(``LEVELS=rsic_antenna CORNERS=fast``). With the changed copy above it
+failed with status 1:
+
+.. code-block:: text
+
+   FAIL  rsic_antenna fast clock to output min  302 compared, +3.2 to +33.3 ps, tolerance 20
+   rsic_antenna   fast     clock to output min rise wb_addr[10]                    clk_core      313.2      279.9     +33.3  FAIL
+   FAIL  view_correlation: 1 of 11 items missed
+
+The same view unchanged passed. A missing early view stopped the check with
+``missing file`` and status 2, and so did the late view given as the early
+one (``library rsic_antenna_fast already exists``). The stage itself was
+run on a copy of the FF late view whose ``wb_addr[10]`` pin was renamed, in
+a session that loads the partition as the abstract stage does, and stopped
+without writing the early view:
+
+.. code-block:: text
+
+   early view of .../rsic_antenna_fast.lib not written, 3 arcs not measured or found:
+     wb_addr_x[10] rise from clk_core (rise) at 1.44 fF
+     wb_addr_x[10] fall from clk_core (rise) at 1.44 fF
+     wb_addr[10] has arrivals from clk_core (rise) and no arc
+
+Not checked: the early view's output transition tables are the late ones
+and were not compared. An early table is exact at its load indices and
+interpolated between them. The stage's failure on an arc type it does not
+handle, and on an earliest arrival after the latest, was not tried. The
+hand-off script was run on the stages' output in a folder of its own, with
+the content stamps written by ``sha256sum`` as the Makefile writes them. It
+found and copied the 20 views with sources, early views included, wrote the
+constraints and found the first lines of every view right. It then stopped
+on the missing flat clock report, which was not run, so no manifest was
+written. ``make handoff`` itself was not run. The
+Makefile rules were not run, only expanded with ``make -n -p``. The top's own
+flow and its sign-off configuration still read the partition's late views
+only, so their hold analysis at the partition's outputs takes the late
+table.

@@ -10,6 +10,7 @@ set check      view_correlation
 set level      [setting LEVEL ""]
 set side       [setting SIDE ""]
 set view       [setting VIEW ""]
+set early_view [setting EARLY_VIEW ""]
 set report_dir [setting REPORT_DIR /var/cache/rsic/scripts/view_correlation]
 file mkdir $report_dir
 
@@ -49,12 +50,26 @@ foreach library $libraries {
 
 if {$side eq "view"} {
     # The view's cell is placed once in a wrapper whose ports carry the
-    # names of its pins, so that the level's SDC finds every port.
-    require_files $check [list $view]
+    # names of its pins, so that the level's SDC finds every port. The early
+    # view is read as the min library, as a chip reads it, so every min
+    # quantity below is taken through it.
+    require_files $check [list $view $early_view]
     quiet $check "reading $view" [list read_liberty $view]
     set cell [sta::find_liberty_cell $level]
     if {$cell eq "" || $cell eq "NULL" || [[$cell liberty_library] name] ne "${level}_$corner"} {
         abort $check "$view holds no cell $level in library ${level}_$corner"
+    }
+    quiet $check "reading $early_view" [list read_liberty -min $early_view]
+    set early_library [sta::find_liberty ${level}_${corner}_early]
+    if {$early_library eq "" || $early_library eq "NULL"} {
+        abort $check "$early_view holds no library ${level}_${corner}_early"
+    }
+    set early_cell [$early_library find_liberty_cell $level]
+    if {$early_cell eq "" || $early_cell eq "NULL"} {
+        abort $check "$early_view holds no cell $level"
+    }
+    if {[llength [$early_cell timing_arc_sets]] != [llength [$cell timing_arc_sets]]} {
+        abort $check "$early_view has [llength [$early_cell timing_arc_sets]] arc sets, the late view [llength [$cell timing_arc_sets]]"
     }
     set names {}
     set declarations {}
@@ -263,19 +278,21 @@ elapsed "clock insertion measured"
 # ----------------------------------------------------------------------------
 # Clock to output
 # ----------------------------------------------------------------------------
+# Each output edge is kept apart, so that a wrong table of the edge that
+# changes later is not hidden behind the other.
 foreach port $outputs {
     array unset output
     foreach arrival [pin_arrivals [sta::find_pin [get_full_name $port]]] {
         lassign $arrival edge path_side clock clock_edge launch time
         if {$launch ne "register"} continue
-        merge output $clock,$clock_edge,$path_side $path_side $time $edge
+        merge output $clock,$clock_edge,$path_side,$edge $path_side $time $edge
     }
     foreach key [lsort [array names output]] {
-        lassign [split $key ,] clock clock_edge path_side
+        lassign [split $key ,] clock clock_edge path_side edge
         if {$clock_edge ne "rise"} {
             abort $check "[get_full_name $port] is launched by the falling edge of $clock"
         }
-        record output [get_full_name $port] $clock $path_side {*}$output($key)
+        record output [get_full_name $port] $clock [list $path_side $edge] {*}$output($key)
     }
 }
 
@@ -366,10 +383,10 @@ elapsed "input requirements measured"
 # ----------------------------------------------------------------------------
 # Arcs of the view
 # ----------------------------------------------------------------------------
-# Every arc that the view holds must be measured above, so that none goes
-# unread.
+# Every arc that either view holds must be measured above, so that none
+# goes unread.
 if {$side eq "view"} {
-    foreach arc_set [$cell timing_arc_sets] {
+    foreach arc_set [concat [$cell timing_arc_sets] [$early_cell timing_arc_sets]] {
         set role [$arc_set role]
         set to [[$arc_set to] name]
         set from $to
