@@ -22,7 +22,8 @@ run. The earlier pair, the top of 2dbc0d1 on the partition of 02e75bc, had
 a wider partition; the rebuild changed the outline and the pin positions but
 not the pin order, layers, clocks, budgets or protocols. The release run,
 ``make signoff`` from a clean checkout of bda88c7 (Run record: release run),
-built the same databases byte for byte and gave the same figures.
+built the same databases byte for byte and gave the same figures, and so did
+the release run of 1.1 from fa45534 (Run record: release run of 1.1).
 
 2. Outline and pins
 ===================

@@ -1331,7 +1331,8 @@ parasitics. The bench figures come from ``signoff run --only bench`` on commit
 88cb489" is the rebuilt pair: the partition of flow 66f950c and the top of
 flow c4c53a0. The release run, ``make signoff`` from a clean checkout of
 bda88c7 (Run record: release run), built the same databases byte for byte
-and gave the same figures, in 4 h 17 min.
+and gave the same figures, in 4 h 17 min, and so did the release run of 1.1
+from fa45534 (Run record: release run of 1.1).
 
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Figure                           | Planned            | Run                        | Result                       |

@@ -53,6 +53,9 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 33  2026-12-25 rsic_antenna  signoff --release  +7.9      0.0        +8.6   --       0     12,812       bda88c7 [27]
 34  2026-12-25 calamine_rsic signoff --release  +6.8      0.0        +10.5  --       0     4,940        bda88c7 [27]
 35  2026-12-26 calamine_rsic signoff mutants    --        --         --     --       --    --           bcf4611 [28]
+36  2026-12-26 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       fa45534 [29]
+37  2026-12-26 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        fa45534 [30]
+38  2026-12-26 rsic_antenna  signoff --release  +7.9      0.0        +8.6   --       0     12,812       fa45534 [31]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -125,6 +128,17 @@ FAIL, 28 passed, failed only mutants (25 of 30).
 top's configuration: OPEN, 25 of 30 and 16 of 20, the same survivors; 9 min
 2 s at ``-j 8``. The proofs ran under 20 s of CPU as at 4 (Run record: the
 top's mutant survivors and signoff's proofs).
+[29] The release run of 1.1: ``make signoff`` from a clean checkout of
+fa45534 (Run record: release run of 1.1), whose flow gave databases byte
+for byte those of release 1.0; the partition's whole sign-off beside the
+top's flow: SIGNOFF PASS, 29 passed, the lock check among them. [30] The
+top's whole sign-off of that run, beside the own checks: SIGNOFF OPEN, 29
+passed, open only mutants (25 of 30, the row starting with ``tool:``);
+record 18 of 18. The own checks passed but the view correlation (9 of 56
+items missed); the hand-off passed; the run took 4 h 47 min 55 s.
+[31] ``signoff run --release`` of the partition on the working checkout's
+build, whose files are byte for byte the release run's: SIGNOFF PASS, 29
+passed. The top's was stopped unfinished.
 
 Records:
 
@@ -143,3 +157,4 @@ Records:
 - Run record: the top's mutant survivors and signoff's proofs.
 - Run record: partition area and power baseline.
 - Run record: Liberty view correlation.
+- Run record: release run of 1.1 (``make signoff``, fa45534).

@@ -10,34 +10,37 @@ addressed write-backs to the modem's symbol buffer. It is built in ASAP7 at
 copies of the hardened antenna partition `rsic_antenna`, each with four
 256x128 SRAMs. The transform length is 32.
 
-![Routed top: four partitions, the spine column in the middle and the channels](runs/pictures/top_routed.png)
+![Routed top with the placed contents of its four partitions: units by colour, SRAMs by index, the left pair mirrored (FN)](runs/pictures/top_contents.png)
 
-The picture is the routed top after its ECO (692.9 by 201.2 um), drawn from
-its final DEF by `scripts/layout_picture.py` (Run record: top rebuild at the
-54% outline, section 5).
+The picture is the routed top (692.9 by 201.2 um) with each partition's
+placed cells, SRAMs and clock tree drawn in its placement and orientation,
+from both levels' final DEFs by `make top-picture` (`scripts/top_picture.py`).
+The left pair is mirrored (FN), so every copy has its SRAMs at the die's
+outer edge and its ports on the spine side.
 
-## Release 1.0 and sign-off
+## Release 1.1 and sign-off
 
 **The block is not signed off.** The antenna partition is: its whole
-`signoff run` reads SIGNOFF PASS (28 passed in the release run, whose
-clone holds no copy of the locked limits, so that its lock check is not
-applicable; `signoff run --only lock` in the working checkout passes at both
-levels). The top's whole run reads
-SIGNOFF OPEN: 28 passed, and the one open item is its mutant draw, 25 of 30
-caught with 26 needed, listed in `tb/pending` with three attempts (section
-"Open" below). The figures here are those of the release run: one `make
-signoff` from a clean checkout of commit bda88c7, which took 4 h 17 min
-(Run record: release run). Its databases are byte for byte those of the
-earlier stage-by-stage build of 88cb489. The release note (Calamine-RSIC
-Release Note 1.0) gives the verdicts of `signoff run --release` for each
-level.
+`signoff run` reads SIGNOFF PASS (29 passed in the release run, the lock check among them). The top's whole
+run reads SIGNOFF OPEN: 29 passed, and the one open item is its mutant
+draw, 25 of 30 caught with 26 needed. Its row in `tb/pending` now starts
+with `tool:`: signoff's proofs run under 20 s of CPU at `patience` 1, 4 and 16 alike, and
+they read the kit's clock-gate cell as a black box whose enable they
+observe, so the clock-gate enable survivor can never be replaced as
+signoff's help says (Run record: the top's mutant survivors and signoff's
+proofs). `make rules-check` stands in for the two specified rules that the
+survivors break. The figures here are those of the release run of 1.1: one
+`make signoff` from a clean checkout of commit fa45534, which took 4 h 47 min 55 s
+(Run record: release run of 1.1). Its databases are byte for byte
+those of release 1.0. The release note (Calamine-RSIC Release Note 1.1) gives the
+verdicts of `signoff run --release` for each level.
 
 ## Targets and results
 
 Figures name their run; runs are listed in `runs/index.rst`. "Release run"
-is `make signoff` from a clean checkout of bda88c7 (rows 31 and 32 of the
-run table): both levels' whole sign-off runs and `make checks` from that
-one run.
+is `make signoff` from a clean checkout of fa45534 (rows 36 and 37 of the run
+table): both levels' whole sign-off runs and `make checks` from that one
+run. Its final databases are byte for byte those of release 1.0 (bda88c7).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -59,6 +62,8 @@ one run.
 | Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs, release run |
 | Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs, release run |
 | Partition utilization, channels | 54% +- 1, 10 um | 53.94%, 8.64 um | `make check-targets`, release run |
+| SRAM clock offset from the partition registers, SS | -80 to 0 ps | -29.7 to -21.9 ps (mean -25.1) | `make check-targets`, release run |
+| Liberty views against the routed netlists | 20 ps | **9 of 56 items beyond** (listed) | `make view-correlation`, release run; after b162c48, 6 of 56 (Run record: Liberty view correlation) |
 | SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.62%; partition 17.7%, 1.77%) | `make check-targets`, release run |
 
 ## Status
@@ -68,40 +73,69 @@ Closed:
 - The antenna partition at 319.68 by 95.04 um: routed clean, its ECO closed
   by threshold-flavour swaps with every wire kept, SIGNOFF PASS (Run record:
   partition rebuild at the 54% outline).
-- The top on that partition: the clk_reg tree's leaf buffers stand at their
-  registers, no scan chain ends on a synchronizer's first stage, and the ECO
-  keeps the router's patch wires (Run record: top rebuild at the 54%
-  outline, sections 6 to 9). Every check of its whole sign-off passes but
-  mutants.
-- `make checks` on the final pair: reset simulation of RTL and netlists,
-  scan flush of all 37 chains, flat timing in both modes at SS and FF, the
-  flat clock report, the utilization, SLVT, hold-buffer and channel
-  targets, and the feed points: all passed in the release run (51 minutes,
-  beside the top's sign-off).
+- The top on that partition: every check of its whole sign-off passes but
+  mutants (Run record: top rebuild at the 54% outline).
+- The top's Liberty views give the block's clock insertion at each corner,
+  the partitions' inside insertion included: `clk_core` 403.8 / 489.5 ps
+  (earliest / latest sink) at SS, where release 1.0 gave 215.9 / 223.6 ps
+  (Run record: Liberty view correlation).
+- The own checks' known weaknesses of release 1.0: the RTL reset simulation
+  now also starts with each reset synchronizer at 1 and catches a lost reset
+  on `reg_ack`; every own simulation has a scratch folder of its own and
+  they run two at a time; `make check-targets` fails on an SRAM clock pin
+  outside -80 to 0 ps at SS (measured -29.7 to -21.9 ps); one corrected SRAM
+  model serves every own simulation.
+- `make checks` on the final pair in the release run: reset simulation of
+  RTL and netlists, scan flush of all 37 chains, the rules check, flat
+  timing in both modes at SS and FF, the flat clock report, the
+  utilization, SLVT, hold-buffer, channel and SRAM-offset targets, and the
+  feed points passed; the view correlation failed (open, below).
 - `make handoff` writes both levels' views and the flat clock report into
-  `build/handoff` with a manifest (28 files; passed in the release run, 6.5
-  minutes); `make port-budgets` writes the port-budget and beam-handoff
-  tables of the integration notes from the final pair.
-- The release run: `make signoff` from a clean checkout of bda88c7 took
-  4 h 17 min 14 s on this machine (Run record: release run). Since 8d9cd1a
-  `make signoff` fails unless both levels read SIGNOFF PASS (`signoff`
-  itself exits 0 on OPEN); at the release commit it read only exit
-  statuses, and so ended with status 0 with the top OPEN.
-- CI runs the function checks of both levels beside the flow through
-  placement; the CI of commit d764680 passed in 1,369 s (23 minutes), over the
-  20-minute aim and within the 180-minute bound.
+  `build/handoff` with a manifest; `make port-budgets` writes the
+  port-budget and beam-handoff tables of the integration notes.
+- The release run of 1.1: `make signoff` from a clean checkout of fa45534,
+  4 h 47 min 55 s (Run record: release run of 1.1). `make signoff` fails unless
+  both levels read SIGNOFF PASS, so it fails here, as it must.
+- The partition's area and power by unit and cell class, the baseline of
+  the next release's recovery (Run record: partition area and power
+  baseline).
+- CI runs the function checks of both levels, the RTL rules check, the
+  partition's flow through placement and the top's synthesis side by side;
+  the CI of commit bcf4611, the last measured, passed in 1,185 s (19.8
+  minutes), within the 20-minute aim. From fa45534 the top's early sign-off
+  runs beside the partition's placement instead of after it.
 
 Open:
 
-- Mutants at the top: 25 of 30 (listed in `tb/pending`, with the three
-  attempts). The five survivors change no output at the ports in any bench
-  run or in 40 random sequences. The partition clock-gating and engine-valid
-  rules (Calamine-RSIC Specification, sections 7.2 and 3.3) have no check in
-  signoff's bench, because its design check refuses probes inside the
-  design; `make rules-check` checks both on the RTL alone under the bench's
-  twelve runs, and fails on RTL with either change, but signoff's mutant
-  check does not run it. The top, and so the block, cannot read SIGNOFF PASS
-  until a better test in signoff's bench catches one more.
+- Mutants at the top: 25 of 30 (the row in `tb/pending` starts with
+  `tool:`). signoff's proofs run under 20 s of CPU at `patience` 1, 4 and
+  16 alike, while the top's miter needs about 250 s to reduce; given the
+  time, the clock-gate enable survivor is found different at once on the
+  kit clock-gate cell's `ENA` pin, which the proof model keeps as a black
+  box, although signoff's help says it replaces such an enable; the other
+  four stay undecided after 45 minutes and no bounded check finds a trace.
+  `make rules-check` stands in for the two specified rules (Calamine-RSIC
+  Specification, sections 7.2 and 3.3) that survivors break: it checks both
+  on the RTL under the bench's twelve runs and fails on RTL with either
+  change. The top, and so the block, cannot read SIGNOFF PASS while the row
+  stands.
+- Liberty view correlation: in the release run `make view-correlation`
+  fails on 9 of 56 items (tolerance 20 ps), for two causes. A view had one,
+  late, clock-to-output table, while the netlist's earliest output change
+  comes up to 24.6 ps sooner at SS; since b162c48 each level also has an
+  early (hold) view at each corner, whose tables carry the earliest arrival,
+  and the check then misses 6 of 56 on the same databases. The top's scan
+  inputs reach the partitions with up to 233 ps of slew, which the partition
+  views' single-valued arcs cannot follow: through the top's views, setup is
+  up to 45.7 ps optimistic and hold up to 40.0 ps pessimistic there. The
+  integration notes, section 13, give the margins that the chip must allow;
+  flat timing of the pair (`make flat-timing`) is not affected.
+- `signoff run --release`: the partition's reads SIGNOFF PASS (29 passed,
+  on the working checkout's build, whose databases and views are byte for
+  byte the release run's). The top's did not run to its end in
+  this session (it was stopped at the landing, in its DRC); a `--release`
+  run fails on any open item, so it cannot pass while the mutant row
+  stands.
 
 ## Using the repository
 
@@ -112,12 +146,15 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by `.ci/run`): lock, design, bench, coverage and mutant checks of both levels, side by side with the partition flow through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; early sign-off of both levels; the floorplan and scan check; `make rules-check` |
+| `make ci` | The test command (run by `.ci/run`): lock, design, bench, coverage and mutant checks of both levels, side by side with the partition flow through placement and the top's synthesis, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; early sign-off of both levels; the floorplan and scan check; `make rules-check` |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place-rsic_antenna`, `make place-calamine_rsic` | The flow through placement of one level |
 | `make pictures` | Floorplan pictures from the placed databases |
 | `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic`, `make views-calamine_rsic` | The partition's ECO, the flow to GDS, and the hand-off views of each level (LEF and a Liberty view for each corner, each written in a session of its own) |
 | `make checks` | The project's own checks of the routed design, and `make rules-check` (the partition clock-gating and engine-valid rules on the RTL, with the top's bench) |
+| `make view-correlation` | Times every Liberty view of both levels, late and early, at SS, TT and FF, in a one-instance wrapper against its routed netlist (part of `make checks`) |
+| `make top-picture` | The README's picture, from both levels' final DEFs |
+| `make area-power` | The partition's area and workload power at TT by unit and cell class, with stored bits and write rates |
 | `make signoff` | Both levels to GDS, both whole `signoff run`s and the own checks (simulations beside flat analyses), then `make handoff`; times in `build/signoff/times.txt`; fails unless every part passed and both levels read SIGNOFF PASS |
 | `make handoff` | The views of both levels and the flat clock report in `build/handoff`, with a manifest |
 | `make port-budgets` | The port-budget tables of the integration notes, timed flat on the routed pair |
