@@ -17,7 +17,10 @@ TOP       := calamine_rsic
 LEVELS    := $(PARTITION) $(TOP)
 CORNERS   := slow typical fast
 
-export FLOW_HOME THREADS RTL_DIR
+# The own checks write their scratch folders under the build folder.
+SCRATCH ?= $(abspath $(BUILD))/scratch
+
+export FLOW_HOME THREADS RTL_DIR SCRATCH
 
 RTL      := $(sort $(wildcard $(RTL_DIR)/*.sv))
 KIT      := $(FLOW_HOME)/platforms/asap7
@@ -194,7 +197,7 @@ $(eval $(call eco_rules,$(TOP),$(ABSTRACT_LIBS)))
 # ----------------------------------------------------------------------------
 # Each corner's late and early Liberty views are written in a session that
 # holds that corner alone.
-$(ABSTRACT)/abstract.inputs: $(BUILD)/$(PARTITION)/final.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/$(PARTITION)/setup.tcl flow/sdc/$(PARTITION).func.sdc FORCE
+$(ABSTRACT)/abstract.inputs: $(BUILD)/$(PARTITION)/final.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/liberty_views.tcl flow/$(PARTITION)/setup.tcl flow/sdc/$(PARTITION).func.sdc FORCE
 	$(stamp)
 
 $(ABSTRACT_OUT) &: $(ABSTRACT)/abstract.inputs
@@ -217,7 +220,7 @@ abstract-$(PARTITION): $(ABSTRACT_OUT)
 TOP_VIEWS     := $(BUILD)/$(TOP)/views
 TOP_VIEWS_OUT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner)_early.lib)
 
-$(TOP_VIEWS)/views.inputs: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(ABSTRACT_OUT) $(FLOW_LIB) flow/$(TOP)/views.tcl flow/$(TOP)/setup.tcl flow/sdc/$(TOP).func.sdc FORCE
+$(TOP_VIEWS)/views.inputs: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef $(ABSTRACT_OUT) $(FLOW_LIB) flow/$(TOP)/views.tcl flow/lib/liberty_views.tcl flow/$(TOP)/setup.tcl flow/sdc/$(TOP).func.sdc FORCE
 	$(stamp)
 
 $(TOP_VIEWS_OUT) &: $(TOP_VIEWS)/views.inputs

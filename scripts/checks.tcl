@@ -11,10 +11,12 @@ if {[info exists ::env(FLOW_HOME)]} {
 } else {
     set kit_verilog_dir /opt/orfs/flow/platforms/asap7/verilog
 }
-if {[info exists ::env(SCRATCH)]} {
-    set scratch_root $::env(SCRATCH)
+# Scratch folders go under the checkout's build folder unless SCRATCH names
+# another (make passes the build folder's own).
+if {[info exists ::env(SCRATCH)] && $::env(SCRATCH) ne ""} {
+    set scratch_root [file normalize $::env(SCRATCH)]
 } else {
-    set scratch_root /var/cache/rsic/scripts
+    set scratch_root $repository/build/scratch
 }
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set check clock_report
-set report_dir [setting REPORT_DIR /var/cache/rsic/scripts/clock_report]
+set report_dir [setting REPORT_DIR [file join [file dirname [file dirname [file normalize [info script]]]] build scratch clock_report]]
 file mkdir $report_dir
 
 set clock_name      clk_core

@@ -7,7 +7,7 @@
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set check flat_timing
-set report_dir [setting REPORT_DIR /var/cache/rsic/scripts/flat_timing]
+set report_dir [setting REPORT_DIR [file join [file dirname [file dirname [file normalize [info script]]]] build scratch flat_timing]]
 file mkdir $report_dir
 
 read_flat_design $check

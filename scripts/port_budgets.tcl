@@ -9,7 +9,7 @@
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set check port_budgets
-set report_dir       [setting REPORT_DIR /var/cache/rsic/scripts/port_budgets]
+set report_dir       [setting REPORT_DIR [file join [file dirname [file dirname [file normalize [info script]]]] build scratch port_budgets]]
 set partition_config [setting PARTITION_CONFIG $repository/signoff/$partition.toml]
 set partition_sdc    [string map [list \{mode\} $mode] \
     [setting PARTITION_SDC $repository/flow/sdc/$partition.{mode}.sdc]]

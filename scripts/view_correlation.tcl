@@ -11,7 +11,7 @@ set level      [setting LEVEL ""]
 set side       [setting SIDE ""]
 set view       [setting VIEW ""]
 set early_view [setting EARLY_VIEW ""]
-set report_dir [setting REPORT_DIR /var/cache/rsic/scripts/view_correlation]
+set report_dir [setting REPORT_DIR [file join [file dirname [file dirname [file normalize [info script]]]] build scratch view_correlation]]
 file mkdir $report_dir
 
 if {$level ni [list $partition $design]} {

@@ -7,6 +7,7 @@
 # and hides hold misses in the level above.
 
 set flow_lib $flow_root/flow/lib
+source $flow_lib/liberty_views.tcl
 set corner $::env(CORNER)
 set out_dir $build_dir/views
 file mkdir $out_dir
@@ -175,174 +176,16 @@ if {$corner eq "slow"} {
 }
 
 # ----------------------------------------------------------------------------
-# Early view
+# Setup and hold at the input slew, and the early view
 # ----------------------------------------------------------------------------
-# write_timing_model gives each output a late clock-to-output table alone,
-# which would let a hold check at the outputs start from the latest change.
-# The early view is the late view with every clock-to-output table moved, at
-# each of its load indices, by the earliest less the latest arrival measured
-# at the port with that load. Both arrivals end in the port's one driver, so
-# the early table keeps the late table's load axis and its allowance for the
-# internal net, and never lies above it. The SDC's input delays stay, since
-# an input that reached an output would have a combinational arc, which
-# fails the stage. So does an arc that is not measured, or an output with
-# arrivals and no arc.
-proc write_early_view {late_file early_file library} {
-    # Clock of each clock pin
-    set port_clock {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            dict set port_clock [get_full_name $source] [get_name $clock]
-        }
-    }
-
-    # Clock-to-output tables of the late view
-    set handle [open $late_file]
-    set lines [split [read $handle] \n]
-    close $handle
-    set tables {}
-    set loads {}
-    set pin ""
-    set clock_edge ""
-    set table_edge ""
-    set number 0
-    foreach line $lines {
-        if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
-        } elseif {[regexp {^\s*timing\(\) \{} $line]} {
-            set related ""
-            set clock_edge ""
-            set table_edge ""
-        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
-        } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
-            switch -glob -- $type {
-                rising_edge  {set clock_edge rise}
-                falling_edge {set clock_edge fall}
-                setup_* - hold_* - *_clock_tree_path {}
-                default {
-                    error "arc $related -> $pin in $late_file has the type $type, which the early view cannot carry"
-                }
-            }
-            if {$clock_edge ne "" && ![dict exists $port_clock $related]} {
-                error "clock-to-output arc of $pin in $late_file starts at $related, which no clock enters"
-            }
-        } elseif {$clock_edge ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> table_edge]} {
-            set index {}
-        } elseif {$table_edge ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> text]} {
-            set index [lmap value [split $text ,] {expr {double([string trim $value])}}]
-        } elseif {$table_edge ne "" && [regexp {^\s*index_[23]\(} $line]} {
-            error "clock-to-output table of $pin in $late_file has more than one axis"
-        } elseif {$table_edge ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> text]} {
-            set values [lmap value [split $text ,] {expr {double([string trim $value])}}]
-            if {![llength $index] || [llength $index] != [llength $values]} {
-                error "clock-to-output table ($table_edge) of $pin in $late_file has no load axis to match its values"
-            }
-            set key [list $pin [dict get $port_clock $related] $clock_edge $table_edge]
-            if {[dict exists $tables $key]} {
-                error "two clock-to-output tables ($table_edge) from $related to $pin in $late_file"
-            }
-            dict set tables $key [list $number $index $values]
-            set loads [lsort -real -unique [concat $loads $index]]
-            set table_edge ""
-        }
-        incr number
-    }
-    if {![dict size $tables]} {
-        error "no clock-to-output table in $late_file"
-    }
-
-    # Earliest and latest arrival at each output and load
-    set arrivals {}
-    foreach load $loads {
-        set_load -pin_load $load [all_outputs]
-        sta::worst_slack_cmd max
-        foreach port [all_outputs] {
-            set name [get_full_name $port]
-            set port_pin [sta::find_pin $name]
-            foreach vertex [$port_pin vertices] {
-                if {$vertex eq "NULL"} continue
-                foreach edge {rise fall} {
-                    foreach side {min max} {
-                        set paths [$vertex path_iterator $edge $side]
-                        while {[$paths has_next]} {
-                            set path [$paths next]
-                            set tag [$path tag]
-                            if {[regexp {^\d+ \S+ [v^](?:min|max) unclocked } $tag]} continue
-                            if {![regexp {^\d+ \S+ [v^](min|max) (\S+) ([v^]) } $tag -> tag_side clock mark]
-                                || $tag_side ne $side} {
-                                $paths finish
-                                error "arrival tag not understood at $name: $tag"
-                            }
-                            set launch_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-                            set time [expr {[sta::time_sta_ui [$path arrival]]
-                                            - [sta::time_sta_ui [[sta::find_clock $clock] time $launch_edge]]}]
-                            set key [list $name $clock $launch_edge $edge $load $side]
-                            if {![dict exists $arrivals $key]
-                                || ($side eq "min" ? $time < [dict get $arrivals $key] : $time > [dict get $arrivals $key])} {
-                                dict set arrivals $key $time
-                            }
-                        }
-                        $paths finish
-                    }
-                }
-            }
-        }
-    }
-
-    # Early tables
-    set replaced {}
-    set unmeasured {}
-    set shifts {}
-    set late_error 0.0
-    dict for {key table} $tables {
-        lassign $key pin clock clock_edge edge
-        lassign $table number index values
-        set early {}
-        foreach load $index value $values {
-            set min_key [list $pin $clock $clock_edge $edge $load min]
-            set max_key [list $pin $clock $clock_edge $edge $load max]
-            if {![dict exists $arrivals $min_key] || ![dict exists $arrivals $max_key]} {
-                lappend unmeasured "$pin $edge from $clock ($clock_edge) at $load fF"
-                break
-            }
-            set shift [expr {[dict get $arrivals $min_key] - [dict get $arrivals $max_key]}]
-            lappend shifts [list $shift $pin $edge $load]
-            set late_error [expr {max($late_error, abs($value - [dict get $arrivals $max_key]))}]
-            lappend early [format %.5f [expr {$value + $shift}]]
-        }
-        regsub {values\("[^"]+"\)} [lindex $lines $number] "values(\"[join $early ,]\")" line
-        lset lines $number $line
-        dict set replaced $pin $clock $clock_edge 1
-    }
-    set measured_outputs [lsort -unique [lmap key [dict keys $arrivals] {lrange $key 0 2}]]
-    foreach output $measured_outputs {
-        if {![dict exists $replaced {*}$output]} {
-            lappend unmeasured "[lindex $output 0] has arrivals from [lindex $output 1] ([lindex $output 2]) and no arc"
-        }
-    }
-    if {[llength $unmeasured]} {
-        error "early view of $late_file not written, [llength $unmeasured] arcs not measured or found:\n  [join [lrange $unmeasured 0 19] "\n  "]"
-    }
-
-    set shifts [lsort -real -index 0 $shifts]
-    lassign [lindex $shifts 0] low low_pin low_edge low_load
-    lassign [lindex $shifts end] high
-    if {$high > 1e-3} {
-        error "earliest arrival after the latest one at [lindex $shifts end 1] ([format %.3f $high] ps)"
-    }
-
-    # Library name and file
-    set first [lindex $lines 0]
-    if {![regsub {^library \(([^)]+)\) \{$} $first "library ($library) \{" first]} {
-        error "first line of $late_file is not a library header: [lindex $lines 0]"
-    }
-    lset lines 0 $first
-    set handle [open $early_file w]
-    puts -nonewline $handle [join $lines \n]
-    close $handle
-    puts [format "early view: %d tables of %d outputs at %d loads, early less late %.2f to %.2f ps (%.2f at %s %s, %g fF)" \
-        [dict size $tables] [llength [dict keys $replaced]] [llength $loads] $low $high $low $low_pin $low_edge $low_load]
-    puts [format "early view: the late tables lie within %.2f ps of the latest arrival at their loads" $late_error]
-}
+# Both procedures are the partition's (flow/lib/liberty_views.tcl). The
+# slew tables are taken with the partition's late views, as the late view's
+# values were. The resets and scan_en reach registers under the SDC's
+# set_max_delay (the reset inputs, and scan_en from clk_core's input delay to
+# clk_reg's registers), so their values sit at offsets of their own: 571.4
+# and 843.6 ps for the resets and 782.7 and 829.2 ps for scan_en's setup at
+# SS, against 970.0 and 4970.0 ps for the other inputs.
+write_slew_checks $out_dir/${design}_$corner.lib $view_check_slews {rst_core_n rst_reg_n scan_en}
 
 # The partition's early view is read as the min library only now, so that
 # the late view above cannot depend on it. Reading a library after the link
