@@ -728,16 +728,42 @@ Level              SS               TT               FF
 With the early view the chip can time hold at the block's outputs from
 their earliest change, instead of from the 0 ps of section 6.
 
+The setup and hold of each input are tables over the transition at that
+input (``constrained_pin_transition``, template ``constraint_slew``: 5, 20,
+50, 100, 160, 240, 320 and 400 ps), in the late and the early view alike.
+``write_timing_model`` gives each check a single value, taken with an ideal
+edge at the pin, and a slower edge slows the first cells behind the pin: the
+top's scan inputs reach the far partitions with up to 233 ps at SS, and
+through single-valued partition views the top's view was 45.7 ps optimistic
+for setup and 40.0 ps pessimistic for hold there (Run record: Liberty view
+correlation). In the view's own session each constrained input is given
+each transition in turn (``set_input_transition``, the clock pins left
+ideal, an input delay of 0 against the clock of its checks), and its worst
+setup and hold slack is read for each data edge; a table's value at an index
+is the view's value plus the slack at an ideal edge less the slack at that
+index. The procedure (``write_slew_checks`` in
+``flow/lib/liberty_views.tcl``) serves both levels. It fails when the view's
+value is not the clock's offset less the slack at an ideal edge for every
+input of one clock and check (it was, within 0.002 ps, at both levels and
+all corners; at the top the resets and ``scan_en`` reach registers under a
+``set_max_delay``, have offsets of their own and are left out of that
+test), on a check against a falling clock edge, on a table that already has
+an axis, on an unconstrained slack and on a line of an arc that it does not
+understand. A port with checks against two clocks (the top's ``scan_en``) is
+read by its worst path to each clock's registers. At 400 ps the partition's
+setup grows by 39.8 (``wb_ready``) to 74.1 ps (``cmd_state[50]``) at SS
+and by 17.2 to 50.7 ps at FF, and its hold falls by as much. The top reads
+the partition's tables in its own flow and views, so the top's flow and its
+views see the slew at each partition pin.
+
 The chip must allow for the following properties of the views:
 
 - The early view's output transition tables are the late view's, so an
   early analysis at the chip sees the late output slew.
-- The setup, hold and clock-tree-path arcs, and the early view's move of
-  each clock-to-output table, are single values taken with an ideal edge at
-  the pin. A slower edge at a pin slows the first stages
-  behind it, by up to 18.2 ps at SS under the ``BUFx4`` drive of section 6.
-  Inside the top's views the partition pins see the top's own wires, and on
-  the scan inputs this reaches 45.7 ps (section 13.3).
+- The clock-tree-path arcs, the clock-to-output tables and the early
+  view's move of each of them are taken with an ideal edge at the clock
+  pin. The setup and hold tables follow the data pin's transition, not the
+  clock pin's. Beyond 400 ps a table is extrapolated.
 - The views hold no derate, the 10% of the SRAM's typical-only view
   included. Every arc through an SRAM is an estimate (section 11).
 - ``VDD`` and ``VSS`` appear as input pins without arcs, because the writer

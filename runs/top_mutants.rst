@@ -131,3 +131,21 @@ twelve bench runs and 40 random sequences (the first attempt in
   break (Calamine-RSIC Specification, sections 7.2 and 3.3).
 - Not done: a proof of survivors 1, 7, 13 and 26 to its end. At 45 minutes
   each, on one core, none had ended.
+
+8. Sixth attempt: the same check again
+======================================
+
+The mutant check of the top was run once more at ``patience = 4``, unchanged
+(``signoff run signoff/calamine_rsic.toml --only mutants --out
+build/signoff/mutants_16d``, signoff 1.6d, on the build of fa45534's
+databases, 7 min 9 s). It drew the same 30 and 20 mutants and read:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 425 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The survivors of the draw over all modules are again 1, 7, 13, 16 and 26,
+and mutant 0 is again the one proved equivalent and replaced. Every proof
+log but the miter's (``proofs/proof.log``) is empty, as before. The row in
+``tb/pending`` keeps its ``tool:`` reason.

@@ -332,3 +332,92 @@ Makefile rules were not run, only expanded with ``make -n -p``. The top's own
 flow and its sign-off configuration still read the partition's late views
 only, so their hold analysis at the partition's outputs takes the late
 table.
+
+8. Setup and hold over the input's transition
+=============================================
+
+The second cause of section 4 is removed by giving every setup and hold
+check of both levels' late and early views a table over the constrained
+pin's transition (``constrained_pin_transition``: 5, 20, 50, 100, 160,
+240, 320 and 400 ps), in place of ``write_timing_model``'s single value
+taken with an ideal edge. ``write_slew_checks`` (``flow/lib/liberty_views.tcl``,
+fa77a18) runs in the view's own one-corner session, after
+``write_timing_model`` and before the early view is derived from the late
+one. It sets an input delay of 0 on each constrained input against the clock
+of its checks, gives all of them each transition in turn with
+``set_input_transition`` (clock pins left ideal) and reads each input's worst
+setup and hold slack for each data edge; a port with checks against two
+clocks (the top's ``scan_en``) is read by its worst path to each clock's
+registers. The value at an index is the view's value plus the slack at an
+ideal edge less the slack at that index. The same file now holds the one
+``write_early_view`` that both stages used to carry a copy of.
+
+The procedure first tests that it reads the view the way the view was
+written: for each clock and check, the view's value plus the slack at an
+ideal edge must be the same for every input, within 0.5 ps. On the
+partition at SS it was 970.000 ps for setup (the 1000 ps period less the
+30 ps setup uncertainty) and -8.000 ps for hold over 382 tables each, and
+the same at TT and FF; at the top 969.999 to 970.000 and -8.000 ps for
+``clk_core`` (474 tables each) and 4969.999 to 4970.001 and -8.000 ps for
+``clk_reg`` (86 tables). The first top run stopped on this test with a
+spread of 4,140.795 ps for ``clk_reg``'s setup: the reset inputs and
+``scan_en`` reach their registers under the SDC's ``set_max_delay`` and sit
+at offsets of their own (571.4 and 843.6 ps for ``rst_core_n`` and
+``rst_reg_n``, 782.7 and 829.2 ps for ``scan_en``'s setup against
+``clk_core`` and ``clk_reg`` at SS), so the top's stage names those three
+inputs as exempt from the test. An offset is the same at every slew, so the
+tables of the three are measured like the others. The run before it had
+stopped on ``scan_en``'s checks against two clocks, which led to the reading
+by paths for such a port.
+
+The test was seen to fail on a bad view. A probe session loaded the routed
+partition at SS as the abstract stage does, wrote the view with
+``write_timing_model`` into a scratch folder, moved the setup (rise) of
+``cmd_valid`` from -43.81583 to -42.81583 ps and called
+``write_slew_checks`` on it:
+
+.. code-block:: text
+
+   slew checks: clk min value plus ideal slack -8.000 to -8.000 ps over 382 tables
+   slew checks: clk max value plus ideal slack 970.000 to 971.000 ps over 382 tables
+   STOPPED: .../bad_slow.lib: the max checks against clk are not the slack at an ideal edge (spread 1.000 ps)
+
+The abstract stage gave, at 400 ps less at an ideal edge (``abstract_*.log``):
+
+.. code-block:: text
+
+   SS  382 setup tables of 191 inputs, +39.77 (wb_ready) to +74.13 ps (cmd_state[50])
+   FF  382 setup tables of 191 inputs, +17.24 (wb_ready) to +50.68 ps (cmd_state[50])
+
+and the hold tables fall by as much. The partition's SS session took
+111 s at four threads and the top's 63 s, against 90 to 116 s and 51 to
+63 s at three threads before. The partition's LEF is byte for byte the one
+before.
+
+On copies first
+---------------
+
+The views of both levels were first written by the new stages on the
+databases of section 4 (the release databases), each in a scratch folder,
+and the top's SS view was compared with the check on its own
+(``LEVELS=calamine_rsic CORNERS=slow``, 12 min 51 s):
+
+.. code-block:: text
+
+   calamine_rsic  slow     insertion min               4     -10.3      +2.0 clk_core fall                 20  PASS
+   calamine_rsic  slow     insertion max               4     -19.2      +1.8 clk_core fall                 20  PASS
+   calamine_rsic  slow     setup                     284      -2.2      +7.9 scan_in[6] clk_core           20  PASS
+   calamine_rsic  slow     hold                      282     -10.7      +1.4 scan_in[5] clk_core           20  PASS
+   calamine_rsic  slow     clock to output min       534      -9.3      +1.8 scan_out[6] fall              20  PASS
+   calamine_rsic  slow     clock to output max       534     -11.0      +1.6 scan_out[6] fall              20  PASS
+   PASS  view_correlation: 11 items
+
+``scan_in[11]``, which missed by -46.3 and +41.1 ps before, read +7.5 ps
+for setup and -10.1 ps for hold. The views now err the other way on the
+scan inputs by up to 10.7 ps of hold: the tables are interpolated between
+their indices (160 and 240 ps around the 233 ps at ``scan_in[11]``'s pin),
+and an input's table holds the worse of its paths at each slew. A first
+run of the whole check on these copies stopped with ``could not run``: two
+of its sessions read ``scripts/view_correlation.tcl`` while it was being
+rewritten for the scratch-folder change (``Error 341 ... incomplete
+command``); the run above started after the change.

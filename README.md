@@ -100,10 +100,11 @@ Closed:
   the next release's recovery (Run record: partition area and power
   baseline).
 - CI runs the function checks of both levels, the RTL rules check, the
-  partition's flow through placement and the top's synthesis side by side;
-  the CI of commit bcf4611, the last measured, passed in 1,185 s (19.8
-  minutes), within the 20-minute aim. From fa45534 the top's early sign-off
-  runs beside the partition's placement instead of after it.
+  partition's flow through placement and the top's synthesis side by side,
+  with the top's early sign-off beside the partition's placement (from
+  fa45534). The CI of commit e8cb6a1, the last measured, passed in 1,157 s
+  (19.3 minutes), within the 20-minute aim; that of bcf4611, before the
+  change, took 1,185 s.
 
 Open:
 
