@@ -806,44 +806,48 @@ the same SPEF, so extraction adds nothing, and the output tables are
 interpolated at 5 fF within 3 ps. Timed with an ideal edge at every input,
 as the views are written, the partition's late view and netlist agreed at SS
 within 0.4 ps on everything but the earliest clock to output, which the late
-view alone cannot give. The remaining difference is the ``BUFx4``'s slew,
-which the single-valued arcs cannot follow. It reaches 18.2 ps at the
-partition's own pins at SS (``scan_en``), and 20 ps is that figure rounded
-up. The check also fails on a missing early view, on one whose library is
+view alone cannot give. Under the ``BUFx4`` drive, single-valued setup and
+hold differed by up to 18.2 ps at the partition's own pins (``scan_en`` at
+SS), and 20 ps is that figure rounded up; with the slew tables of section
+13.2 the largest difference at the partition's pins is 13.9 ps. The check
+also fails on a missing early view, on one whose library is
 not the late view's name with ``_early`` or whose cell has another number
 of arc sets, on a port or a quantity found on one side only, on an arc of
 either view that was not measured, on a group with nothing compared, and on
 any file, report line or session that it cannot read. The supply pins are
 left out of the port comparison.
 
-The largest differences on the rebuilt pair (build of 88cb489, first early
-views) are listed below, in ps, with the number of quantities beyond the
-tolerance.
+The largest differences on the pair of fa77a18 (``make signoff`` on the
+working checkout; the partition's layout is release 1.1's, the top's was
+laid out again on the new partition views) are listed below, in ps, with
+the number of quantities beyond the tolerance.
 
 =================  =======  =========  =========  =========  ===========  ===========  ======
 Level              Corner   Insertion  Setup      Hold       Output, min  Output, max  Misses
 =================  =======  =========  =========  =========  ===========  ===========  ======
-``rsic_antenna``   SS       -10.8      -18.2      -7.0       +0.5         -1.0         0
-``rsic_antenna``   TT       -4.2       -15.4      +5.4       +2.8         +2.2         0
-``rsic_antenna``   FF       +3.5       -11.2      +5.3       +3.4         +2.9         0
-``calamine_rsic``  SS       -19.2      -45.7      +40.0      -9.3         -11.0        33
-``calamine_rsic``  TT       -14.3      -36.4      +34.5      -5.3         -6.5         33
-``calamine_rsic``  FF       -5.5       -29.4      +26.8      -2.8         -3.8         27
+``rsic_antenna``   SS       -10.8      -13.9      -11.2      +0.5         -1.0         0
+``rsic_antenna``   TT       -4.2       -12.5      -3.7       +2.8         +2.2         0
+``rsic_antenna``   FF       +3.5       -9.2       +2.9       +3.4         +2.9         0
+``calamine_rsic``  SS       -18.9      +7.7       -10.4      -9.1         -10.8        0
+``calamine_rsic``  TT       -14.0      -4.0       -5.8       -5.1         -6.3         0
+``calamine_rsic``  FF       -5.3       -3.4       +3.3       +3.2         -3.7         0
 =================  =======  =========  =========  =========  ===========  ===========  ======
 
-The check therefore fails on the rebuilt pair for one cause. The top's scan
-inputs (16 of ``scan_in[35:0]``) and ``scan_en`` reach the partitions over
-long top-level wires, whose slew at the partition pin (233 ps on
-``scan_in[11]`` at SS) the partition view's single-valued arcs cannot
-follow. There the top's view is optimistic for setup by up to 45.7 ps and
-pessimistic for hold by up to 40.0 ps. These differences stay when the top
-is timed with an ideal edge at its own pins, so they come from the partition
-pins inside. Every other quantity is within the tolerance. Before the early
-views, the earliest clock to output of the ``wb_*`` and ``slot_done``
-outputs lay up to 24.6 ps before the late view's table, beyond the
-tolerance on 49 partition and 5 top outputs at SS.
-Run record: view correlation gives the runs, the failing ports and the
-check's own failures on changed views.
+The check passes on all 56 items. Before the slew tables (release 1.1),
+the top's scan inputs (16 of ``scan_in[35:0]``) and ``scan_en``, which
+reach the far partitions over long top-level wires with up to 233 ps of
+slew at the partition pin, made the top's view optimistic for setup by up
+to 45.7 ps and pessimistic for hold by up to 40.0 ps, and the check failed
+on 6 of 56 items (9 before the early views). The views now lean the other
+way on hold: the partition's ``rst`` at SS by 11.2 ps and the top's
+``scan_in[7]`` by 10.4 ps, the view asking for less hold than the netlist.
+A chip that times hold at the block's inputs through the views should keep
+a margin of 12 ps at SS for it. The tables are taken with an ideal source
+at each port, while the wrapper's ``BUFx4`` drives the view's single pin
+capacitance on one side and the routed input net on the other; that part
+of the difference was not traced further.
+Run record: Liberty view correlation gives the runs, the failing ports of
+the earlier views and the check's own failures on changed views.
 
 The check takes about 34 minutes. The flat top needs about 4 GB and
 10 minutes for each corner, so its three sessions run one after another

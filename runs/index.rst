@@ -56,6 +56,10 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 36  2026-12-26 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       fa45534 [29]
 37  2026-12-26 calamine_rsic signoff run        +6.8      0.0        +10.5  --       0     4,940        fa45534 [30]
 38  2026-12-26 rsic_antenna  signoff --release  +7.9      0.0        +8.6   --       0     12,812       fa45534 [31]
+39  2026-12-26 calamine_rsic signoff mutants    --        --         --     --       --    --           e8cb6a1 [32]
+40  2026-12-26 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       fa77a18 [33]
+41  2026-12-26 calamine_rsic ECO, final         +11.8     0.0        +10.8  0        0     --           fa77a18 [34]
+42  2026-12-26 calamine_rsic signoff run        +11.8     0.0        +10.8  --       0     4,940        fa77a18 [35]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -139,6 +143,19 @@ items missed); the hand-off passed; the run took 4 h 47 min 55 s.
 [31] ``signoff run --release`` of the partition on the working checkout's
 build, whose files are byte for byte the release run's: SIGNOFF PASS, 29
 passed. The top's was stopped unfinished.
+[32] ``signoff run --only mutants`` of the top at ``patience`` 4, signoff
+1.6d, on the databases of fa45534: OPEN, 25 of 30, the same five survivors,
+7 min 9 s (Run record: the top's mutant survivors and signoff's proofs,
+section 8). [33] ``make signoff`` on the working checkout at fa77a18, the
+slew-indexed views: the partition's abstract at three corners, then its
+whole sign-off beside the top's flow: SIGNOFF PASS, 29 passed, the
+partition's layout release 1.1's. [34] The top from its placement on the
+new partition views; placement byte for byte release 1.1's, 12 hold buffers
+fewer at the tree stage, ECO closed by 4 flavour swaps; the ECO stage's own
+slacks. [35] The top's whole sign-off of that run, beside the own checks:
+SIGNOFF OPEN, 29 passed, open only mutants (25 of 30); the own checks all
+passed, the view correlation on 56 of 56 items; phases of 1 h 16 min 53 s
+and 1 h 24 min 45 s (Run record: Liberty view correlation, section 9).
 
 Records:
 

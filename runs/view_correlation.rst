@@ -421,3 +421,100 @@ run of the whole check on these copies stopped with ``could not run``: two
 of its sessions read ``scripts/view_correlation.tcl`` while it was being
 rewritten for the scratch-folder change (``Error 341 ... incomplete
 command``); the run above started after the change.
+
+9. The pair with the new views
+==============================
+
+The top's stages read the partition's late views, so new views make the
+top's flow run again from its placement. ``make signoff`` was run on the
+working checkout at fa77a18 (build folder of the earlier runs, every stage
+that the change does not reach kept): the partition's abstract at the three
+corners, the partition's whole sign-off beside the top's flow from its
+placement, then the top's whole sign-off beside the own checks, and the
+hand-off. It took 1 h 16 min 53 s to the end of the first phase and
+1 h 24 min 45 s for the second (``build/signoff/times.txt``).
+
+The top's stages (seconds and peak memory):
+
+.. code-block:: text
+
+   4_place     148.6 s,  0.99 GB     byte for byte the release database
+   5_clock     242.5 s,  1.50 GB     1,220 hold buffers (release: 1,232)
+   6_grt       660.4 s,  2.51 GB     569 hold buffers (567), no overflow
+   7_route    2754.0 s, 15.75 GB     0 violations after 5 iterations (6 before)
+   7_extract    56.0 s
+   8_eco       114.8 s               closed by 4 flavour swaps, every wire kept
+   9_final     115.1 s
+
+The placement reads the partition's setup and hold, but its database came
+out byte for byte that of the release run, so the repair there did not
+reach a partition pin. The tree stage's hold repair was the first to see
+the tables: at the partition inputs the hold requirement falls with the
+slew, so it inserted 12 buffers fewer. The ECO stage read setup +11.8 ps and
+hold +10.8 ps on its own extraction.
+
+Verdicts and figures (top's whole sign-off, ``build/signoff/calamine_rsic``;
+the partition's in ``build/signoff/rsic_antenna``):
+
+- Partition: SIGNOFF PASS, 29 passed. Its layout is the release's, and its
+  figures are the release run's (+7.9 ps setup at SS, +8.6 ps hold).
+- Top: SIGNOFF OPEN, 29 passed, open only mutants (25 of 30). Setup
+  +11.8 ps at SS (release +6.8), hold +10.8 ps at FF (+10.5), cell area
+  4,939.7 um2 (4,940.5), 276.04 mW at TT, IR drop 1.28%, DRC 0, LVS pass,
+  clock-pin slew 47.9 ps at TT; its record check passed against
+  ``runs/signoff.csv`` (not written again).
+- Own checks, all passed: reset simulations (RTL 34, netlists 66 items),
+  scan flush of all 37 chains, rules check, flat clock report (548.9 ps
+  insertion and 80.9 ps register skew at SS, 365.9 and 46.8 ps at FF), flat
+  timing (``func`` +7.9 ps setup at SS and +10.0 ps hold at FF; ``shift``
+  +177.4 ps and +3.2 ps), the targets (SRAM clock offset -29.7 to -21.9 ps,
+  SLVT 17.9%, hold-buffer area 1.85% of the block), the feed points, and the
+  view correlation.
+
+The view correlation passed on all 56 items, view less netlist in ps:
+
+.. code-block:: text
+
+   Level          Corner   Quantity                Count  Min diff  Max diff Largest at                   Tol  Verdict
+   rsic_antenna   slow     insertion min               2      +0.0      +0.7 clk_core rise                 20  PASS
+   rsic_antenna   slow     insertion max               2     -10.8      -9.3 clk_core rise                 20  PASS
+   rsic_antenna   slow     setup                     191     -13.9      +9.0 scan_en clk_core              20  PASS
+   rsic_antenna   slow     hold                      191     -11.2      -1.0 rst clk_core                  20  PASS
+   rsic_antenna   slow     clock to output min       302      +0.3      +0.5 scan_out[7] fall              20  PASS
+   rsic_antenna   slow     clock to output max       302      -1.0      -0.8 pwr_re[22] rise               20  PASS
+   rsic_antenna   typical  setup                     191     -12.5      +2.8 scan_en clk_core              20  PASS
+   rsic_antenna   typical  hold                      191      -3.7      +2.1 rst clk_core                  20  PASS
+   rsic_antenna   fast     setup                     191      -9.2      -0.2 scan_en clk_core              20  PASS
+   rsic_antenna   fast     hold                      191      -0.4      +2.9 wb_ready clk_core             20  PASS
+   calamine_rsic  slow     insertion max               4     -18.9      +3.2 clk_core fall                 20  PASS
+   calamine_rsic  slow     setup                     284      -3.6      +7.7 scan_in[8] clk_core           20  PASS
+   calamine_rsic  slow     hold                      282     -10.4      +3.0 scan_in[7] clk_core           20  PASS
+   calamine_rsic  slow     clock to output max       534     -10.8      +3.0 scan_out[6] fall              20  PASS
+   calamine_rsic  typical  setup                     284      -4.0      +3.9 reg_req clk_reg               20  PASS
+   calamine_rsic  typical  hold                      282      -5.8      +3.7 scan_in[7] clk_core           20  PASS
+   calamine_rsic  fast     setup                     284      -3.4      +1.3 reg_wdata[14] clk_reg         20  PASS
+   calamine_rsic  fast     hold                      282      -2.7      +3.3 reg_wdata[15] clk_reg         20  PASS
+   PASS  view_correlation: 56 items
+
+(rows cut to the largest of each kind; the whole table is in
+``build/scratch/view_correlation/view_correlation.txt``.) The top's setup
+and hold, which missed by up to 45.7 and 40.0 ps, now lie within 10.4 ps.
+The partition's own setup and hold under the ``BUFx4`` drive did not
+improve as much: ``scan_en`` setup -13.9 ps at SS (before -18.2 ps) and
+``rst`` hold -11.2 ps (before -7.0 ps), both with the view on the
+optimistic side. The view's tables are taken with an ideal source at the
+port, while the wrapper's ``BUFx4`` drives the view's single pin
+capacitance on one side and the routed input net on the other; that part
+of the difference is outside the tables and was not traced further.
+
+Weakness seen in this run: the flat ``shift`` hold at FF fell from +9.4 to
++3.2 ps, on ``scan_in[23]`` into the scan input of
+``u_antenna2/stat_max_pass_q[9]``. The top's flow repairs hold to a 10 ps
+margin in ``func`` with ``scan_en`` free, through the partition's views,
+whose hold tables now give less hold at a slow edge; the tree stage put in
+12 hold buffers fewer. Why this path keeps only 3.2 ps flat was not traced:
+the ``shift`` SDC references the scan ports otherwise than ``func``, and
+the partition's view errs on the optimistic side for hold by up to 11.2 ps
+at SS under the ``BUFx4`` drive. The path passes, and sign-off's ``shift``
+hold at FF, under its own port budgets, reads +10.8 ps; the top's flow
+margin alone does not cover an optimistic view of that size.

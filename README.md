@@ -18,53 +18,63 @@ from both levels' final DEFs by `make top-picture` (`scripts/top_picture.py`).
 The left pair is mirrored (FN), so every copy has its SRAMs at the die's
 outer edge and its ports on the spine side.
 
-## Release 1.1 and sign-off
+## Sign-off
 
 **The block is not signed off.** The antenna partition is: its whole
-`signoff run` reads SIGNOFF PASS (29 passed in the release run, the lock check among them). The top's whole
-run reads SIGNOFF OPEN: 29 passed, and the one open item is its mutant
-draw, 25 of 30 caught with 26 needed. Its row in `tb/pending` now starts
-with `tool:`: signoff's proofs run under 20 s of CPU at `patience` 1, 4 and 16 alike, and
-they read the kit's clock-gate cell as a black box whose enable they
-observe, so the clock-gate enable survivor can never be replaced as
-signoff's help says (Run record: the top's mutant survivors and signoff's
-proofs). `make rules-check` stands in for the two specified rules that the
-survivors break. The figures here are those of the release run of 1.1: one
-`make signoff` from a clean checkout of commit fa45534, which took 4 h 47 min 55 s
-(Run record: release run of 1.1). Its databases are byte for byte
-those of release 1.0. The release note (Calamine-RSIC Release Note 1.1) gives the
-verdicts of `signoff run --release` for each level.
+`signoff run` reads SIGNOFF PASS (29 passed, the lock check among them).
+The top's whole run reads SIGNOFF OPEN: 29 passed, and the one open item is
+its mutant draw, 25 of 30 caught with 26 needed. Its row in `tb/pending`
+starts with `tool:`: signoff's proofs run under 20 s of CPU at `patience`
+1, 4 and 16 alike, and they read the kit's clock-gate cell as a black box
+whose enable they observe, so the clock-gate enable survivor can never be
+replaced as signoff's help says (Run record: the top's mutant survivors and
+signoff's proofs; run again unchanged at signoff 1.6d, same survivors).
+`make rules-check` stands in for the two specified rules that the survivors
+break.
+
+The last release is 1.1 (commit fa45534, Calamine-RSIC Release Note 1.1),
+made by one `make signoff` from a clean checkout (4 h 47 min 55 s). Since
+then the Liberty views of both levels carry setup and hold as tables over
+the input's transition (fa77a18), the view correlation passes, and the top
+was laid out again on the new partition views. The figures below are those
+of `make signoff` on the working checkout at fa77a18 (the "working run",
+rows 39 to 42 of the run table: the partition's abstract, its whole
+sign-off beside the top's flow from placement, the top's whole sign-off
+beside the own checks, the hand-off), unless a row names the release run.
+The partition's layout is byte for byte release 1.1's. A clean-checkout
+`make signoff` of this state has not been run.
 
 ## Targets and results
 
-Figures name their run; runs are listed in `runs/index.rst`. "Release run"
-is `make signoff` from a clean checkout of fa45534 (rows 36 and 37 of the run
-table): both levels' whole sign-off runs and `make checks` from that one
-run. Its final databases are byte for byte those of release 1.0 (bda88c7).
+Figures name their run; runs are listed in `runs/index.rst`. "Working run"
+is `make signoff` on the working checkout at fa77a18 (rows 39 to 42);
+"release run" is release 1.1's, from a clean checkout of fa45534 (rows 36
+and 37), whose partition figures the working run repeated.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Slot window, workload | 71,000 cycles | 59,369 | top sign-off, release run |
+| Slot window, workload | 71,000 cycles | 59,369 | top sign-off, working run |
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
-| Line and branch coverage | 90% | 99.7% / 98.6% (top), 99.5% / 98.0% (partition) | top and partition sign-off, release run |
-| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% | partition sign-off, release run |
-| Mutants, all / control, top | 85% / 70% | **83.3%** (25 of 30, listed) / 80% | top sign-off, release run |
-| Partition cells, synthesized | 162,000 (sign-off bar) | 80,905 | partition sign-off, release run |
-| Top cells, synthesized | 60,000 (sign-off bar) | 28,061 | top sign-off, release run |
-| Partition setup / hold, extracted | 0 | +7.9 ps SS / +8.6 ps | partition sign-off, release run |
-| Top setup / hold, extracted | 0 | +6.8 ps SS / +10.5 ps FF | top sign-off, release run |
-| Flat setup / hold, `func` | 0 | +6.8 ps SS / +9.9 ps FF | `make checks` (flat timing), release run |
-| Flat insertion / skew | 595 ps / 100 ps | 549.7 / 81.6 ps SS, 366.4 / 47.4 ps FF | `make checks` (flat clock report), same |
-| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 42.5 ps, 28.3 ps | partition sign-off, release run |
-| Top port skew, clock-pin slew at TT | 50 ps (`clk_core`), 60 ps | 8.2 ps, 47.8 ps | top sign-off, release run |
-| IR drop, partition / top | 0.5% / 2.5% | 0.40% / 1.28% (worst rail) | both sign-offs, release run |
-| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs, release run |
-| Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs, release run |
-| Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs, release run |
-| Partition utilization, channels | 54% +- 1, 10 um | 53.94%, 8.64 um | `make check-targets`, release run |
-| SRAM clock offset from the partition registers, SS | -80 to 0 ps | -29.7 to -21.9 ps (mean -25.1) | `make check-targets`, release run |
-| Liberty views against the routed netlists | 20 ps | **9 of 56 items beyond** (listed) | `make view-correlation`, release run; after b162c48, 6 of 56 (Run record: Liberty view correlation) |
-| SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.62%; partition 17.7%, 1.77%) | `make check-targets`, release run |
+| Line and branch coverage | 90% | 99.7% / 98.6% (top), 99.5% / 98.0% (partition) | top and partition sign-off, working run |
+| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% | partition sign-off, working run |
+| Mutants, all / control, top | 85% / 70% | **83.3%** (25 of 30, listed) / 80% | top sign-off, working run |
+| Partition cells, synthesized | 162,000 (sign-off bar) | 80,905 | partition sign-off, working run |
+| Top cells, synthesized | 60,000 (sign-off bar) | 28,061 | top sign-off, working run |
+| Partition setup / hold, extracted | 0 | +7.9 ps SS / +8.6 ps | partition sign-off, working run |
+| Top setup / hold, extracted | 0 | +11.8 ps SS / +10.8 ps FF | top sign-off, working run |
+| Flat setup / hold, `func` | 0 | +7.9 ps SS / +10.0 ps FF | `make checks` (flat timing), working run |
+| Flat setup / hold, `shift` | 0 | +177.4 ps SS / **+3.2 ps** FF (listed under Open) | same |
+| Flat insertion / skew | 595 ps / 100 ps | 548.9 / 80.9 ps SS, 365.9 / 46.8 ps FF | `make checks` (flat clock report), same |
+| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 42.5 ps, 28.3 ps | partition sign-off, working run |
+| Top port skew, clock-pin slew at TT | 50 ps (`clk_core`), 60 ps | 7.8 ps (`clk_core`, SS; `clk_reg` 14.6 ps against its 250 ps), 47.9 ps | top sign-off, working run |
+| IR drop, partition / top | 0.5% / 2.5% | 0.40% / 1.28% (worst rail) | both sign-offs, working run |
+| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs, working run |
+| Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs, working run |
+| Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs, working run |
+| Partition utilization, channels | 54% +- 1, 10 um | 53.94%, 8.64 um | `make check-targets`, working run |
+| SRAM clock offset from the partition registers, SS | -80 to 0 ps | -29.7 to -21.9 ps (mean -25.1) | `make check-targets`, working run |
+| Liberty views against the routed netlists | 20 ps | all 56 items within; largest 18.9 ps (top's latest insertion at SS); hold up to 11.2 ps optimistic | `make view-correlation`, working run |
+| SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.61%; partition 17.7%, 1.77%) | `make check-targets`, working run |
 
 ## Status
 
@@ -74,28 +84,36 @@ Closed:
   by threshold-flavour swaps with every wire kept, SIGNOFF PASS (Run record:
   partition rebuild at the 54% outline).
 - The top on that partition: every check of its whole sign-off passes but
-  mutants (Run record: top rebuild at the 54% outline).
-- The top's Liberty views give the block's clock insertion at each corner,
-  the partitions' inside insertion included: `clk_core` 403.8 / 489.5 ps
-  (earliest / latest sink) at SS, where release 1.0 gave 215.9 / 223.6 ps
-  (Run record: Liberty view correlation).
+  mutants (Run record: top rebuild at the 54% outline; laid out again in
+  the working run, its ECO again closed by swaps).
+- Liberty views: each level has a late and an early view at SS, TT and FF,
+  each corner written in a session of its own from an SDC without a driving
+  cell. The top's views give the block's clock insertion, the partitions'
+  inside insertion included (`clk_core` 403.8 / 489.5 ps at SS). Setup and
+  hold of every input are tables over the input's transition, 5 to 400 ps
+  (fa77a18), so the partition views follow the slew that the top's wires
+  give their pins. `make view-correlation` passes on all 56 items in the
+  working run, within 18.9 ps; it failed on 9 in the release run (Run
+  record: Liberty view correlation, sections 8 and 9; integration notes,
+  section 13).
 - The own checks' known weaknesses of release 1.0: the RTL reset simulation
   now also starts with each reset synchronizer at 1 and catches a lost reset
-  on `reg_ack`; every own simulation has a scratch folder of its own and
-  they run two at a time; `make check-targets` fails on an SRAM clock pin
-  outside -80 to 0 ps at SS (measured -29.7 to -21.9 ps); one corrected SRAM
-  model serves every own simulation.
-- `make checks` on the final pair in the release run: reset simulation of
+  on `reg_ack`; every own simulation has a scratch folder of its own, under
+  the build folder, and they run two at a time; `make check-targets` fails
+  on an SRAM clock pin outside -80 to 0 ps at SS; one corrected SRAM model
+  serves every own simulation.
+- `make checks` on the final pair in the working run: reset simulation of
   RTL and netlists, scan flush of all 37 chains, the rules check, flat
-  timing in both modes at SS and FF, the flat clock report, the
-  utilization, SLVT, hold-buffer, channel and SRAM-offset targets, and the
-  feed points passed; the view correlation failed (open, below).
+  timing in both modes at SS and FF, the flat clock report, the view
+  correlation, the utilization, SLVT, hold-buffer, channel and SRAM-offset
+  targets, and the feed points passed.
 - `make handoff` writes both levels' views and the flat clock report into
   `build/handoff` with a manifest; `make port-budgets` writes the
   port-budget and beam-handoff tables of the integration notes.
 - The release run of 1.1: `make signoff` from a clean checkout of fa45534,
   4 h 47 min 55 s (Run record: release run of 1.1). `make signoff` fails unless
-  both levels read SIGNOFF PASS, so it fails here, as it must.
+  both levels read SIGNOFF PASS, so it fails there and in the working run,
+  as it must.
 - The partition's area and power by unit and cell class, the baseline of
   the next release's recovery (Run record: partition area and power
   baseline).
@@ -115,28 +133,26 @@ Open:
   kit clock-gate cell's `ENA` pin, which the proof model keeps as a black
   box, although signoff's help says it replaces such an enable; the other
   four stay undecided after 45 minutes and no bounded check finds a trace.
+  The check run again unchanged at signoff 1.6d kept the same survivors.
   `make rules-check` stands in for the two specified rules (Calamine-RSIC
   Specification, sections 7.2 and 3.3) that survivors break: it checks both
   on the RTL under the bench's twelve runs and fails on RTL with either
   change. The top, and so the block, cannot read SIGNOFF PASS while the row
   stands.
-- Liberty view correlation: in the release run `make view-correlation`
-  fails on 9 of 56 items (tolerance 20 ps), for two causes. A view had one,
-  late, clock-to-output table, while the netlist's earliest output change
-  comes up to 24.6 ps sooner at SS; since b162c48 each level also has an
-  early (hold) view at each corner, whose tables carry the earliest arrival,
-  and the check then misses 6 of 56 on the same databases. The top's scan
-  inputs reach the partitions with up to 233 ps of slew, which the partition
-  views' single-valued arcs cannot follow: through the top's views, setup is
-  up to 45.7 ps optimistic and hold up to 40.0 ps pessimistic there. The
-  integration notes, section 13, give the margins that the chip must allow;
-  flat timing of the pair (`make flat-timing`) is not affected.
-- `signoff run --release`: the partition's reads SIGNOFF PASS (29 passed,
-  on the working checkout's build, whose databases and views are byte for
-  byte the release run's). The top's did not run to its end in
-  this session (it was stopped at the landing, in its DRC); a `--release`
-  run fails on any open item, so it cannot pass while the mutant row
-  stands.
+- The views' hold errs on the optimistic side by up to 11.2 ps at SS (the
+  partition's `rst` under the `BUFx4` drive, the top's `scan_in[7]`), and
+  the top's flow repairs hold through the partition views to a 10 ps
+  margin: the flat `shift` hold at FF fell from +9.4 ps (release run) to
+  +3.2 ps in the working run, on `scan_in[23]` into `u_antenna2`. It
+  passes, and sign-off's own `shift` hold reads +10.8 ps; the cause of the
+  view's remaining difference was not traced (Run record: Liberty view
+  correlation, section 9).
+- A clean-checkout `make signoff` of fa77a18 or later, and so a release
+  with the new views, has not been run.
+- `signoff run --release`: release 1.1's partition read SIGNOFF PASS (29
+  passed). The top's `--release` on the working run's build: see the run
+  table, row 43. A `--release` run fails on any open item, so it cannot
+  pass while the mutant row stands.
 
 ## Using the repository
 
