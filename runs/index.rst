@@ -60,6 +60,7 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 40  2026-12-26 rsic_antenna  signoff run        +7.9      0.0        +8.6   --       0     12,812       fa77a18 [33]
 41  2026-12-26 calamine_rsic ECO, final         +11.8     0.0        +10.8  0        0     --           fa77a18 [34]
 42  2026-12-26 calamine_rsic signoff run        +11.8     0.0        +10.8  --       0     4,940        fa77a18 [35]
+43  2026-12-26 calamine_rsic signoff --release  +11.8     0.0        +10.8  --       0     4,940        68ec783 [36]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -156,6 +157,9 @@ slacks. [35] The top's whole sign-off of that run, beside the own checks:
 SIGNOFF OPEN, 29 passed, open only mutants (25 of 30); the own checks all
 passed, the view correlation on 56 of 56 items; phases of 1 h 16 min 53 s
 and 1 h 24 min 45 s (Run record: Liberty view correlation, section 9).
+[36] ``signoff run --release`` of the top on the working run's build, the
+checkout at 68ec783 (no flow file changed since fa77a18): SIGNOFF FAIL, 29
+passed, failed only mutants (25 of 30); 70 min at ``-j 8``.
 
 Records:
 

@@ -431,8 +431,11 @@ working checkout at fa77a18 (build folder of the earlier runs, every stage
 that the change does not reach kept): the partition's abstract at the three
 corners, the partition's whole sign-off beside the top's flow from its
 placement, then the top's whole sign-off beside the own checks, and the
-hand-off. It took 1 h 16 min 53 s to the end of the first phase and
-1 h 24 min 45 s for the second (``build/signoff/times.txt``).
+hand-off. It took 1 h 16 min 53 s to the end of the first phase,
+1 h 24 min 45 s for the second and 7 min 6 s for the hand-off, 2 h 48 min
+44 s in all (``build/signoff/times.txt``). The hand-off passed (10 items,
+26 views with the early ones), and ``make signoff`` ended with status 2 on
+the top's verdict, as it must.
 
 The top's stages (seconds and peak memory):
 
@@ -502,10 +505,29 @@ and hold, which missed by up to 45.7 and 40.0 ps, now lie within 10.4 ps.
 The partition's own setup and hold under the ``BUFx4`` drive did not
 improve as much: ``scan_en`` setup -13.9 ps at SS (before -18.2 ps) and
 ``rst`` hold -11.2 ps (before -7.0 ps), both with the view on the
-optimistic side. The view's tables are taken with an ideal source at the
-port, while the wrapper's ``BUFx4`` drives the view's single pin
-capacitance on one side and the routed input net on the other; that part
-of the difference is outside the tables and was not traced further.
+optimistic side. The likely cause is the clock pin, whose transition the
+views do not follow: every arc is taken with an ideal edge at ``clk``,
+while the wrapper's ``BUFx4`` gives it 64.4 ps at SS (into the view's pin
+capacitance of 22.5 fF, which is that of the clock net). A probe session
+on the routed partition at SS, set up as the abstract stage and with input
+delays of 0, read the slack at three inputs for clock-pin transitions of 0
+to 40 ps (``set_input_transition`` on ``clk``):
+
+.. code-block:: text
+
+   clk slew 0:   rst hold -158.52 setup 907.58  scan_en hold 153.98 setup 337.65  wb_ready hold -100.49 setup 1031.55
+   clk slew 20:  rst hold -164.26 setup 910.31  scan_en hold 151.25 setup 334.65  wb_ready hold -103.22 setup 1034.27
+   clk slew 40:  rst hold -170.31 setup 912.67  scan_en hold 149.20 setup 331.16  wb_ready hold -105.37 setup 1036.63
+
+A 40 ps edge at the clock pin takes 11.8 ps from ``rst``'s hold slack, the
+size of the view's hold difference, and moves setup by +5.1 ps at ``rst``
+and -6.5 ps at ``scan_en``. The same edge delays the partition's registers,
+which fits the view's latest insertion lying 10.8 ps below the netlist's.
+The views would follow it with a second axis over the clock pin's
+transition (``related_pin_transition``) on the checks, and one on the
+clock-to-output and clock-tree-path tables; that was not done. At the top
+the partition clock pins are driven by the top's tree, whose clock-pin
+slew reaches 47.9 ps at TT in its sign-off.
 
 Weakness seen in this run: the flat ``shift`` hold at FF fell from +9.4 to
 +3.2 ps, on ``scan_in[23]`` into the scan input of
@@ -515,6 +537,7 @@ whose hold tables now give less hold at a slow edge; the tree stage put in
 12 hold buffers fewer. Why this path keeps only 3.2 ps flat was not traced:
 the ``shift`` SDC references the scan ports otherwise than ``func``, and
 the partition's view errs on the optimistic side for hold by up to 11.2 ps
-at SS under the ``BUFx4`` drive. The path passes, and sign-off's ``shift``
+at SS under the ``BUFx4`` drive, about what the clock pin's transition
+takes from hold above. The path passes, and sign-off's ``shift``
 hold at FF, under its own port budgets, reads +10.8 ps; the top's flow
 margin alone does not cover an optimistic view of that size.

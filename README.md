@@ -144,15 +144,19 @@ Open:
   the top's flow repairs hold through the partition views to a 10 ps
   margin: the flat `shift` hold at FF fell from +9.4 ps (release run) to
   +3.2 ps in the working run, on `scan_in[23]` into `u_antenna2`. It
-  passes, and sign-off's own `shift` hold reads +10.8 ps; the cause of the
-  view's remaining difference was not traced (Run record: Liberty view
+  passes, and sign-off's own `shift` hold reads +10.8 ps. The views take
+  every arc with an ideal edge at the clock pin; in a probe of the
+  partition a 40 ps edge at `clk` took 11.8 ps from hold at its inputs, the
+  size of the difference. A second table axis over the clock pin's
+  transition would follow it; it is not built (Run record: Liberty view
   correlation, section 9).
 - A clean-checkout `make signoff` of fa77a18 or later, and so a release
   with the new views, has not been run.
 - `signoff run --release`: release 1.1's partition read SIGNOFF PASS (29
-  passed). The top's `--release` on the working run's build: see the run
-  table, row 43. A `--release` run fails on any open item, so it cannot
-  pass while the mutant row stands.
+  passed). The top's `--release` on the working run's build read SIGNOFF
+  FAIL, 29 passed, failed only mutants (run table, row 43). A `--release`
+  run fails on any open item, so it cannot pass while the mutant row
+  stands.
 
 ## Using the repository
 
