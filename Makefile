@@ -128,7 +128,12 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUIL
 		|| { tail -20 $(BUILD)/$(1)/logs/9_final.log; exit 1; }
 	@cat $(BUILD)/$(1)/logs/9_final.time
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.sh $(3)
+# The GDS is streamed again when the database, the script or a block's GDS
+# changes in content, not on a date alone.
+$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final.odb scripts/stream_gds.sh $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
 	@echo "$(1): gds"
 	@scripts/stream_gds.sh $(1) $(BUILD)/$(1) $(3) > $(BUILD)/$(1)/logs/9_gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/9_gds.log; exit 1; }
