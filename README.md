@@ -38,7 +38,7 @@ then the Liberty views of both levels carry setup and hold as tables over
 the input's transition (fa77a18), the view correlation passes, and the top
 was laid out again on the new partition views. The figures below are those
 of `make signoff` on the working checkout at fa77a18 (the "working run",
-rows 39 to 42 of the run table: the partition's abstract, its whole
+rows 40 to 42 of the run table: the partition's abstract, its whole
 sign-off beside the top's flow from placement, the top's whole sign-off
 beside the own checks, the hand-off), unless a row names the release run.
 The partition's layout is byte for byte release 1.1's. A clean-checkout
@@ -47,7 +47,7 @@ The partition's layout is byte for byte release 1.1's. A clean-checkout
 ## Targets and results
 
 Figures name their run; runs are listed in `runs/index.rst`. "Working run"
-is `make signoff` on the working checkout at fa77a18 (rows 39 to 42);
+is `make signoff` on the working checkout at fa77a18 (rows 40 to 42);
 "release run" is release 1.1's, from a clean checkout of fa45534 (rows 36
 and 37), whose partition figures the working run repeated.
 
