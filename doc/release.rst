@@ -62,14 +62,15 @@ unit and cell class (``make area-power``)     partition area and power baseline)
 Each level's whole ``signoff run`` of the release run reads as listed
 below. The partition's ``signoff run --release`` ran on the working
 checkout's build, whose databases and views are byte for byte those of the
-release run (Run record: release run of 1.1, section 4); the top's did
-not complete (section 4).
+release run (Run record: release run of 1.1, section 4). The top's ran to
+its end after the release, on the release run's own build (the clean
+checkout of fa45534).
 
 =================  ==========================================  ==========================================
 Level              ``signoff run`` (release run, fa45534)      ``signoff run --release``
 =================  ==========================================  ==========================================
 ``rsic_antenna``   SIGNOFF PASS, 29 passed                     SIGNOFF PASS, 29 passed
-``calamine_rsic``  SIGNOFF OPEN, 29 passed; open: mutants      not completed (section 4)
+``calamine_rsic``  SIGNOFF OPEN, 29 passed; open: mutants      SIGNOFF FAIL, 29 passed; failed: mutants
 =================  ==========================================  ==========================================
 
 4. Open items
@@ -104,10 +105,12 @@ The project's own checks have one open item.
   not affected, and the Calamine-RSIC Integration Notes, section 13, give
   the margins that the chip must allow.
 
-The top's ``signoff run --release`` was started on the working checkout's
-build beside the release run's second phase and was stopped, unfinished,
-when the session ended; its DRC had not ended. A ``--release`` run fails on any open item, so it cannot pass while
-the row stands.
+The top's ``signoff run --release`` was first started on the working
+checkout's build beside the release run's second phase and was stopped,
+unfinished, when the session ended. It was run again after the release, on
+the release run's own build, to its end (100 min at ``-j 5``): SIGNOFF
+FAIL, 29 passed, failed only on the mutant row, since a ``--release`` run
+fails on any open item.
 
 5. Figures
 ==========

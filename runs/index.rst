@@ -61,6 +61,7 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 41  2026-12-26 calamine_rsic ECO, final         +11.8     0.0        +10.8  0        0     --           fa77a18 [34]
 42  2026-12-26 calamine_rsic signoff run        +11.8     0.0        +10.8  --       0     4,940        fa77a18 [35]
 43  2026-12-26 calamine_rsic signoff --release  +11.8     0.0        +10.8  --       0     4,940        68ec783 [36]
+44  2026-12-26 calamine_rsic signoff --release  +6.8      0.0        +10.5  --       0     4,940        fa45534 [37]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -160,6 +161,9 @@ and 1 h 24 min 45 s (Run record: Liberty view correlation, section 9).
 [36] ``signoff run --release`` of the top on the working run's build, the
 checkout at 68ec783 (no flow file changed since fa77a18): SIGNOFF FAIL, 29
 passed, failed only mutants (25 of 30); 70 min at ``-j 8``.
+[37] ``signoff run --release`` of the top on release 1.1's own build (the
+clean checkout of fa45534): SIGNOFF FAIL, 29 passed, failed only mutants
+(25 of 30); 100 min at ``-j 5`` (Run record: release run of 1.1).
 
 Records:
 

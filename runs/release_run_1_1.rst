@@ -165,6 +165,17 @@ The top's second start, ``-j 4`` from 06:40, had passed 28 checks when the
 session ended, and was stopped in its DRC. A ``--release`` run fails on any
 open item, so the top's cannot pass while its mutant row stands.
 
+The top's ``--release`` was run again in a later session on the release
+run's own build folder (the clean checkout of fa45534, beside the checkout
+so that the lock check ran), ``signoff run signoff/calamine_rsic.toml
+--release -j 5 --out build/signoff/release_top_1_1``, 100 min 4 s:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 3340 s
+   PASS  drc          3 of 3 items passed, 5992 s
+   SIGNOFF FAIL calamine_rsic (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
 6. After the release commit
 ===========================
 

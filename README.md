@@ -152,11 +152,11 @@ Open:
   correlation, section 9).
 - A clean-checkout `make signoff` of fa77a18 or later, and so a release
   with the new views, has not been run.
-- `signoff run --release`: release 1.1's partition read SIGNOFF PASS (29
-  passed). The top's `--release` on the working run's build read SIGNOFF
-  FAIL, 29 passed, failed only mutants (run table, row 43). A `--release`
-  run fails on any open item, so it cannot pass while the mutant row
-  stands.
+- `signoff run --release`: on release 1.1's build the partition reads
+  SIGNOFF PASS (29 passed) and the top SIGNOFF FAIL, 29 passed, failed only
+  mutants (run table, row 44); the top's on the working run's build reads
+  the same (row 43). A `--release` run fails on any open item, so the top's
+  cannot pass while the mutant row stands.
 
 ## Using the repository
 
