@@ -152,10 +152,11 @@ Open:
   correlation, section 9).
 - A clean-checkout `make signoff` of fa77a18 or later, and so a release
   with the new views, has not been run.
-- `signoff run --release`: on release 1.1's build the partition reads
-  SIGNOFF PASS (29 passed) and the top SIGNOFF FAIL, 29 passed, failed only
-  mutants (run table, row 44); the top's on the working run's build reads
-  the same (row 43). A `--release` run fails on any open item, so the top's
+- `signoff run --release` of release 1.1: the partition's, on a build
+  whose files are byte for byte the release run's, reads SIGNOFF PASS (29
+  passed); the top's, on the release run's own build, SIGNOFF FAIL, 29
+  passed, failed only mutants (run table, rows 38 and 44). The top's on the
+  working run's build reads the same (row 43). A `--release` run fails on any open item, so the top's
   cannot pass while the mutant row stands.
 
 ## Using the repository
