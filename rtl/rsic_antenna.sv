@@ -267,6 +267,7 @@ module rsic_antenna
   rsic_capture u_capture (
     .clk           (clk_pass),
     .rst           (rst_q),
+    .scan_en       (scan_en),
     .arm           (arm),
     .res_count     (cfg_res_count_q),
     .cap_valid     (cap_valid_q),
@@ -287,6 +288,7 @@ module rsic_antenna
   ) u_symbol_store (
     .clk              (clk_pass),
     .rst              (rst_q),
+    .scan_en          (scan_en),
     .capture_write    (capture_write),
     .capture_slot     (capture_slot),
     .capture_address  (capture_address),
@@ -318,6 +320,7 @@ module rsic_antenna
     .clk              (clk_gated),
     .clk_pass         (clk_pass),
     .rst              (rst_q),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid_q),
     .cmd_kind         (cmd_kind_q),
     .cmd_slot         (cmd_slot_q),
@@ -374,6 +377,7 @@ module rsic_antenna
 
   rsic_sequence_stepper u_sequence_stepper (
     .clk         (clk_pass),
+    .scan_en     (scan_en),
     .load        (pass_load),
     .load_state  (cmd_state_q),
     .step        (pop),
@@ -394,6 +398,7 @@ module rsic_antenna
   ) u_ls_estimate (
     .clk            (clk_pass),
     .rst            (rst_q),
+    .scan_en        (scan_en),
     .clear          (pass_start),
     .word_valid     (prefetch_valid),
     .word_data      (read_data),
@@ -415,6 +420,7 @@ module rsic_antenna
   rsic_beam_power u_beam_power (
     .clk             (clk_pass),
     .rst             (rst_q),
+    .scan_en         (scan_en),
     .clear           (pass_start),
     .sample_valid_in (popped_valid && pass_measure),
     .sample_last_in  (popped_tag[4]),
@@ -432,6 +438,7 @@ module rsic_antenna
   rsic_transform u_transform (
     .clk         (clk_pass),
     .rst         (rst_q),
+    .scan_en     (scan_en),
     .in_valid    (engine_valid),
     .in_first    (engine_first),
     .in_inverse  (engine_inverse),
@@ -448,6 +455,7 @@ module rsic_antenna
   rsic_tap_filter u_tap_filter (
     .clk                 (clk_pass),
     .rst                 (rst_q),
+    .scan_en             (scan_en),
     .clear               (pass_start),
     .cfg_noise_first     (cfg_noise_first_q),
     .cfg_noise_log2      (cfg_noise_log2_q),
@@ -469,6 +477,7 @@ module rsic_antenna
   rsic_reorder u_reorder (
     .clk        (clk_pass),
     .rst        (rst_q),
+    .scan_en    (scan_en),
     .clear      (pass_start),
     .res_valid  (transform_valid && !transform_inverse),
     .res_first  (transform_first),
@@ -488,6 +497,7 @@ module rsic_antenna
   rsic_reconstruct u_reconstruct (
     .clk             (clk_pass),
     .rst             (rst_q),
+    .scan_en         (scan_en),
     .clear           (pass_start),
     .window_count    (window_count),
     .last_start_word (last_start_word),
@@ -515,6 +525,7 @@ module rsic_antenna
   ) u_writeback_queue (
     .clk         (clk_gated),
     .rst         (rst_q),
+    .scan_en     (scan_en),
     .push        (queue_push),
     .push_data   (write_data),
     .push_word   (write_address),

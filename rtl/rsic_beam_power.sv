@@ -8,6 +8,7 @@ module rsic_beam_power
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   clear,
 
   // Received words, four REs a cycle, lanes past the band zero

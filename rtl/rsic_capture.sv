@@ -6,6 +6,7 @@
 module rsic_capture (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         arm,
   input  logic [9:0]   res_count,
 

@@ -11,6 +11,7 @@ module rsic_ls_estimate
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
   input  logic                           clear,
 
   // Words read from the SRAM; the tag carries the lane mask in [3:0]

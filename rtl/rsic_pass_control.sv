@@ -13,6 +13,7 @@ module rsic_pass_control
   input  logic                           clk,
   input  logic                           clk_pass,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   // Command and band
   input  logic                           cmd_valid,

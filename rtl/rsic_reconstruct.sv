@@ -8,6 +8,7 @@ module rsic_reconstruct
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   clear,
 
   // Band geometry of the pass

@@ -8,6 +8,7 @@ module rsic_reorder
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
   input  logic                           clear,
   input  logic                           res_valid,
   input  logic                           res_first,

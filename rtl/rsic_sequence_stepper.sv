@@ -7,6 +7,7 @@ module rsic_sequence_stepper
   import rsic_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
 
   // Pass start state: x1 register in [30:0], x2 register in [61:31]
   input  logic                    load,

@@ -8,6 +8,7 @@ module rsic_symbol_store #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // Capture writes
   input  logic                 capture_write,

@@ -8,6 +8,7 @@ module rsic_tap_filter
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
   input  logic                           clear,
   input  logic [5:0]                     cfg_noise_first,
   input  logic [2:0]                     cfg_noise_log2,

@@ -9,6 +9,7 @@ module rsic_transform
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
   input  logic                           in_valid,
   input  logic                           in_first,
   input  logic                           in_inverse,

@@ -10,6 +10,7 @@ module rsic_writeback_queue
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   // Corrected words of a write-back pass
   input  logic                       push,

@@ -68,7 +68,12 @@ max = 2000
 figure = "bench_max_handoff_cycles"
 max = 8
 
-# Outline at 54% partition utilization
+# Four recovered partitions and the spine, workload power at TT
+[[goal]]
+figure = "power_mw"
+max = 235.0
+
+# Outline from the recovered partitions at 54% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 140500
+max = 134500

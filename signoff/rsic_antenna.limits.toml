@@ -25,7 +25,16 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Outline at 54% partition utilization
+# Register clock gating: workload power and cell area at TT
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12100
+
+# Outline at 54% partition utilization of the recovered cell area
 [[goal]]
 figure = "die_area_um2"
-max = 30700
+max = 29100
