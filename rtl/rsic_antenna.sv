@@ -71,6 +71,7 @@ module rsic_antenna
   logic        clk_enable_q;
   logic        clk_gated;
   logic        clk_pass;
+  logic        pwr_clk;
   logic        advance;
 
   // Port registers
@@ -565,11 +566,19 @@ module rsic_antenna
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  // Beam power, cleared by rst and arm
+  rsic_clock_gate u_pwr_gate (
+    .clk       (clk_gated),
+    .enable    (rst_q || arm || (done_event && pass_measure)),
+    .scan_en   (scan_en),
+    .clk_gated (pwr_clk)
+  );
+
+  always_ff @(posedge pwr_clk) begin
     if (rst_q || arm) begin
       pwr_re_q <= '0;
       pwr_im_q <= '0;
-    end else if (done_event && pass_measure) begin
+    end else begin
       pwr_re_q <= power_re;
       pwr_im_q <= power_im;
     end

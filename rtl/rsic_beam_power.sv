@@ -27,6 +27,10 @@ module rsic_beam_power
   localparam int WORD_SUM_WIDTH = 20;
   localparam int SUM_WIDTH      = 30;
 
+  logic                              pipeline_clk;
+  logic                              previous_clk;
+  logic                              sum_clk;
+
   logic                              sample_valid;
   logic                              sample_last;
   logic [127:0]                      sample_data;
@@ -69,10 +73,38 @@ module rsic_beam_power
   logic                              sum_valid_q;
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // The pipeline clock runs while a word is entering or any stage still holds
+  // a valid one, so a stopped pipeline holds only invalid stages. Clear needs
+  // no edge of its own, because it only zeroes valid bits that are zero then.
+  rsic_clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (rst || sample_valid_in || sample_valid || stage1_valid_q || stage2_valid_q || stage3_valid_q || sum_valid_q),
+    .scan_en   (scan_en),
+    .clk_gated (pipeline_clk)
+  );
+
+  rsic_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (rst || clear || sample_valid),
+    .scan_en   (scan_en),
+    .clk_gated (previous_clk)
+  );
+
+  rsic_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (rst || clear || stage3_valid_q),
+    .scan_en   (scan_en),
+    .clk_gated (sum_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Input registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst || clear) begin
       sample_valid <= 1'b0;
       sample_last  <= 1'b0;
@@ -117,11 +149,11 @@ module rsic_beam_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge previous_clk) begin
     if (rst || clear) begin
       previous_q      <= '0;
       previous_bits_q <= '0;
-    end else if (sample_valid) begin
+    end else begin
       previous_q      <= sample_data[127:96];
       previous_bits_q <= sample_bits[7:6];
     end
@@ -132,7 +164,7 @@ module rsic_beam_power
   // --------------------------------------------------------------------------
 
   // Product p of pair l: 0 = re*re, 1 = im*im, 2 = im*re, 3 = re*im
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int l = 0; l < 4; l++) begin
       partial_q[4*l]   <= first_re[l] * second_re[l];
       partial_q[4*l+1] <= first_im[l] * second_im[l];
@@ -147,7 +179,7 @@ module rsic_beam_power
   // Stage 2: y[i]*conj(y[i+1])
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     for (int l = 0; l < 4; l++) begin
       product_re_q[l] <= PRODUCT_WIDTH'(partial_q[4*l]) + PRODUCT_WIDTH'(partial_q[4*l+1]);
       product_im_q[l] <= PRODUCT_WIDTH'(partial_q[4*l+2]) - PRODUCT_WIDTH'(partial_q[4*l+3]);
@@ -178,7 +210,7 @@ module rsic_beam_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     word_re_q <= WORD_SUM_WIDTH'(term_re[0]) + WORD_SUM_WIDTH'(term_re[1])
                + WORD_SUM_WIDTH'(term_re[2]) + WORD_SUM_WIDTH'(term_re[3])
                + WORD_SUM_WIDTH'(carry_re[0]) + WORD_SUM_WIDTH'(carry_re[1])
@@ -193,11 +225,11 @@ module rsic_beam_power
   // Stage 4: accumulate
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (rst || clear) begin
       sum_re_q <= '0;
       sum_im_q <= '0;
-    end else if (stage3_valid_q) begin
+    end else begin
       sum_re_q <= sum_re_q + SUM_WIDTH'(word_re_q);
       sum_im_q <= sum_im_q + SUM_WIDTH'(word_im_q);
     end
@@ -207,7 +239,7 @@ module rsic_beam_power
   // Valid and last tags
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst || clear) begin
       stage1_valid_q <= 1'b0;
       stage1_last_q  <= 1'b0;

@@ -29,7 +29,7 @@ module rsic_capture (
 );
 
   logic         armed_q;
-  logic [10:0]  expected_q [0:3];
+  logic [10:0]  expected [0:3];
   logic [3:0]   closed_q;
   logic [3:0]   damaged_q;
 
@@ -37,7 +37,8 @@ module rsic_capture (
   logic         pack_flush_q;
   logic [1:0]   pack_slot_q;
   logic [7:0]   pack_word_q;
-  logic [127:0] pack_data_q;
+  logic [127:0] pack_data;
+  logic         pack_word_clk;
 
   logic         beat;
   logic [3:0]   close;
@@ -50,6 +51,7 @@ module rsic_capture (
   logic         fresh;
   logic         old_write;
   logic         write_q;
+  logic         write_clk;
   logic [1:0]   write_slot_q;
   logic [7:0]   write_address_q;
   logic [127:0] write_data_q;
@@ -86,12 +88,12 @@ module rsic_capture (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      expected_next[k] = expected_q[k];
+      expected_next[k] = expected[k];
       damaged_next[k]  = damaged_q[k];
 
       // A closed slot ignores its REs, and one past the band only closes it
       if (place && (cap_slot == k[1:0])) begin
-        if ((cap_index != expected_q[k][9:0]) || expected_q[k][10]) begin
+        if ((cap_index != expected[k][9:0]) || expected[k][10]) begin
           damaged_next[k] = 1'b1;
         end
         expected_next[k] = {1'b0, cap_index} + 11'd1;
@@ -108,23 +110,37 @@ module rsic_capture (
       armed_q   <= 1'b0;
       closed_q  <= '0;
       damaged_q <= '0;
-      for (int k = 0; k < 4; k++) begin
-        expected_q[k] <= '0;
-      end
     end else if (arm) begin
       armed_q   <= 1'b1;
       closed_q  <= '0;
       damaged_q <= '0;
-      for (int k = 0; k < 4; k++) begin
-        expected_q[k] <= '0;
-      end
     end else begin
       damaged_q <= damaged_next;
-      for (int k = 0; k < 4; k++) begin
-        expected_q[k] <= expected_next[k];
-      end
-      closed_q <= closed_q | close;
+      closed_q  <= closed_q | close;
     end
+  end
+
+  // Expected index of each slot
+  for (genvar word = 0; word < 4; word++) begin : g_word
+    logic        word_clk;
+    logic [10:0] expected_q;
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst || arm || (place && (cap_slot == 2'(word)))),
+      .scan_en   (scan_en),
+      .clk_gated (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (rst || arm) begin
+        expected_q <= '0;
+      end else begin
+        expected_q <= expected_next[word];
+      end
+    end
+
+    assign expected[word] = expected_q;
   end
 
   // --------------------------------------------------------------------------
@@ -144,18 +160,39 @@ module rsic_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place) begin
-      pack_slot_q <= cap_slot;
-      pack_word_q <= beat_word;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (beat_lane == lane[1:0]) begin
-          pack_data_q[32*lane +: 32] <= cap_data;
-        end else if (fresh) begin
-          pack_data_q[32*lane +: 32] <= '0;
-        end
+  rsic_clock_gate u_pack_word_gate (
+    .clk       (clk),
+    .enable    (place),
+    .scan_en   (scan_en),
+    .clk_gated (pack_word_clk)
+  );
+
+  always_ff @(posedge pack_word_clk) begin
+    pack_slot_q <= cap_slot;
+    pack_word_q <= beat_word;
+  end
+
+  // A lane takes the beat's RE, or zero when the beat opens a new word
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic        lane_clk;
+    logic [31:0] pack_data_q;
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (place && ((beat_lane == 2'(lane)) || fresh)),
+      .scan_en   (scan_en),
+      .clk_gated (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (beat_lane == 2'(lane)) begin
+        pack_data_q <= cap_data;
+      end else begin
+        pack_data_q <= '0;
       end
     end
+
+    assign pack_data[32*lane +: 32] = pack_data_q;
   end
 
   // --------------------------------------------------------------------------
@@ -173,10 +210,19 @@ module rsic_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The port register is clocked only in the cycle that issues a write, since
+  // the symbol store reads it only while write is high.
+  rsic_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (pack_flush_q || old_write),
+    .scan_en   (scan_en),
+    .clk_gated (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_slot_q    <= pack_slot_q;
     write_address_q <= pack_word_q;
-    write_data_q    <= pack_data_q;
+    write_data_q    <= pack_data;
   end
 
   assign write         = write_q;

@@ -39,8 +39,8 @@ module rsic_ls_estimate
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
-  logic [127:0]             fifo_data_q [0:DEPTH-1];
-  logic [TAG_WIDTH-1:0]     fifo_tag_q  [0:DEPTH-1];
+  logic [127:0]             fifo_data [0:DEPTH-1];
+  logic [TAG_WIDTH-1:0]     fifo_tag  [0:DEPTH-1];
   logic [POINTER_WIDTH-1:0] write_pointer_q;
   logic [POINTER_WIDTH-1:0] read_pointer_q;
   logic [POINTER_WIDTH:0]   count_q;
@@ -48,6 +48,7 @@ module rsic_ls_estimate
   logic [127:0]             head_masked;
 
   logic                     popped_valid_q;
+  logic                     popped_clk;
   logic [TAG_WIDTH-1:0]     popped_tag_q;
   logic [127:0]             popped_data_q;
   logic [7:0]               popped_bits_q;
@@ -77,16 +78,30 @@ module rsic_ls_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      fifo_data_q[write_pointer_q] <= word_data;
-      fifo_tag_q[write_pointer_q]  <= word_tag;
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic                 word_clk;
+    logic [127:0]         fifo_data_q;
+    logic [TAG_WIDTH-1:0] fifo_tag_q;
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (word_valid && (write_pointer_q == POINTER_WIDTH'(word))),
+      .scan_en   (scan_en),
+      .clk_gated (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      fifo_data_q <= word_data;
+      fifo_tag_q  <= word_tag;
     end
+
+    assign fifo_data[word] = fifo_data_q;
+    assign fifo_tag[word]  = fifo_tag_q;
   end
 
   assign head_valid = (count_q != '0);
-  assign head_tag   = fifo_tag_q[read_pointer_q];
-  assign head_data  = fifo_data_q[read_pointer_q];
+  assign head_tag   = fifo_tag[read_pointer_q];
+  assign head_data  = fifo_data[read_pointer_q];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -106,12 +121,17 @@ module rsic_ls_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      popped_tag_q  <= head_tag;
-      popped_data_q <= head_masked;
-      popped_bits_q <= sequence_bits;
-    end
+  rsic_clock_gate u_popped_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .clk_gated (popped_clk)
+  );
+
+  always_ff @(posedge popped_clk) begin
+    popped_tag_q  <= head_tag;
+    popped_data_q <= head_masked;
+    popped_bits_q <= sequence_bits;
   end
 
   assign popped_valid = popped_valid_q;

@@ -126,6 +126,7 @@ module rsic_pass_control
   logic                   overlap_q;
 
   logic                   prefetch_active_q;
+  logic                   prefetch_position_clk;
   logic [8:0]             prefetch_position_q;
   logic [CREDIT_WIDTH-1:0] credits_q;
   logic                   read_started_q;
@@ -136,12 +137,14 @@ module rsic_pass_control
 
   logic                   inverse_fire;
   logic [WINDOW_BITS-1:0] inverse_window_q;
+  logic                   inverse_timer_clk;
   logic [TIMER_WIDTH-1:0] inverse_timer_q;
   logic                   inverse_active_q;
   logic [LOG2_N-1:0]      inverse_count_q;
 
   logic                   forward_fire;
   logic [WINDOW_BITS-1:0] forward_window_q;
+  logic                   forward_timer_clk;
   logic [TIMER_WIDTH-1:0] forward_timer_q;
   logic                   forward_active_q;
   logic [LOG2_N-1:0]      forward_count_q;
@@ -157,13 +160,17 @@ module rsic_pass_control
   logic                   advance_q;
   logic                   first_read_event;
   logic [COUNT_WIDTH:0]   queue_next;
+  logic                   pass_timer_clk;
   logic [11:0]            pass_timer_q;
   logic [11:0]            pass_length;
   logic                   pass_timing_q;
+  logic                   handoff_timer_clk;
   logic [7:0]             handoff_timer_q;
   logic                   handoff_timing_q;
   logic                   previous_cancel_q;
+  logic                   max_pass_clk;
   logic [11:0]            max_pass_q;
+  logic                   max_handoff_clk;
   logic [7:0]             max_handoff_q;
 
   // ==========================================================================
@@ -241,29 +248,39 @@ module rsic_pass_control
 
   always_ff @(posedge clk_pass) begin
     if (rst) begin
-      prefetch_active_q   <= 1'b0;
-      prefetch_position_q <= '0;
-      credits_q           <= '0;
-      read_started_q      <= 1'b0;
-      first_read_q        <= 1'b0;
+      prefetch_active_q <= 1'b0;
+      credits_q         <= '0;
+      first_read_q      <= 1'b0;
     end else if (accept) begin
-      prefetch_active_q   <= 1'b1;
-      prefetch_position_q <= '0;
-      credits_q           <= CREDIT_WIDTH'(PREFETCH_WORDS);
-      read_started_q      <= 1'b0;
-      first_read_q        <= 1'b0;
+      prefetch_active_q <= 1'b1;
+      credits_q         <= CREDIT_WIDTH'(PREFETCH_WORDS);
+      first_read_q      <= 1'b0;
     end else begin
       first_read_q <= prefetch_grant && !read_started_q;
-      if (prefetch_grant) begin
-        read_started_q      <= 1'b1;
-        prefetch_position_q <= prefetch_position_q + 1'b1;
-        if (prefetch_end) begin
-          prefetch_active_q <= 1'b0;
-        end
+      if (prefetch_grant && prefetch_end) begin
+        prefetch_active_q <= 1'b0;
       end
       if (!measure_q) begin
         credits_q <= credits_q + CREDIT_WIDTH'(pop) - CREDIT_WIDTH'(prefetch_grant);
       end
+    end
+  end
+
+  // Read position, and whether the pass has read yet
+  rsic_clock_gate u_prefetch_position_gate (
+    .clk       (clk_pass),
+    .enable    (rst || accept || prefetch_grant),
+    .scan_en   (scan_en),
+    .clk_gated (prefetch_position_clk)
+  );
+
+  always_ff @(posedge prefetch_position_clk) begin
+    if (rst || accept) begin
+      prefetch_position_q <= '0;
+      read_started_q      <= 1'b0;
+    end else begin
+      prefetch_position_q <= prefetch_position_q + 1'b1;
+      read_started_q      <= 1'b1;
     end
   end
 
@@ -275,34 +292,42 @@ module rsic_pass_control
   // from there inverse and forward frames alternate every N cycles.
   assign inverse_fire = running_q && !measure_q && (inverse_timer_q == '0) && (inverse_window_q != window_count_q);
 
+  // The timer counts down to zero and is loaded again when a frame fires
+  rsic_clock_gate u_inverse_timer_gate (
+    .clk       (clk_pass),
+    .enable    (rst || accept || (inverse_timer_q != '0) || inverse_fire),
+    .scan_en   (scan_en),
+    .clk_gated (inverse_timer_clk)
+  );
+
+  always_ff @(posedge inverse_timer_clk) begin
+    if (rst) begin
+      inverse_timer_q <= '0;
+    end else if (accept) begin
+      inverse_timer_q <= TIMER_WIDTH'(FIRST_POP);
+    end else if (!inverse_fire) begin
+      inverse_timer_q <= inverse_timer_q - 1'b1;
+    end else if (inverse_window_q == '0) begin
+      inverse_timer_q <= TIMER_WIDTH'(TRANSFORM_LENGTH - 1);
+    end else if (inverse_window_q == WINDOW_BITS'(1)) begin
+      inverse_timer_q <= TIMER_WIDTH'(FORWARD_OFFSET - 1);
+    end else begin
+      inverse_timer_q <= TIMER_WIDTH'(2 * TRANSFORM_LENGTH - 1);
+    end
+  end
+
   always_ff @(posedge clk_pass) begin
     if (rst) begin
       inverse_window_q <= '0;
-      inverse_timer_q  <= '0;
       inverse_active_q <= 1'b0;
       inverse_count_q  <= '0;
     end else if (accept) begin
       inverse_window_q <= '0;
-      inverse_timer_q  <= TIMER_WIDTH'(FIRST_POP);
       inverse_active_q <= 1'b0;
       inverse_count_q  <= '0;
     end else begin
-      if (inverse_timer_q != '0) begin
-        inverse_timer_q <= inverse_timer_q - 1'b1;
-      end
-
       if (inverse_fire) begin
         inverse_window_q <= inverse_window_q + 1'b1;
-        if (inverse_window_q == '0) begin
-          inverse_timer_q <= TIMER_WIDTH'(TRANSFORM_LENGTH - 1);
-        end else if (inverse_window_q == WINDOW_BITS'(1)) begin
-          inverse_timer_q <= TIMER_WIDTH'(FORWARD_OFFSET - 1);
-        end else begin
-          inverse_timer_q <= TIMER_WIDTH'(2 * TRANSFORM_LENGTH - 1);
-        end
-      end
-
-      if (inverse_fire) begin
         inverse_active_q <= 1'b1;
         inverse_count_q  <= '0;
       end else if (inverse_active_q) begin
@@ -330,10 +355,28 @@ module rsic_pass_control
 
   assign forward_fire = running_q && !measure_q && (forward_timer_q == '0) && (forward_window_q != window_count_q);
 
+  rsic_clock_gate u_forward_timer_gate (
+    .clk       (clk_pass),
+    .enable    (rst || accept || (forward_timer_q != '0) || forward_fire),
+    .scan_en   (scan_en),
+    .clk_gated (forward_timer_clk)
+  );
+
+  always_ff @(posedge forward_timer_clk) begin
+    if (rst) begin
+      forward_timer_q <= '0;
+    end else if (accept) begin
+      forward_timer_q <= TIMER_WIDTH'(FIRST_TAP_READ - 1);
+    end else if (forward_fire) begin
+      forward_timer_q <= TIMER_WIDTH'(2 * TRANSFORM_LENGTH - 1);
+    end else begin
+      forward_timer_q <= forward_timer_q - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_pass) begin
     if (rst) begin
       forward_window_q <= '0;
-      forward_timer_q  <= '0;
       forward_active_q <= 1'b0;
       forward_count_q  <= '0;
       forward_bank_q   <= 1'b0;
@@ -346,17 +389,11 @@ module rsic_pass_control
 
       if (accept) begin
         forward_window_q <= '0;
-        forward_timer_q  <= TIMER_WIDTH'(FIRST_TAP_READ - 1);
         forward_active_q <= 1'b0;
         forward_count_q  <= '0;
       end else begin
-        if (forward_timer_q != '0) begin
-          forward_timer_q <= forward_timer_q - 1'b1;
-        end
-
         if (forward_fire) begin
           forward_window_q <= forward_window_q + 1'b1;
-          forward_timer_q  <= TIMER_WIDTH'(2 * TRANSFORM_LENGTH - 1);
           forward_active_q <= 1'b1;
           forward_count_q  <= '0;
           forward_bank_q   <= forward_window_q[0];
@@ -456,42 +493,89 @@ module rsic_pass_control
 
   always_ff @(posedge clk) begin
     if (rst || arm) begin
-      pass_timer_q      <= '0;
       pass_timing_q     <= 1'b0;
-      handoff_timer_q   <= '0;
       handoff_timing_q  <= 1'b0;
       previous_cancel_q <= 1'b0;
-      max_pass_q        <= '0;
-      max_handoff_q     <= '0;
     end else begin
       if (first_read_event) begin
-        pass_timer_q  <= 12'd1;
         pass_timing_q <= 1'b1;
-      end else if (pass_timing_q && (pass_timer_q != '1)) begin
-        pass_timer_q <= pass_timer_q + 1'b1;
-      end
-
-      if (done_event) begin
-        handoff_timer_q <= '0;
-      end else if (handoff_timer_q != '1) begin
-        handoff_timer_q <= handoff_timer_q + 1'b1;
       end
 
       if (done_event) begin
         pass_timing_q     <= 1'b0;
         handoff_timing_q  <= 1'b1;
         previous_cancel_q <= !measure_q;
-        if (pass_length > max_pass_q) begin
-          max_pass_q <= pass_length;
-        end
       end
 
       if (first_read_event) begin
         handoff_timing_q <= 1'b0;
-        if (handoff_timing_q && (previous_cancel_q == !measure_q) && (handoff_timer_q > max_handoff_q)) begin
-          max_handoff_q <= handoff_timer_q;
-        end
       end
+    end
+  end
+
+  // Pass timer, saturating
+  rsic_clock_gate u_pass_timer_gate (
+    .clk       (clk),
+    .enable    (rst || arm || first_read_event || (pass_timing_q && (pass_timer_q != '1))),
+    .scan_en   (scan_en),
+    .clk_gated (pass_timer_clk)
+  );
+
+  always_ff @(posedge pass_timer_clk) begin
+    if (rst || arm) begin
+      pass_timer_q <= '0;
+    end else if (first_read_event) begin
+      pass_timer_q <= 12'd1;
+    end else begin
+      pass_timer_q <= pass_timer_q + 1'b1;
+    end
+  end
+
+  // Handoff timer, saturating
+  rsic_clock_gate u_handoff_timer_gate (
+    .clk       (clk),
+    .enable    (rst || arm || done_event || (handoff_timer_q != '1)),
+    .scan_en   (scan_en),
+    .clk_gated (handoff_timer_clk)
+  );
+
+  always_ff @(posedge handoff_timer_clk) begin
+    if (rst || arm || done_event) begin
+      handoff_timer_q <= '0;
+    end else begin
+      handoff_timer_q <= handoff_timer_q + 1'b1;
+    end
+  end
+
+  // Longest pass and handoff
+  rsic_clock_gate u_max_pass_gate (
+    .clk       (clk),
+    .enable    (rst || arm || (done_event && (pass_length > max_pass_q))),
+    .scan_en   (scan_en),
+    .clk_gated (max_pass_clk)
+  );
+
+  always_ff @(posedge max_pass_clk) begin
+    if (rst || arm) begin
+      max_pass_q <= '0;
+    end else begin
+      max_pass_q <= pass_length;
+    end
+  end
+
+  rsic_clock_gate u_max_handoff_gate (
+    .clk       (clk),
+    .enable    (rst || arm || (first_read_event && handoff_timing_q && (previous_cancel_q == !measure_q)
+                               && (handoff_timer_q > max_handoff_q))),
+    .scan_en   (scan_en),
+    .clk_gated (max_handoff_clk)
+  );
+
+  always_ff @(posedge max_handoff_clk) begin
+    if (rst || arm) begin
+      max_handoff_q <= '0;
+    end else begin
+      max_handoff_q <= handoff_timer_q;
     end
   end
 

@@ -56,14 +56,21 @@ module rsic_reconstruct
   logic [151:0]           rounded;
   logic [127:0]           corrected;
 
+  logic                   estimate_clk;
+  logic                   pipeline_clk;
+
   // Stage k holds the word taken k cycles ago
   logic [5:1]             valid_q;
-  logic [5:1]             owned_q;
-  logic [5:1]             final_q;
-  logic [7:0]             address_q [1:5];
-  logic [3:0]             lanes_q [1:5];
+  logic                   taken_owned_q;
+  logic                   taken_final_q;
+  logic [7:0]             taken_address_q;
+  logic [3:0]             taken_lanes_q;
   logic [143:0]           estimate_q;
   logic [7:0]             bits_q;
+  logic [5:2]             owned_q;
+  logic [5:2]             final_q;
+  logic [7:0]             address_q [2:5];
+  logic [3:0]             lanes_q [2:5];
   logic [151:0]           rounded_q [2:4];
   logic [127:0]           corrected_q;
 
@@ -105,39 +112,56 @@ module rsic_reconstruct
     if (rst || clear) begin
       window_q <= '0;
       taken_q  <= '0;
-      took_q   <= 1'b0;
-    end else begin
-      took_q <= word_take;
-      if (word_take) begin
-        taken_q <= taken_q + 1'b1;
-        if (taken_q == WORD_BITS'(WINDOW_WORDS - 1)) begin
-          window_q <= window_q + 1'b1;
-        end
+    end else if (word_take) begin
+      taken_q <= taken_q + 1'b1;
+      if (taken_q == WORD_BITS'(WINDOW_WORDS - 1)) begin
+        window_q <= window_q + 1'b1;
       end
     end
   end
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // Stages 2 to 5 are clocked while a word is taken or any stage holds a valid
+  // one, so a stopped pipeline holds only invalid stages. Clear needs no edge
+  // of its own, because it only zeroes valid bits that are zero then.
+  rsic_clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (rst || word_take || (valid_q != '0)),
+    .scan_en   (scan_en),
+    .clk_gated (pipeline_clk)
+  );
+
+  rsic_clock_gate u_estimate_gate (
+    .clk       (clk),
+    .enable    (word_take),
+    .scan_en   (scan_en),
+    .clk_gated (estimate_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Stage 1: taken word
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst || clear) begin
+      took_q  <= 1'b0;
       valid_q <= '0;
     end else begin
+      took_q  <= word_take;
       valid_q <= {valid_q[4:1], word_take};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_take) begin
-      owned_q[1]   <= owned;
-      final_q[1]   <= final_word;
-      address_q[1] <= address;
-      lanes_q[1]   <= lanes;
-      estimate_q <= word_data;
-      bits_q     <= replay_bits;
-    end
+  always_ff @(posedge estimate_clk) begin
+    taken_owned_q   <= owned;
+    taken_final_q   <= final_word;
+    taken_address_q <= address;
+    taken_lanes_q   <= lanes;
+    estimate_q      <= word_data;
+    bits_q          <= replay_bits;
   end
 
   // --------------------------------------------------------------------------
@@ -168,7 +192,7 @@ module rsic_reconstruct
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     rounded_q[2] <= rounded;
   end
 
@@ -176,15 +200,17 @@ module rsic_reconstruct
   // Stages 3 and 4: wait for the re-read
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     rounded_q[3] <= rounded_q[2];
     rounded_q[4] <= rounded_q[3];
   end
 
-  always_ff @(posedge clk) begin
-    owned_q[5:2] <= owned_q[4:1];
-    final_q[5:2] <= final_q[4:1];
-    for (int k = 2; k <= 5; k++) begin
+  always_ff @(posedge pipeline_clk) begin
+    owned_q      <= {owned_q[4:2], taken_owned_q};
+    final_q      <= {final_q[4:2], taken_final_q};
+    address_q[2] <= taken_address_q;
+    lanes_q[2]   <= taken_lanes_q;
+    for (int k = 3; k <= 5; k++) begin
       address_q[k] <= address_q[k-1];
       lanes_q[k]   <= lanes_q[k-1];
     end
@@ -215,7 +241,7 @@ module rsic_reconstruct
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     corrected_q <= corrected;
   end
 

@@ -31,7 +31,7 @@ module rsic_reorder
 
   // Every lane is placed by its index, so res_first is not needed
 
-  logic [2*WIDTH-1:0]     lane_data [TRANSFORM_LENGTH];
+  logic [2*WIDTH-1:0]     lanes [TRANSFORM_LENGTH];
   logic [TRANSFORM_LENGTH-1:0] lane_present;
   logic [WORD_BITS-1:0]   arriving_word;
   logic [3:0]             arriving_lanes;
@@ -44,10 +44,22 @@ module rsic_reorder
                      && !arriving_lanes[res_index[1:0]];
   assign taken = word_valid && word_take;
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      lane_data[res_index] <= {res_re, res_im};
+  for (genvar index = 0; index < TRANSFORM_LENGTH; index++) begin : g_word
+    logic               word_clk;
+    logic [2*WIDTH-1:0] lane_data;
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (res_valid && (res_index == LOG2_N'(index))),
+      .scan_en   (scan_en),
+      .clk_gated (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      lane_data <= {res_re, res_im};
     end
+
+    assign lanes[index] = lane_data;
   end
 
   // A taken word frees its lanes before an arriving lane is marked
@@ -104,7 +116,7 @@ module rsic_reorder
   // ==========================================================================
 
   for (genvar lane = 0; lane < 4; lane++) begin : show
-    assign word_data[2*WIDTH*lane +: 2*WIDTH] = lane_data[4*word_index + lane];
+    assign word_data[2*WIDTH*lane +: 2*WIDTH] = lanes[4*word_index + lane];
   end
 
 endmodule

@@ -36,7 +36,9 @@ module rsic_sequence_stepper
   logic [30:0] x2;
   logic [7:0]  x1_feedback;
   logic [7:0]  x2_feedback;
-  logic [7:0]  replay_q [0:4*WINDOW_WORDS-1];
+  logic [7:0]  replay_words [0:4*WINDOW_WORDS-1];
+  logic        state_clk;
+  logic        saved_clk;
 
   // --------------------------------------------------------------------------
   // Current state
@@ -62,33 +64,57 @@ module rsic_sequence_stepper
     end
   end
 
-  always_ff @(posedge clk) begin
+  rsic_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (load || step),
+    .scan_en   (scan_en),
+    .clk_gated (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (load) begin
       x1_q <= load_state[30:0];
       x2_q <= load_state[61:31];
-    end else if (step) begin
+    end else begin
       x1_q <= {x1_feedback, x1[30:8]};
       x2_q <= {x2_feedback, x2[30:8]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step && save) begin
-      saved_x1_q <= x1_q;
-      saved_x2_q <= x2_q;
-    end
+  rsic_clock_gate u_saved_gate (
+    .clk       (clk),
+    .enable    (step && save),
+    .scan_en   (scan_en),
+    .clk_gated (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    saved_x1_q <= x1_q;
+    saved_x2_q <= x2_q;
   end
 
   // --------------------------------------------------------------------------
   // Replay banks
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (step && record) begin
-      replay_q[{record_bank, record_word}] <= bits;
+  for (genvar word = 0; word < 4 * WINDOW_WORDS; word++) begin : g_word
+    logic       word_clk;
+    logic [7:0] replay_q;
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (step && record && ({record_bank, record_word} == LOG2_N'(word))),
+      .scan_en   (scan_en),
+      .clk_gated (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      replay_q <= bits;
     end
+
+    assign replay_words[word] = replay_q;
   end
 
-  assign replay_bits = replay_q[{replay_bank, replay_word}];
+  assign replay_bits = replay_words[{replay_bank, replay_word}];
 
 endmodule

@@ -48,7 +48,7 @@ module rsic_symbol_store #(
   logic [127:0]         macro_data [0:3];
 
   logic [3:0]           read_return_q;
-  logic [127:0]         read_hold_q [0:3];
+  logic [127:0]         read_hold [0:3];
   logic [127:0]         read_data_q;
 
   logic [2:0]           prefetch_pipe_q;
@@ -141,16 +141,26 @@ module rsic_symbol_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (read_return_q[k]) begin
-        read_hold_q[k] <= macro_data[k];
-      end
+  for (genvar word = 0; word < 4; word++) begin : g_word
+    logic         word_clk;
+    logic [127:0] read_hold_q;
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (read_return_q[word]),
+      .scan_en   (scan_en),
+      .clk_gated (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      read_hold_q <= macro_data[word];
     end
+
+    assign read_hold[word] = read_hold_q;
   end
 
   always_ff @(posedge clk) begin
-    read_data_q <= read_hold_q[pass_slot];
+    read_data_q <= read_hold[pass_slot];
   end
 
   assign read_data = read_data_q;

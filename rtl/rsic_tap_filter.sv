@@ -42,6 +42,9 @@ module rsic_tap_filter
   wire signed [WIDTH-1:0]        energy_in_im [2];
   wire        [ENERGY_WIDTH-1:0] energy_out   [2];
 
+  // Pipelines behind the unit gate
+  logic unit_clk;
+
   // ==========================================================================
   // Tap input register
   // ==========================================================================
@@ -67,7 +70,7 @@ module rsic_tap_filter
   assign noise_member = (32'(noise_offset) >> cfg_noise_log2) == 0;
 
   // Inverse frames alternate between the banks, starting at bank 0 after clear
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || clear) begin
       bank_pointer <= 1'b0;
       frame_bank <= 1'b0;
@@ -89,7 +92,7 @@ module rsic_tap_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     write_member <= noise_member;
     write_bank <= tap_first ? bank_pointer : frame_bank;
     write_index <= tap_index;
@@ -101,12 +104,31 @@ module rsic_tap_filter
   // Tap banks
   // ==========================================================================
 
-  logic [2*WIDTH-1:0] bank_data [2][TRANSFORM_LENGTH];
+  // Word w holds tap w mod N of bank w / N. The word gates take clk and not
+  // unit_clk, so that no flop sits behind more than two gates.
+  logic [2*WIDTH-1:0] bank_words [2*TRANSFORM_LENGTH];
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      bank_data[write_bank][write_index] <= {write_re, write_im};
+  for (genvar word = 0; word < 2 * TRANSFORM_LENGTH; word++) begin : g_word
+
+    logic               write;
+    logic               bank_data_clk;
+    logic [2*WIDTH-1:0] bank_data;
+
+    assign write = write_valid && ({write_bank, write_index} == (LOG2_N+1)'(word));
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .clk_gated (bank_data_clk)
+    );
+
+    always_ff @(posedge bank_data_clk) begin
+      bank_data <= {write_re, write_im};
     end
+
+    assign bank_words[word] = bank_data;
+
   end
 
   // ==========================================================================
@@ -138,7 +160,7 @@ module rsic_tap_filter
     logic signed [19:0] im_hl;
     logic signed [19:0] im_ll;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       re_hh <= high_re * high_re;
       re_hl <= high_re * low_re;
       re_ll <= low_re * low_re;
@@ -151,7 +173,7 @@ module rsic_tap_filter
     logic signed [ENERGY_WIDTH-1:0] square_re;
     logic signed [ENERGY_WIDTH-1:0] square_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       square_re <= (ENERGY_WIDTH'(re_hh) <<< 18) + (ENERGY_WIDTH'(re_hl) <<< 10) + ENERGY_WIDTH'(re_ll);
       square_im <= (ENERGY_WIDTH'(im_hh) <<< 18) + (ENERGY_WIDTH'(im_hl) <<< 10) + ENERGY_WIDTH'(im_ll);
     end
@@ -159,7 +181,7 @@ module rsic_tap_filter
     // Sum
     logic [ENERGY_WIDTH-1:0] energy_sum;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       energy_sum <= square_re + square_im;
     end
 
@@ -178,7 +200,7 @@ module rsic_tap_filter
   logic [2:0] energy_member;
   logic [2:0] energy_bank;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || clear) begin
       energy_valid <= '0;
       energy_last <= '0;
@@ -188,7 +210,7 @@ module rsic_tap_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     energy_first <= {energy_first[1:0], write_first};
     energy_member <= {energy_member[1:0], write_member};
     energy_bank <= {energy_bank[1:0], write_bank};
@@ -198,20 +220,26 @@ module rsic_tap_filter
   logic [NOISE_WIDTH-1:0] noise_addend;
   logic                   noise_done;
   logic                   noise_bank;
+  logic                   noise_clk;
 
   assign noise_addend = energy_member[2] ? NOISE_WIDTH'(energy_out[WRITE_PORT]) : '0;
 
-  always_ff @(posedge clk) begin
-    if (energy_valid[2]) begin
-      if (energy_first[2]) begin
-        noise <= noise_addend;
-      end else begin
-        noise <= noise + noise_addend;
-      end
+  rsic_clock_gate u_noise_gate (
+    .clk       (clk),
+    .enable    (energy_valid[2]),
+    .scan_en   (scan_en),
+    .clk_gated (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    if (energy_first[2]) begin
+      noise <= noise_addend;
+    end else begin
+      noise <= noise + noise_addend;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || clear) begin
       noise_done <= 1'b0;
     end else begin
@@ -219,7 +247,7 @@ module rsic_tap_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     noise_bank <= energy_bank[2];
   end
 
@@ -234,9 +262,10 @@ module rsic_tap_filter
   logic [SCALED_WIDTH-1:0]             shifted;
   logic [1:0]                          threshold_step;
   logic [1:0]                          threshold_bank;
-  logic [THRESHOLD_WIDTH-1:0]          threshold [2];
+  logic [THRESHOLD_WIDTH-1:0]          threshold_next;
+  logic [THRESHOLD_WIDTH-1:0]          threshold_words [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     scaled_low <= noise[NOISE_SPLIT-1:0] * cfg_threshold_scale;
     scaled_high <= noise[NOISE_WIDTH-1:NOISE_SPLIT] * cfg_threshold_scale;
     scaled <= (SCALED_WIDTH'(scaled_high) << NOISE_SPLIT) + SCALED_WIDTH'(scaled_low);
@@ -245,17 +274,33 @@ module rsic_tap_filter
   // A threshold beyond every tap energy is held as 2^36, which zeroes all taps
   assign shifted = scaled >> (4'(cfg_noise_log2) + 4'd4);
 
-  always_ff @(posedge clk) begin
-    if (threshold_step[1]) begin
-      if (shifted >= SCALED_WIDTH'(1) << ENERGY_WIDTH) begin
-        threshold[threshold_bank[1]] <= THRESHOLD_WIDTH'(1) << ENERGY_WIDTH;
-      end else begin
-        threshold[threshold_bank[1]] <= THRESHOLD_WIDTH'(shifted);
-      end
+  assign threshold_next = (shifted >= SCALED_WIDTH'(1) << ENERGY_WIDTH) ? THRESHOLD_WIDTH'(1) << ENERGY_WIDTH
+                                                                       : THRESHOLD_WIDTH'(shifted);
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_threshold
+
+    logic                       write;
+    logic                       threshold_clk;
+    logic [THRESHOLD_WIDTH-1:0] threshold;
+
+    assign write = threshold_step[1] && (threshold_bank[1] == 1'(bank));
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write),
+      .scan_en   (scan_en),
+      .clk_gated (threshold_clk)
+    );
+
+    always_ff @(posedge threshold_clk) begin
+      threshold <= threshold_next;
     end
+
+    assign threshold_words[bank] = threshold;
+
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || clear) begin
       threshold_step <= '0;
     end else begin
@@ -263,12 +308,12 @@ module rsic_tap_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     threshold_bank <= {threshold_bank[0], noise_bank};
   end
 
   // A bank is ready once its threshold is written, until the next frame starts on it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || clear) begin
       threshold_ready <= '0;
     end else begin
@@ -291,7 +336,7 @@ module rsic_tap_filter
   logic signed [WIDTH-1:0] read_re;
   logic signed [WIDTH-1:0] read_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       read_pending <= 1'b0;
     end else begin
@@ -299,9 +344,9 @@ module rsic_tap_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     read_from <= read_bank;
-    {read_re, read_im} <= bank_data[read_bank][read_index];
+    {read_re, read_im} <= bank_words[{read_bank, read_index}];
   end
 
   assign energy_in_re[READ_PORT] = read_re;
@@ -313,7 +358,7 @@ module rsic_tap_filter
   logic [2:0][WIDTH-1:0] hold_re;
   logic [2:0][WIDTH-1:0] hold_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       hold_valid <= '0;
     end else begin
@@ -321,7 +366,7 @@ module rsic_tap_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     hold_bank <= {hold_bank[1:0], read_from};
     hold_re <= {hold_re[1:0], read_re};
     hold_im <= {hold_im[1:0], read_im};
@@ -330,9 +375,9 @@ module rsic_tap_filter
   // Zeroing
   logic keep;
 
-  assign keep = THRESHOLD_WIDTH'(energy_out[READ_PORT]) >= threshold[hold_bank[2]];
+  assign keep = THRESHOLD_WIDTH'(energy_out[READ_PORT]) >= threshold_words[hold_bank[2]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       filtered_valid <= 1'b0;
     end else begin
@@ -340,9 +385,29 @@ module rsic_tap_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     filtered_re <= keep ? hold_re[2] : '0;
     filtered_im <= keep ? hold_im[2] : '0;
   end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  // Open while a tap or a read is anywhere in the pipelines. The valid bits
+  // of the last stages are part of the enable, so that the edge on which they
+  // fall is clocked. clear opens it too, because it resets the bank pointer
+  // and the frame count.
+  logic unit_enable;
+
+  assign unit_enable = rst || clear || tap_valid || write_valid || (|energy_valid) || noise_done
+                       || (|threshold_step) || read_valid || read_pending || (|hold_valid) || filtered_valid;
+
+  rsic_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .clk_gated (unit_clk)
+  );
 
 endmodule

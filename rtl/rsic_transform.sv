@@ -79,6 +79,27 @@ module rsic_transform
   wire signed [WIDTH-1:0] link_im      [STAGES+1];
 
   // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+
+  // Every register of the engine sits behind this gate, which stays open
+  // while a valid sample is anywhere in the pipeline, so a stopped engine
+  // holds only invalid entries. out_valid holds it open for one more edge,
+  // on which out_valid falls and out_index takes its idle value as before.
+  logic [STAGES-1:0] stage_busy;
+  logic              unit_enable;
+  logic              unit_clk;
+
+  assign unit_enable = rst || in_valid || link_valid[0] || (|stage_busy) || out_valid;
+
+  rsic_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .clk_gated (unit_clk)
+  );
+
+  // ==========================================================================
   // Input register
   // ==========================================================================
 
@@ -92,7 +113,7 @@ module rsic_transform
 
   assign direction = in_first ? in_inverse : frame_inverse;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       input_valid <= 1'b0;
       input_first <= 1'b0;
@@ -103,7 +124,7 @@ module rsic_transform
   end
 
   // Inverse frames enter with re and im swapped
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (in_valid) begin
       frame_inverse <= direction;
     end
@@ -142,7 +163,7 @@ module rsic_transform
     assign position = (link_valid[s] && link_first[s]) ? '0 : count;
     assign combine = link_valid[s] && position[PHASE_BIT];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (rst) begin
         count <= '0;
       end else if (link_valid[s]) begin
@@ -190,7 +211,7 @@ module rsic_transform
     logic signed [WIDTH-1:0] result_re;
     logic signed [WIDTH-1:0] result_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (combine) begin
         result_re <= sum_re;
         result_im <= sum_im;
@@ -209,7 +230,7 @@ module rsic_transform
     end
 
     // Tags pass through the delay unchanged, so every stage delays them by DELAY + 1
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (rst) begin
         line_valid <= '0;
         result_valid <= 1'b0;
@@ -222,7 +243,7 @@ module rsic_transform
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       line_first[0] <= link_first[s];
       line_inverse[0] <= link_inverse[s];
       for (int i = 1; i < DELAY; i++) begin
@@ -232,6 +253,11 @@ module rsic_transform
       result_first <= line_first[DELAY-1];
       result_inverse <= line_inverse[DELAY-1];
     end
+
+    // Valid samples in this stage
+    logic tail_busy;
+
+    assign stage_busy[s] = (|line_valid) || result_valid || tail_busy;
 
     if (TWIDDLE) begin : twiddle
 
@@ -248,7 +274,7 @@ module rsic_transform
 
       assign address = (line_valid[DELAY-1] && line_first[DELAY-1]) ? '0 : address_count;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         if (rst) begin
           address_count <= '0;
         end else if (line_valid[DELAY-1]) begin
@@ -256,7 +282,7 @@ module rsic_transform
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         {weight_re, weight_im} <= twiddle_rom(BLOCK, 6'(address));
       end
 
@@ -299,7 +325,7 @@ module rsic_transform
       logic signed [PIECE_WIDTH-1:0] im_re_lh;
       logic signed [PIECE_WIDTH-1:0] im_re_ll;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         re_re_hh <= sample_re_high * weight_re_high;
         re_re_hl <= sample_re_high * weight_re_low;
         re_re_lh <= sample_re_low * weight_re_high;
@@ -328,7 +354,7 @@ module rsic_transform
       logic signed [PIECE_WIDTH:0] im_lh;
       logic signed [PIECE_WIDTH:0] im_ll;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         re_hh <= (PIECE_WIDTH+1)'(re_re_hh) - (PIECE_WIDTH+1)'(im_im_hh);
         re_hl <= (PIECE_WIDTH+1)'(re_re_hl) - (PIECE_WIDTH+1)'(im_im_hl);
         re_lh <= (PIECE_WIDTH+1)'(re_re_lh) - (PIECE_WIDTH+1)'(im_im_lh);
@@ -346,7 +372,7 @@ module rsic_transform
       logic signed [PIECE_WIDTH+1:0] lower_re;
       logic signed [PIECE_WIDTH+1:0] lower_im;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         upper_re <= (UPPER_WIDTH'(re_hh) <<< 8) + UPPER_WIDTH'(re_hl);
         upper_im <= (UPPER_WIDTH'(im_hh) <<< 8) + UPPER_WIDTH'(im_hl);
         lower_re <= (PIECE_WIDTH+2)'(re_lh) + (PIECE_WIDTH+2)'(re_ll >>> 8);
@@ -368,7 +394,7 @@ module rsic_transform
       assign rounded_re = total_re[RESULT_WIDTH+5:6];
       assign rounded_im = total_im[RESULT_WIDTH+5:6];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         product_re <= saturate(rounded_re);
         product_im <= saturate(rounded_im);
       end
@@ -378,7 +404,7 @@ module rsic_transform
       logic [3:0] tag_first;
       logic [3:0] tag_inverse;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         if (rst) begin
           tag_valid <= '0;
         end else begin
@@ -386,10 +412,12 @@ module rsic_transform
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         tag_first <= {tag_first[2:0], result_first};
         tag_inverse <= {tag_inverse[2:0], result_inverse};
       end
+
+      assign tail_busy = |tag_valid;
 
       assign link_valid[s+1] = tag_valid[3];
       assign link_first[s+1] = tag_first[3];
@@ -398,6 +426,8 @@ module rsic_transform
       assign link_im[s+1] = product_im;
 
     end else begin : direct
+
+      assign tail_busy = 1'b0;
 
       assign link_valid[s+1] = result_valid;
       assign link_first[s+1] = result_first;
@@ -418,7 +448,7 @@ module rsic_transform
 
   assign output_position = (link_valid[STAGES] && link_first[STAGES]) ? '0 : output_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       output_count <= '0;
       out_valid <= 1'b0;
@@ -437,7 +467,7 @@ module rsic_transform
   end
 
   // Inverse frames leave with re and im swapped back
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     out_re <= link_inverse[STAGES] ? link_im[STAGES] : link_re[STAGES];
     out_im <= link_inverse[STAGES] ? link_re[STAGES] : link_im[STAGES];
   end

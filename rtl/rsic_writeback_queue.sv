@@ -35,9 +35,9 @@ module rsic_writeback_queue
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
-  logic [127:0]             data_q    [0:DEPTH-1];
-  logic [15:0]              address_q [0:DEPTH-1];
-  logic [1:0]               last_q    [0:DEPTH-1];
+  logic [127:0]             word_data    [0:DEPTH-1];
+  logic [15:0]              word_address [0:DEPTH-1];
+  logic [1:0]               word_last    [0:DEPTH-1];
   logic [POINTER_WIDTH-1:0] write_pointer_q;
   logic [POINTER_WIDTH-1:0] read_pointer_q;
   logic [COUNT_WIDTH-1:0]   count_q;
@@ -47,10 +47,12 @@ module rsic_writeback_queue
   logic [127:0]             head_data;
   logic [15:0]              head_address;
   logic [1:0]               last_lane;
+  logic [15:0]              push_address;
   logic [COUNT_WIDTH-1:0]   count_next;
 
   logic                     busy_q;
   logic                     wb_valid_q;
+  logic                     wb_clk;
   logic [15:0]              wb_addr_q;
   logic [31:0]              wb_data_q;
 
@@ -71,12 +73,30 @@ module rsic_writeback_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      data_q[write_pointer_q]    <= push_data;
-      address_q[write_pointer_q] <= {push_symbol, push_base + {push_word, 4'd0}};
-      last_q[write_pointer_q]    <= last_lane;
+  assign push_address = {push_symbol, push_base + {push_word, 4'd0}};
+
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic         word_clk;
+    logic [127:0] data_q;
+    logic [15:0]  address_q;
+    logic [1:0]   last_q;
+
+    rsic_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer_q == POINTER_WIDTH'(word))),
+      .scan_en   (scan_en),
+      .clk_gated (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data_q    <= push_data;
+      address_q <= push_address;
+      last_q    <= last_lane;
     end
+
+    assign word_data[word]    = data_q;
+    assign word_address[word] = address_q;
+    assign word_last[word]    = last_q;
   end
 
   // --------------------------------------------------------------------------
@@ -84,9 +104,9 @@ module rsic_writeback_queue
   // --------------------------------------------------------------------------
 
   assign send         = ready && (count_q != '0);
-  assign head_data    = data_q[read_pointer_q];
-  assign head_address = address_q[read_pointer_q];
-  assign pop          = send && (lane_q == last_q[read_pointer_q]);
+  assign head_data    = word_data[read_pointer_q];
+  assign head_address = word_address[read_pointer_q];
+  assign pop          = send && (lane_q == word_last[read_pointer_q]);
   assign count_next   = count_q + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
 
   always_ff @(posedge clk) begin
@@ -125,11 +145,17 @@ module rsic_writeback_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      wb_addr_q <= {head_address[15:12], head_address[11:0] + {8'd0, lane_q, 2'd0}};
-      wb_data_q <= head_data[32*lane_q +: 32];
-    end
+  // Beat address and data
+  rsic_clock_gate u_wb_gate (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .clk_gated (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_addr_q <= {head_address[15:12], head_address[11:0] + {8'd0, lane_q, 2'd0}};
+    wb_data_q <= head_data[32*lane_q +: 32];
   end
 
   assign busy     = busy_q;
