@@ -495,9 +495,20 @@ port-budgets:
 # Partition area and power
 # ----------------------------------------------------------------------------
 # Area and power of the final partition by unit and cell class, on the
-# workload's activity at TT, into $(BUILD)/$(PARTITION)/area_power. It reads
-# the final views and starts no layout stage.
-.PHONY: area-power
+# workload's activity at TT, into $(BUILD)/$(PARTITION)/area_power. The
+# clock form reads 5_clock.odb with placement-estimated parasitics, and the
+# floorplan form 2_floorplan.odb for area alone, each into a folder of its
+# own. COMPARE=release-1.1, or the area_power.csv of an earlier run, adds a
+# table against it. None of them starts a layout stage.
+.PHONY: area-power area-power-clock area-power-floorplan
+
+AREA_POWER = scripts/area_power BUILD=$(BUILD) $(if $(COMPARE),COMPARE=$(COMPARE))
 
 area-power:
-	scripts/area_power BUILD=$(BUILD)
+	$(AREA_POWER)
+
+area-power-clock:
+	$(AREA_POWER) STAGE=clock
+
+area-power-floorplan:
+	$(AREA_POWER) STAGE=floorplan

@@ -903,6 +903,71 @@ it are held stable under the handshake. The crossing paths are bounded by a
 maximum delay and have no hold check. The reset inputs are asynchronous and
 are synchronized in their own domains.
 
+7.7 Register clock gates
+------------------------
+
+Below the slot gate ``u_clock_gate`` and the pass gate ``u_pass_gate`` the
+partition holds 175 register gates, each an ``rsic_clock_gate`` instance
+whose clock is the slot or pass clock of its unit and whose test enable is
+``scan_en``. A register gate is never placed behind another, so at most two
+gates stand between the partition clock pin and any flop, and the SRAM clock
+pins stay behind the pass gate alone. The rules are as follows.
+
+- Every register group of eight bits or more that loads under one enable (a
+  word of an array, a pipeline register, a configuration field) is clocked
+  through a gate with that enable and has no hold multiplexer. Smaller
+  groups keep their multiplexer.
+- A register with a synchronous reset is clocked during reset: its gate's
+  enable is its load enable ORed with the partition's registered ``rst``.
+- A unit whose data registers load in every cycle of a pass is gated as a
+  whole. Its enable is the OR of its input valid and every valid still in
+  its pipeline, so that a stopped unit holds no valid data.
+- A word of an array inside a unit gated as a whole has its own gate, whose
+  enable is the word's write qualified by the unit's valid. The gate hangs
+  on the unit's clock and not behind the unit's gate.
+- Every enable fires in the cycle in which the register loaded before the
+  gates were added. A long enable is decoded a cycle early and registered.
+
+The gates by unit are listed below. The flop counts are those of the
+synthesized partition (751 flops behind the slot or pass gate alone, and
+the two ungated input registers).
+
+========================  ======  ======  =======  ==========================================================
+Unit                      Clock   Gates   Flops    Gated registers and their enables
+========================  ======  ======  =======  ==========================================================
+``u_transform``           pass    1       2,642    Whole unit, on its input valid, every stage, twiddle and
+                                                   output valid, or ``rst``
+``u_tap_filter``          pass    68      3,200    Whole unit, on its valids, ``clear`` or ``rst``. Each of
+                                                   the 64 tap-bank words on its write, the two thresholds on
+                                                   their step, the noise sum on its last energy valid
+``u_writeback_queue``     slot    9       1,216    Each of the 8 words on a ``push`` to it, the write-back
+                                                   beat registers on ``send``
+``u_reorder``             pass    32      1,152    Each of the 32 lane entries on a result to its index
+``u_reconstruct``         pass    2       811      Stages 2 to 5 on ``word_take``, any stage valid or
+                                                   ``rst``. Stage 1 on ``word_take``
+``u_beam_power``          pass    3       607      Pipeline on its valids or ``rst``. Previous estimate and
+                                                   sums on their valids, ``clear`` or ``rst``
+``u_ls_estimate``         pass    4       568      Each of the 3 FIFO words on its write, the popped word on
+                                                   ``pop``
+``u_symbol_store``        pass    4       512      Each of the 4 read-hold words on its read return
+``u_sequence_stepper``    pass    34      380      State on a load or step, saved state on a step with save,
+                                                   each of the 32 replay words on its record
+``u_capture``             pass    10      320      Expected count of each slot on ``arm``, ``rst`` or a beat.
+                                                   Packing word and its 4 lanes on a placed beat, SRAM write
+                                                   port on a flush or a pending write
+``u_pass_control``        both    7       66       Prefetch position and the two frame timers (pass clock),
+                                                   pass and handoff timers and their maxima (slot clock),
+                                                   each ORed with ``rst``
+``rsic_antenna``          slot    1       64       ``pwr_re`` and ``pwr_im`` on ``arm``, ``rst`` or the end
+                                                   of a measure pass
+========================  ======  ======  =======  ==========================================================
+
+In ``shift`` every register gate is open, as the slot and pass gates are.
+The enable of each gate is timed by the gate cell's own setup and hold arcs
+against the gate's clock pin, with no timing exception. A gate is placed
+with its register group, and the clock tree takes each gate as one of its
+stages, so that gated and ungated flops share the insertion of section 7.3.
+
 8. Reset
 ========
 
@@ -992,8 +1057,8 @@ Mode         ``scan_en``  Behaviour
 ===========  ===========  ========================================================
 
 In ``shift`` the test enable of every clock gate is driven by ``scan_en``, so
-the partition gate and the pass datapath gate are open, and the flops take
-their scan inputs. No function is defined in ``shift``. SRAM contents are not
+the partition gate, the pass datapath gate and every register gate
+(section 7.7) are open, and the flops take their scan inputs. No function is defined in ``shift``. SRAM contents are not
 kept across a shift, and both resets must be applied before functional use.
 
 10. Power grid
