@@ -1,10 +1,10 @@
 // ============================================================================
 // rules_check.sv
-// Checker of two partition rules, bound into every rsic_antenna of the RTL
+// Checker of three partition rules, bound into every rsic_antenna of the RTL
 // ============================================================================
 //
 // Used by scripts/rules_check only, beside the RTL and the top's bench; the
-// bench that signoff runs does not include it. It checks two rules of the
+// bench that signoff runs does not include it. It checks three rules of the
 // Calamine-RSIC Specification that no port shows:
 //
 // - Clock structure (section 7.2): with scan_en low, the partition's clock
@@ -14,6 +14,10 @@
 //   and from the end of rst until the first frame of the next pass. The
 //   first frame follows pass_start, so the check ends at the first cycle in
 //   which pass_start is high.
+// - Register clock gates (section 7.7): a register with a synchronous reset
+//   is clocked during reset, so the enable of each of the 18 register gates
+//   in front of such registers is high in every rst cycle. The list follows
+//   the section's table.
 //
 // Both registers change only at the clock's rising edge, so they are sampled
 // at the falling edge, and the gated clock a quarter of a period after the
@@ -29,7 +33,8 @@ module rsic_rules_check (
   input logic rst_q,
   input logic clk_enable_q,
   input logic pass_start,
-  input logic engine_valid
+  input logic engine_valid,
+  input logic [17:0] reset_gates
 );
 
   int unsigned checked_cycles = 0;
@@ -37,6 +42,8 @@ module rsic_rules_check (
   int unsigned gate_errors    = 0;
   int unsigned quiet_cycles   = 0;
   int unsigned valid_errors   = 0;
+  int unsigned reset_cycles   = 0;
+  int unsigned reset_errors   = 0;
   bit          started        = 1'b0;
   bit          gate_open      = 1'b0;
   bit          quiet          = 1'b0;
@@ -53,6 +60,14 @@ module rsic_rules_check (
           if (valid_errors <= 5)
             $display("RULE-ERROR %m %0.3f ns: engine valid high between a reset and the first pass start", $realtime);
         end
+      end
+    end
+    if (started && rst_q) begin
+      reset_cycles++;
+      if (reset_gates != '1) begin
+        reset_errors++;
+        if (reset_errors <= 5)
+          $display("RULE-ERROR %m %0.3f ns: register gates closed during reset: %b", $realtime, reset_gates);
       end
     end
     if (rst_q)
@@ -85,8 +100,8 @@ module rsic_rules_check (
   end
 
   final
-    $display("RULE-SUMMARY %m cycles %0d passed %0d gate_errors %0d quiet_cycles %0d valid_errors %0d",
-             checked_cycles, passed_edges, gate_errors, quiet_cycles, valid_errors);
+    $display("RULE-SUMMARY %m cycles %0d passed %0d gate_errors %0d quiet_cycles %0d valid_errors %0d reset_cycles %0d reset_errors %0d",
+             checked_cycles, passed_edges, gate_errors, quiet_cycles, valid_errors, reset_cycles, reset_errors);
 
 endmodule
 
@@ -97,7 +112,25 @@ bind rsic_antenna rsic_rules_check u_rules_check (
   .rst_q        (rst_q),
   .clk_enable_q (clk_enable_q),
   .pass_start   (pass_start),
-  .engine_valid (engine_valid)
+  .engine_valid (engine_valid),
+  .reset_gates  ({u_pwr_gate.enable,
+                  u_transform.u_unit_gate.enable,
+                  u_tap_filter.u_unit_gate.enable,
+                  u_beam_power.u_pipeline_gate.enable,
+                  u_beam_power.u_previous_gate.enable,
+                  u_beam_power.u_sum_gate.enable,
+                  u_reconstruct.u_pipeline_gate.enable,
+                  u_capture.g_word[0].u_gate.enable,
+                  u_capture.g_word[1].u_gate.enable,
+                  u_capture.g_word[2].u_gate.enable,
+                  u_capture.g_word[3].u_gate.enable,
+                  u_pass_control.u_prefetch_position_gate.enable,
+                  u_pass_control.u_inverse_timer_gate.enable,
+                  u_pass_control.u_forward_timer_gate.enable,
+                  u_pass_control.u_pass_timer_gate.enable,
+                  u_pass_control.u_handoff_timer_gate.enable,
+                  u_pass_control.u_max_pass_gate.enable,
+                  u_pass_control.u_max_handoff_gate.enable})
 );
 
 // Run-time model of the kit's clock gate, with the function of the kit's

@@ -372,3 +372,167 @@ proc report_clock_arrivals {file clock groups} {
     close $handle
     return $register_mean
 }
+
+# ----------------------------------------------------------------------------
+# Register gates as tree leaves
+# ----------------------------------------------------------------------------
+# A register gate in front of a tree of its own adds a stage to the flops
+# behind it. Instead the register tree is built as if the flops were
+# ungated. Then the leaf buffers below each tree net are removed, and their
+# flops are grouped again by register gate, near neighbours together, at
+# most a leaf's worth to a group: each group of a gate gets a copy of that
+# gate, and each group of ungated flops a leaf buffer, all on that tree net.
+# A gate thus stands where a leaf buffer stood. The gates at the clock pin
+# (those on the port net) are not touched.
+proc register_gates {port_name} {
+    set port_net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    set gates {}
+    foreach gate [instances_of_master ICG*] {
+        if {[[$gate findITerm CLK] getNet] ne $port_net} {
+            lappend gates $gate
+        }
+    }
+    return $gates
+}
+
+# Moves every flop of every register gate onto the gate's own clock net and
+# takes the gate off it. Fills ::gate_of (flop name to gate).
+proc bypass_register_gates {port_name} {
+    global gate_of
+    array unset gate_of
+    set gates [register_gates $port_name]
+    foreach gate $gates {
+        set clock_net [[$gate findITerm CLK] getNet]
+        set output [[$gate findITerm GCLK] getNet]
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set gate_of([[$iterm getInst] getName]) $gate
+            $iterm disconnect
+            $iterm connect $clock_net
+        }
+        [$gate findITerm CLK] disconnect
+    }
+    puts "register gates: [llength $gates] taken off the tree, [array size gate_of] flops on their gates' clocks"
+    return $gates
+}
+
+proc is_dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc insert_register_gates {gates gate_master_name max_sinks} {
+    global gate_of
+    set block [ord::get_db_block]
+    set gate_master [[ord::get_db] findMaster $gate_master_name]
+    if {$gate_master eq "NULL"} {
+        error "no clock gate master $gate_master_name"
+    }
+
+    # Leaf buffers (those driving flops), by the net that drives them
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set iterm [clock_iterm $inst]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set leaf [$driver getInst]
+                dict set leaves [[$leaf findITerm A] getNet] $leaf 1
+            }
+        }
+    }
+
+    # Each group of leaves is replaced by gate copies and leaf buffers that
+    # each take at most max_sinks flops of one gate (or of none).
+    set copies 0
+    set buffers 0
+    set removed 0
+    foreach source [dict keys $leaves] {
+        set groups [dict create]
+        set leaf_master ""
+        foreach leaf [dict keys [dict get $leaves $source]] {
+            set leaf_master [$leaf getMaster]
+            set output [[$leaf findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_dummy_load $inst]} {
+                    odb::dbInst_destroy $inst
+                    continue
+                }
+                set name [$inst getName]
+                set key [expr {[info exists gate_of($name)] ? $gate_of($name) : ""}]
+                dict lappend groups $key [concat [list $iterm] [iterm_location $iterm]]
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        foreach gate [dict keys $groups] {
+            foreach cluster [bisect_sinks [dict get $groups $gate] $max_sinks] {
+                if {$gate eq ""} {
+                    incr buffers
+                    set cell [odb::dbInst_create $block $leaf_master "clkleaf_$buffers"]
+                    set net [odb::dbNet_create $block "clkleaf_${buffers}_net"]
+                    [$cell findITerm A] connect $source
+                    [$cell findITerm Y] connect $net
+                } else {
+                    incr copies
+                    set cell [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$copies"]
+                    set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_leaf$copies"]
+                    [$cell findITerm CLK] connect $source
+                    [$cell findITerm ENA] connect [[$gate findITerm ENA] getNet]
+                    [$cell findITerm SE] connect [[$gate findITerm SE] getNet]
+                    [$cell findITerm GCLK] connect $net
+                }
+                $net setSigType CLOCK
+                foreach entry $cluster {
+                    [lindex $entry 0] connect $net
+                }
+                set x [expr {round([mean_of [lmap entry $cluster {lindex $entry 1}]])}]
+                set y [expr {round([mean_of [lmap entry $cluster {lindex $entry 2}]])}]
+                place_on_row $cell $x $y
+            }
+        }
+    }
+
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        odb::dbInst_destroy $gate
+        odb::dbNet_destroy $output
+    }
+    puts [format "register gates: %d placed as %d leaf copies (%s), %d leaf buffers replaced by %d" \
+        [llength $gates] $copies $gate_master_name $removed $buffers]
+    return $copies
+}
+
+# Clock pins of the flops below a clock net, through buffers and gates
+proc flop_pins_below {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                lappend pins [iterm_pin_name $iterm]
+            }
+        }
+    }
+    return $pins
+}

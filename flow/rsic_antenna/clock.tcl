@@ -51,12 +51,17 @@ puts "SRAM clock pins: [llength $srams] behind [$sram_gate getName]; ungated reg
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# The pin drives both gates and the ungated branch with no tree of its own;
-# each gate's output net gets a tree, and the tree builder moves each gate
-# to the root of its tree.
+# The pin drives the slot and pass gates and the ungated branch with no tree
+# of its own, and each gate's output net gets a tree. The register gates
+# below them are taken off while the tree is built and then take the place
+# of the leaf buffers (register_gates in clocking.tcl), so that gated flops
+# keep the ungated insertion.
+set register_gates [bypass_register_gates $clock_port]
 set gate_nets {}
 foreach gate [instances_of_master ICG*] {
-    lappend gate_nets [[$gate findITerm GCLK] getNet]
+    if {$gate ni $register_gates} {
+        lappend gate_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -66,8 +71,36 @@ foreach gate [instances_of_master ICG*] {
 # at SS against the planned 260 (Run record: partition clock tree).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -sink_clustering_enable -clk_nets [lmap net $gate_nets {$net getName}]
+    -sink_clustering_enable -clk_nets [join $gate_nets " "]
+# The release 1.1 tree's leaf buffers drove 5 to 14 flops.
+insert_register_gates $register_gates ICGx5_ASAP7_75t_SL 14
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The slot tree is shallower than the pass tree, so its root gets a delay
+# branch that brings its flops to the pass tree's mean arrival.
+set slot_gate ""
+foreach gate [instances_of_master ICG*] {
+    if {$gate ne $sram_gate && [[$gate findITerm CLK] getNet] eq [[$sram_gate findITerm CLK] getNet]} {
+        set slot_gate $gate
+    }
+}
+set slot_net [[$slot_gate findITerm GCLK] getNet]
+set slot_mean [mean_arrival [flop_pins_below $slot_net] $clock_name]
+set pass_mean [mean_arrival [flop_pins_below [[$sram_gate findITerm GCLK] getNet]] $clock_name]
+puts [format "slot tree mean %.1f ps, pass tree mean %.1f ps" $slot_mean $pass_mean]
+set slot_roots {}
+foreach iterm [$slot_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend slot_roots $iterm
+    }
+}
+set root_arrival [mean_arrival [lmap iterm $slot_roots {iterm_pin_name $iterm}] $clock_name]
+foreach iterm $slot_roots {
+    $iterm disconnect
+}
+build_delay_branch slot_delay $slot_roots $slot_net $clock_name \
+    [expr {$root_arrival + $pass_mean - $slot_mean}] BUFx12_ASAP7_75t_SL
 estimate_parasitics -placement
 write_db $build_dir/5_clock_tree.odb
 tee -file $report_dir/clock_tree.path.txt -quiet {report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
