@@ -8,7 +8,7 @@ Calamine-RSIC Design Review
 The plan was reviewed before design work by working concrete cases through it.
 The findings and their fixes are listed below. Every fix is part of the
 Calamine-RSIC Specification. The bench runs are named by their ``+test``
-argument. Every bench run passes on the RTL (section 4). Rows covered by a
+argument. Every bench run passes on the RTL (section 5). Rows covered by a
 layout or sign-off run name that run.
 
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
@@ -256,7 +256,77 @@ Specification.
 |     | case default.                  |          |                                |                  |                      |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 
-4. Bench runs
+4. Findings on the register clock gating
+========================================
+
+The register clock gating of release 1.2 (Calamine-RSIC Specification,
+section 7.7) changes the clock architecture, so the plan's gating section
+was reviewed with the requirements alone, working concrete cases through
+it. The findings are listed below in the same form.
+
++-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
+| ID  | Failing case                   | Severity | Fix                            | Covered by       | Result               |
++=====+================================+==========+================================+==================+======================+
+| R13 | A register gate adds 25 to 35  | medium   | Each gate takes the place of a | flat clock       | Open. Partition tree |
+|     | ps to the flops behind it,     |          | tree stage (the leaf           | report and flat  | stage: gated and     |
+|     | which moves the flat spread    |          | buffer's), so gated and        | hold at FF of    | ungated flops 328.4  |
+|     | from 80.9 ps to 106 to 116 ps  |          | ungated flops keep one         | the port paths   | to 402.9 ps at SS,   |
+|     | and takes 15 to 20 ps from the |          | arrival. The spine tree is     |                  | mean 367.7 ps        |
+|     | hold of the spine-to-partition |          | matched again to the           |                  | against 333.4 ps in  |
+|     | port paths at FF.              |          | partition's register arrival,  |                  | release 1.1 (Run     |
+|     |                                |          | read from its view.            |                  | record: register     |
+|     |                                |          |                                |                  | clock gating). The   |
+|     |                                |          |                                |                  | gated top is not yet |
+|     |                                |          |                                |                  | laid out.            |
++-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
+| R14 | Rebalancing the SRAM branch to | medium   | The SRAM branch stays inside   | make             | Open. Partition tree |
+|     | later registers leaves 6.7 to  |          | the -80 to 0 ps window and     | check-targets    | stage: offset -25.7  |
+|     | 11.2 ps of SRAM input hold at  |          | moves only where SRAM input    | (offset at SS    | ps at SS (release    |
+|     | FF.                            |          | hold at FF or write setup at   | and FF), SRAM    | 1.1 -21.8 ps). Hold  |
+|     |                                |          | SS asks for it.                | input hold at    | at FF and the flat   |
+|     |                                |          |                                | FF, partition    | figures wait for the |
+|     |                                |          |                                | alone and flat   | routed pair.         |
++-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
+| R15 | A registered enable loads a    | medium   | Every enable keeps the load    | locked bench on  | RTL: the twelve runs |
+|     | tap-bank word one cycle late,  |          | cycle of release 1.1. None is  | the RTL and both | passed at both       |
+|     | so every window is thresholded |          | delayed, and a long one would  | netlists; the    | levels with the      |
+|     | from wrong taps.               |          | be decoded a cycle early.      | model's cases    | figures of release   |
+|     |                                |          |                                |                  | 1.1 (49132de).       |
+|     |                                |          |                                |                  | Netlists: wait for   |
+|     |                                |          |                                |                  | signoff's gate-level |
+|     |                                |          |                                |                  | run on the routed    |
+|     |                                |          |                                |                  | pair.                |
++-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
+| R16 | Word gates inside a unit gated | low      | A word gate hangs on the       | make gate-depth  | Passed on the        |
+|     | as a whole put three gates in  |          | unit's clock, never behind the | on the partition | synthesized          |
+|     | series.                        |          | unit's gate.                   | netlist          | partition of         |
+|     |                                |          |                                |                  | 49132de: 0 of 12,291 |
+|     |                                |          |                                |                  | flops behind more    |
+|     |                                |          |                                |                  | than two gates, SRAM |
+|     |                                |          |                                |                  | clock pins behind    |
+|     |                                |          |                                |                  | one. Seen failing on |
+|     |                                |          |                                |                  | a netlist with a     |
+|     |                                |          |                                |                  | flop behind three    |
+|     |                                |          |                                |                  | gates and on one     |
+|     |                                |          |                                |                  | with an SRAM clock   |
+|     |                                |          |                                |                  | pin on the port.     |
++-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
+| R17 | Removing the hold multiplexers | low      | Hold at FF and the hold-buffer | Run record:      | Run. 15,498 hold     |
+|     | shortens D paths, and pure     |          | share read at the first gated  | register clock   | endpoints before     |
+|     | copies become bare Q-to-D      |          | clock tree, before the outline | gating, hold     | repair against 6,583 |
+|     | wires.                         |          | is fixed.                      | repair counts at | in release 1.1,      |
+|     |                                |          |                                | the clock stage  | 3,963 hold buffers   |
+|     |                                |          |                                |                  | against 2,996, 289.0 |
+|     |                                |          |                                |                  | um2 of hold buffers  |
+|     |                                |          |                                |                  | (2.5% of the cells)  |
+|     |                                |          |                                |                  | against 228.1 um2.   |
+|     |                                |          |                                |                  | -30.5 ps left at the |
+|     |                                |          |                                |                  | tree stage, repaired |
+|     |                                |          |                                |                  | further at global    |
+|     |                                |          |                                |                  | routing.             |
++-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
+
+5. Bench runs
 =============
 
 The bench runs that cover the findings are listed below with their state.

@@ -1,0 +1,131 @@
+.. ============================================================================
+.. clock_gating.rst
+.. Register clock gating in the antenna partition
+.. ============================================================================
+
+=============================================
+Run record: register clock gating
+=============================================
+
+1. Change
+=========
+
+Release 1.2 clocks every register group of eight bits or more that loads
+under one enable, and every unit that loads in each cycle of a pass, through
+an ``rsic_clock_gate`` below the slot or pass gate (Calamine-RSIC
+Specification, section 7.7). The hold multiplexers of those groups are gone.
+The RTL is that of commit 49132de, and the bench passed on it at both levels
+with the figures of release 1.1 (slot 59,369, pass 1,791 and handoff 6
+cycles). The partition's mutant draw on it read 93.3% (28 of 30, control
+18 of 20), with four survivors listed in section 6.
+
+2. Synthesis
+============
+
+``make area-power-floorplan COMPARE=release-1.1`` read the first flat
+database (``2_floorplan.odb``) of the gated RTL. The gates and the hold
+multiplexers left are compared below with the release 1.1 baseline (Run
+record: partition area and power baseline).
+
+===================== ========== ========== ============ ============
+Class                 1.1 cells  1.2 cells  1.1 um2      1.2 um2
+===================== ========== ========== ============ ============
+Flops                 12,296     12,291     4,490.3      4,480.1
+Hold multiplexers     12,162     265        1,126.3      27.1
+Clock gates           2          177        0.5          46.5
+Logic                 56,448     54,623     5,849.7      5,680.8
+===================== ========== ========== ============ ============
+
+Of the 12,291 flops, 11,538 are behind a register gate, 751 behind the slot
+or pass gate alone and 2 (``rst_q`` and ``clk_enable_q``) on the ungated
+clock. The 141 flops that keep an enable are in groups of fewer than eight
+bits (counters, pointers and flags), with 265 multiplexer cells among them.
+The synthesized cell area fell from 11,686.1 to 10,333.3 um2, and the
+outline derived from it is 290.304 um wide against 319.680 um
+(``reports/outline.txt``). The gate depth check (``scripts/gate_depth``) read
+at most two gates above every flop and one above each SRAM clock pin.
+
+3. First gated clock tree
+=========================
+
+3.1 Tree through the gates
+--------------------------
+
+The first clock stage stopped in the tree builder, which did not find the
+register gates' nets by name (``CTS-0056``, names with brackets). Several
+ways of building the tree through 175 gates were then tried on the same
+placement. The mean register arrival at SS on the placement-estimated tree
+is compared below with release 1.1 (333.4 ps, 296.7 to 351.9 ps).
+
+=======================================================  =========  ==================
+Tree                                                     Mean (ps)  Note
+=======================================================  =========  ==================
+Gate nets given to the tree builder, one tree per gate    406.9     spread 267 ps
+Gate nets found by the tree builder                       462.4     63 delay buffers
+Gates split into copies of at most 14 flops, copies as    419.3     copies behind a
+macro sinks of the tree builder                                     leaf buffer each
+As above, macro clusters of 14 within 30 um               341.8     ungated flops
+                                                                    60 ps early
+Tree built on the ungated flops, leaf buffers then        359.3     one level more
+replaced by gate copies                                             than release 1.1
+=======================================================  =========  ==================
+
+The tree builder hangs clock gates on a macro tree of its own and balanced
+neither that tree against the register tree nor the gated flops behind it.
+The last method is the flow's (``register_gates`` in ``flow/lib/clocking.tcl``).
+The tree is built with each gated flop on its gate's clock net. Then the
+leaf buffers below each tree net give way to copies of the register gates,
+each copy taking at most 14 flops of one gate within 40 um, and ungated flops
+get leaf buffers of their own. A gate thus stands where a leaf buffer stood.
+The slot tree is two levels shallower than the pass tree and gets a delay
+branch of two stages at its root, which brings it to 20 ps ahead of the pass
+tree at SS. Full matching at SS left the slot tree 28 ps late at FF, where
+the pass-to-slot hold paths are short.
+
+3.2 Figures at the clock stage
+------------------------------
+
+The partition's clock stage (``5_clock.odb``, commit of this record) gave
+the figures below at SS with placement parasitics.
+
+==============================  ===============  ===============
+Figure                          Release 1.1      Gated
+==============================  ===============  ===============
+Register gate copies            \-               1,677
+Leaf buffers                    1,037            94
+Mean register arrival           333.4 ps         367.7 ps
+Register spread                 55.2 ps          74.5 ps
+SRAM branch offset              -21.8 ps         -25.7 ps
+Hold endpoints before repair    6,583            15,498
+Hold buffers inserted           2,996            3,963
+Worst hold after repair (FF)    +10.0 ps         -30.5 ps
+==============================  ===============  ===============
+
+The hold repair at the tree stage left -30.5 ps (``RSZ-0064``) on scan
+inputs between flops of the two trees. The hold endpoints before repair grew
+2.4 times, as design review R17 expected: a flop without its multiplexer
+takes its D one cell sooner, and shift paths between gated flops are bare
+wires.
+
+3.3 Power and area before routing
+---------------------------------
+
+``make area-power-clock COMPARE=release-1.1`` read the clock-stage database
+with placement parasitics and the workload's activity at TT (an estimate
+before routing). The partition's power is compared below with the routed
+release 1.1.
+
+==================================  ===========  ===========
+Class                               1.1 (mW)     Gated (mW)
+==================================  ===========  ===========
+Flops                               16.51        7.73
+Clock gates                         0.00         3.45
+Clock tree                          16.44        5.50
+SRAMs (12.0 mW of it added)         23.19        23.16
+Logic, buffers, hold multiplexers   9.24         8.06
+Partition                           65.38        47.91
+==================================  ===========  ===========
+
+The transform draws 11.17 mW of it, because its whole-unit gate is open in
+88.6% of the cycles. The cell area at this stage, with taps, SRAMs, fill and
+decap left out, is 11,687.5 um2.
