@@ -738,43 +738,91 @@ Level              SS               TT               FF
 With the early view the chip can time hold at the block's outputs from
 their earliest change, instead of from the 0 ps of section 6.
 
-The setup and hold of each input are tables over the transition at that
-input (``constrained_pin_transition``, template ``constraint_slew``: 5, 20,
-50, 100, 160, 240, 320 and 400 ps), in the late and the early view alike.
+The setup and hold of each input are tables over two transitions, in the
+late and the early view alike: that at the clock pin
+(``related_pin_transition``, ``index_1``: 5, 20, 40, 80 and 160 ps) and that
+at the input (``constrained_pin_transition``, ``index_2``: 5, 20, 50, 100,
+160, 240, 320 and 400 ps), in the template ``constraint_slew``.
 ``write_timing_model`` gives each check a single value, taken with an ideal
-edge at the pin, and a slower edge slows the first cells behind the pin: the
-top's scan inputs reach the far partitions with up to 233 ps at SS, and
-through single-valued partition views the top's view was 45.7 ps optimistic
-for setup and 40.0 ps pessimistic for hold there (Run record: Liberty view
-correlation). In the view's own session each constrained input is given
-each transition in turn (``set_input_transition``, the clock pins left
-ideal, an input delay of 0 against the clock of its checks), and its worst
-setup and hold slack is read for each data edge; a table's value at an index
-is the view's value plus the slack at an ideal edge less the slack at that
-index. The procedure (``write_slew_checks`` in
-``flow/lib/liberty_views.tcl``) serves both levels. It fails when the view's
-value is not the clock's offset less the slack at an ideal edge for every
-input of one clock and check (it was, within 0.002 ps, at both levels and
-all corners; at the top the resets and ``scan_en`` reach registers under a
-``set_max_delay``, have offsets of their own and are left out of that
-test), on a check against a falling clock edge, on a table that already has
-an axis, on an unconstrained slack and on a line of an arc that it does not
-understand. A port with checks against two clocks (the top's ``scan_en``) is
-read by its worst path to each clock's registers. At 400 ps the partition's
-setup grows by 39.8 (``wb_ready``) to 74.1 ps (``cmd_state[50]``) at SS
-and by 17.2 to 50.7 ps at FF, and its hold falls by as much. The top reads
-the partition's tables in its own flow and views, so the top's flow and its
-views see the slew at each partition pin.
+edge at both pins. A slower edge at the input slows the first cells behind
+it. The top's scan inputs reach the far partitions with up to 233 ps at SS,
+and through single-valued partition views the top's view was 45.7 ps
+optimistic for setup and 40.0 ps pessimistic for hold there (Run record:
+Liberty view correlation). A slower edge at the clock pin delays each
+register behind it by its own amount. The partitions' clock pins see 61 to
+63 ps at the top at SS, and the partition's ``clk`` sees 73 ps under the
+SDC's ``BUFx4``.
+
+In the view's own session each clock pin and each constrained input is
+given a transition (``set_input_transition``, with an input delay of 0
+against the clock of the input's checks), and the worst setup and hold
+slack of each input is read for each data edge. A table's value at a pair
+of indices is the view's value plus the slack at ideal edges less the slack
+at those two transitions. The clock's transition moves the capture side of
+a check and the input's the launch side, so the two moves add. The slack is
+therefore measured along each axis from the first index of the other and
+once more at the far corner of the grid (160 and 400 ps), in 14 timing
+updates instead of 41. Measured at all 40 points, every table of both
+levels lay within 0.001 ps of the sum at all three corners. The moves would
+not add behind a clock gate whose enable is an input, because the kit's gate
+has a check table over both transitions, so the whole grid is measured
+where the far corner lies more than 0.5 ps from the sum. The procedure
+(``write_slew_checks`` in ``flow/lib/liberty_views.tcl``) serves both
+levels. It fails in the following cases:
+
+- the view's value is not the clock's offset less the slack at ideal edges
+  for every input of one clock and check (it was, within 0.002 ps, at both
+  levels and all corners; at the top the resets and ``scan_en`` reach
+  registers under a ``set_max_delay``, have offsets of their own and are
+  left out of this test),
+- a port's slew is not the transition that was set, as happens when a
+  driving cell overrides ``set_input_transition``,
+- a check is against a falling clock edge, a table already has an axis, a
+  slack is unconstrained, or a line of an arc is not understood.
+
+A port with checks against two clocks (the top's ``scan_en``) is read by its
+worst path to each clock's registers. The move of the partition's tables
+from the first to the last index of each axis is listed below, in ps (views
+written by this procedure from the pair of fa77a18).
+
+==================  ======  ===========================================  ===========================================
+Axis                Check   SS                                           FF
+==================  ======  ===========================================  ===========================================
+Input, 5 to 400 ps  Setup   +38.3 (``wb_ready``) to +72.5                +16.0 (``wb_ready``) to +49.0
+                            (``cmd_state[50]``)                          (``cmd_state[50]``)
+Input, 5 to 400 ps  Hold    -72.4 (``cmd_state[50]``) to -38.2           -48.9 (``cmd_state[50]``) to -16.0
+                            (``wb_ready``)                               (``wb_ready``)
+Clock, 5 to 160 ps  Setup   -30.5 (``clk_enable``) to +27.6              -17.4 (``clk_enable``) to +25.0
+                            (``scan_en``)                                (``scan_en``)
+Clock, 5 to 160 ps  Hold    +13.7 (``scan_en``) to +30.5 (``rst``)       +4.6 (``scan_en``) to +17.3 (``rst``)
+==================  ======  ===========================================  ===========================================
+
+The top reads the partition's tables in its own flow and views, so the
+top's flow and its views see the slew at each partition pin and at each
+partition clock pin.
+
+The clock-to-output and clock-tree-path arcs keep a single value for each
+load, taken with an ideal edge at the clock pin. A 73 ps edge at the
+partition's ``clk`` delays every output by 7.8 to 8.2 ps at SS. The view's
+clock pin, however, is one lumped capacitance of 22.5 fF, of which 17.9 fF
+is the wire to two clock gates and a buffer. The ``BUFx4`` of the SDC
+delivers its edge to the lumped pin 32.1 ps after its input, and to the
+first clock buffer on the routed net after 22.6 ps, so every register
+behind the view's pin is clocked 9 to 10 ps later than in the netlist,
+which offsets the slew's delay. The earliest clock to output of the
+partition's view therefore lies within +0.3 to +3.4 ps of the netlist at
+every corner. With a clock-transition axis it would lie about 8.5 ps late
+at SS, and a chip would then time hold at the receiving registers from an
+output change 8.5 ps later than the real one. The axis is left out of these
+arcs for that reason.
 
 The chip must allow for the following properties of the views:
 
 - The early view's output transition tables are the late view's, so an
   early analysis at the chip sees the late output slew.
-- The clock-tree-path arcs, the clock-to-output tables and the early
-  view's move of each of them are taken with an ideal edge at the clock
-  pin. The setup and hold tables follow the data pin's transition, not the
-  clock pin's: a 40 ps edge at the partition's ``clk`` takes up to 11.8 ps
-  from hold at its inputs (section 13.3). Beyond 400 ps a table is
+- The clock-to-output and clock-tree-path arcs, and the early view's move
+  of each of them, are taken with an ideal edge at the clock pin (see
+  above). Beyond the last index of either axis, a setup or hold table is
   extrapolated.
 - The views hold no derate, the 10% of the SRAM's typical-only view
   included. Every arc through an SRAM is an estimate (section 11).
@@ -813,15 +861,26 @@ Insertion               Earliest and latest arrival at a register or SRAM      `
                         clock pin, clock gates left out, each clock edge       -include_internal_latency``
 ======================  =====================================================  ==========================
 
-Every difference, view less netlist, must lie within 20 ps. Both sides read
+Every difference, view less netlist, must lie within 20 ps, and the hold of
+an input may lie at most 2 ps below the netlist's. A hold value below the
+netlist's lets a chip close hold at the block's pins that the block misses,
+while one above it only costs the chip hold buffers. The 2 ps cover the
+interpolation of both levels' tables. Between the indices, bilinear
+interpolation put hold up to 0.5 ps below the value measured at the
+mid-points of the partition's SS tables, and up to 0.85 ps below it in the
+top's SS tables. The top's tables hold the partition's, read at the top's
+slews, so the two errors can add up to 1.35 ps, which is rounded up to 2 ps
+for points other than the mid-points and for TT and FF, which were not
+probed and whose tables move less. Both sides read
 the same SPEF, so extraction adds nothing, and the output tables are
 interpolated at 5 fF within 3 ps. Timed with an ideal edge at every input,
 as the views are written, the partition's late view and netlist agreed at SS
 within 0.4 ps on everything but the earliest clock to output, which the late
 view alone cannot give. Under the ``BUFx4`` drive, single-valued setup and
 hold differed by up to 18.2 ps at the partition's own pins (``scan_en`` at
-SS), and 20 ps is that figure rounded up; with the slew tables of section
-13.2 the largest difference at the partition's pins is 13.9 ps. The check
+SS), and 20 ps is that figure rounded up. With the tables of section 13.2
+the largest difference at the partition's pins is 10.0 ps (setup at SS).
+The check
 also fails on a missing early view, on one whose library is
 not the late view's name with ``_early`` or whose cell has another number
 of arc sets, on a port or a quantity found on one side only, on an arc of
@@ -829,39 +888,36 @@ either view that was not measured, on a group with nothing compared, and on
 any file, report line or session that it cannot read. The supply pins are
 left out of the port comparison.
 
-The largest differences on the pair of fa77a18 (``make signoff`` on the
-working checkout; the partition's layout is release 1.1's, the top's was
-laid out again on the new partition views) are listed below, in ps, with
-the number of quantities beyond the tolerance.
+The largest differences with the views of this procedure are listed below,
+in ps, with the number of quantities beyond the tolerance. Both levels'
+views were written again on the routed databases of the pair of fa77a18,
+whose layout is unchanged.
 
 =================  =======  =========  =========  =========  ===========  ===========  ======
 Level              Corner   Insertion  Setup      Hold       Output, min  Output, max  Misses
 =================  =======  =========  =========  =========  ===========  ===========  ======
-``rsic_antenna``   SS       -10.8      -13.9      -11.2      +0.5         -1.0         0
-``rsic_antenna``   TT       -4.2       -12.5      -3.7       +2.8         +2.2         0
-``rsic_antenna``   FF       +3.5       -9.2       +2.9       +3.4         +2.9         0
-``calamine_rsic``  SS       -18.9      +7.7       -10.4      -9.1         -10.8        0
-``calamine_rsic``  TT       -14.0      -4.0       -5.8       -5.1         -6.3         0
-``calamine_rsic``  FF       -5.3       -3.4       +3.3       +3.2         -3.7         0
+``rsic_antenna``   SS       -10.8      -10.0      +7.8       +0.5         -1.0         0
+``rsic_antenna``   TT       -4.2       -8.9       +7.9       +2.8         +2.2         0
+``rsic_antenna``   FF       +3.5       -7.9       +7.3       +3.4         +2.9         0
+``calamine_rsic``  SS       -18.9      -9.2       +8.5       -9.1         -10.8        0
+``calamine_rsic``  TT       -14.0      -6.9       +6.6       -5.1         -6.3         0
+``calamine_rsic``  FF       -5.3       -5.2       +5.0       +3.2         -3.7         0
 =================  =======  =========  =========  =========  ===========  ===========  ======
 
-The check passes on all 56 items. Before the slew tables (release 1.1),
-the top's scan inputs (16 of ``scan_in[35:0]``) and ``scan_en``, which
-reach the far partitions over long top-level wires with up to 233 ps of
-slew at the partition pin, made the top's view optimistic for setup by up
-to 45.7 ps and pessimistic for hold by up to 40.0 ps, and the check failed
-on 6 of 56 items (9 before the early views). The views now lean the other
-way on hold: the partition's ``rst`` at SS by 11.2 ps and the top's
-``scan_in[7]`` by 10.4 ps, the view asking for less hold than the netlist.
-A chip that times hold at the block's inputs through the views should keep
-a margin of 12 ps at SS for it. Every arc is taken with an ideal edge at
-the clock pin, while the wrapper's ``BUFx4`` gives the partition's ``clk``
-64.4 ps at SS; in a probe of the routed partition a 40 ps edge at ``clk``
-took 11.8 ps from ``rst``'s hold slack, the size of the difference, and
-delayed the registers as the view's 10.8 ps lower insertion shows. The views
-have no axis over the clock pin's transition.
-Run record: Liberty view correlation gives the runs, the failing ports of
-the earlier views and the check's own failures on changed views.
+The check passes on all 56 items. Every hold of both levels lies above the
+netlist's, by +0.9 ps (the top's ``re_subcarrier[28]`` at SS) to +8.5 ps.
+The views of fa77a18 lay up to 11.2 ps below it (the partition's ``rst``,
+which fails the 2 ps rule, and the top's ``scan_in[7]`` at 10.4 ps). Most of
+the margin is the late clock of the view's lumped clock pin (section 13.2).
+The same late clock puts setup on the optimistic side. The partition's
+setup lies 1.0 to 10.0 ps below the netlist's at SS (largest at
+``clk_enable``), and the top's down to 9.2 ps below it (``reg_wdata[26]``,
+against ``clk_reg``), where the largest setup difference of fa77a18 was
+-13.9 ps (``scan_en``). A chip that times setup at the block's inputs
+through the views should keep a margin of 10 ps at SS for it. The insertion
+and the clock to output are those of fa77a18, since their arcs did not
+change. Run record: Liberty view correlation gives the runs, the failing
+ports of the earlier views and the check's own failures on changed views.
 
 The check takes about 34 minutes. The flat top needs about 4 GB and
 10 minutes for each corner, so its three sessions run one after another

@@ -541,3 +541,132 @@ at SS under the ``BUFx4`` drive, about what the clock pin's transition
 takes from hold above. The path passes, and sign-off's ``shift``
 hold at FF, under its own port budgets, reads +10.8 ps; the top's flow
 margin alone does not cover an optimistic view of that size.
+
+10. Setup and hold over the clock pin's transition
+===================================================
+
+The probe of section 9 showed that the views' hold lay up to 11.2 ps below
+the netlist's (the partition's ``rst`` at SS) because every check was taken
+with an ideal edge at the clock pin. ``write_slew_checks``
+(``flow/lib/liberty_views.tcl``) now gives each setup and hold table a
+second axis over the clock pin's transition (``related_pin_transition``:
+5, 20, 40, 80 and 160 ps) beside the input's (``constrained_pin_transition``,
+as before). In the view's session the clock ports get each transition with
+``set_input_transition`` and every slack is read as before. The first
+version measured the whole grid, 41 timing updates, and its SS stages took
+193 s (partition) and 186 s (top) at four threads, since each new clock
+transition times the whole tree again (4 to 10 s). On every table of both
+levels and all three corners that grid lay within 0.001 ps of the sum of
+the moves along its two axes. The procedure now measures the two axes and
+the far corner alone, 14 updates, and its tables came out within 0.001 ps
+of the whole grid's. A far corner more than 0.5 ps from the sum has the
+whole grid measured. Both levels' LEFs are byte for byte those of fa77a18,
+and two runs of the new stages gave the same views byte for byte.
+
+The procedure's tests were seen to act on bad inputs in probe sessions, the
+first two on the routed partition at SS and the third on a clock gate and a
+flip-flop of the kit alone:
+
+.. code-block:: text
+
+   setup of cmd_valid moved from -43.81583 to -42.81583 ps:
+   slew checks: clk max value plus ideal slack 970.000 to 971.000 ps over 382 tables
+   ... the max checks against clk are not the slack at an ideal edge (spread 1.000 ps)
+
+   BUFx4 driving cell left on clk:
+   clk has a slew_min of 61.336582 ps where the slew tables set 0 ps
+
+   a clock gate whose enable is a port (ICGx1, kit tables over both transitions):
+   slew checks: slack at 160 and 400 ps less the sum of the moves along the axes -5.996 ps at most (en min fall)
+   slew checks: the moves do not add, so the other 27 points of the grid are measured
+
+The tables of the last case equal those of a whole-grid measurement to
+0.0001 ps, and differ from the sum of the two axes by up to 8.0 ps.
+
+``scripts/view_correlation`` now holds hold to a one-sided rule: 20 ps
+above the netlist, 2 ps below it (Integration notes, section 13.3). Run on
+the views of fa77a18 for the partition at SS it fails, where it passed
+before:
+
+.. code-block:: text
+
+   rsic_antenna   slow     hold                      191     -11.2      -1.0 rst clk_core                -2/+20  FAIL (2)
+   FAIL  view_correlation: 1 of 11 items missed
+
+The whole check on the new views (``make view-correlation``, 32 min 40 s)
+passed on all 56 items. The hold of each level and corner, view less
+netlist in ps, is compared below with that of the views of fa77a18.
+
+=================  =======  ==============================  ==============
+Level              Corner   fa77a18                         This change
+=================  =======  ==============================  ==============
+``rsic_antenna``   SS       -11.2 to -1.0 (``rst``)         +6.6 to +7.8
+``rsic_antenna``   TT       -3.7 to +2.1 (``rst``)          +5.4 to +7.9
+``rsic_antenna``   FF       -0.4 to +2.9                    +4.4 to +7.3
+``calamine_rsic``  SS       -10.4 to +3.0 (``scan_in[7]``)  +0.9 to +8.5
+``calamine_rsic``  TT       -5.8 to +3.7 (``scan_in[7]``)   +1.1 to +6.6
+``calamine_rsic``  FF       -2.7 to +3.3                    +1.5 to +5.0
+=================  =======  ==============================  ==============
+
+The setup is compared in the same way below.
+
+=================  =======  ============================  ===================================
+Level              Corner   fa77a18                       This change
+=================  =======  ============================  ===================================
+``rsic_antenna``   SS       -13.9 (``scan_en``) to +9.0   -10.0 (``clk_enable``) to -1.0
+``rsic_antenna``   TT       -12.5 (``scan_en``) to +2.8   -8.9 (``clk_enable``) to -1.8
+``rsic_antenna``   FF       -9.2 (``scan_en``) to -0.2    -7.9 (``clk_enable``) to -0.9
+``calamine_rsic``  SS       -3.6 to +7.7                  -9.2 (``reg_wdata[26]``) to +4.1
+``calamine_rsic``  TT       -4.0 to +3.9                  -6.9 (``reg_req``) to +1.4
+``calamine_rsic``  FF       -3.4 to +1.3                  -5.2 (``reg_wdata[14]``) to +0.2
+=================  =======  ============================  ===================================
+
+Every hold now lies above the netlist's. The partition's holds sit
+4.4 to 7.9 ps above it at every pin, nearly the same figure for all, which
+points to a common clock offset. A probe found it in the view's clock pin:
+the ``BUFx4`` drives the lumped 22.5 fF of the view 32.1 ps after its
+input, and the first buffer on the routed ``clk`` net (17.9 fF of wire to
+two clock gates and a buffer) after 22.6 ps. With ``set_input_transition``
+at 72.6 ps, the slew that the wrapper's pin carries, the view's clock then
+reaches ``cmd_state_q[24]``, ``rst_q`` and ``wb_ready_q`` 8.8, 10.2 and
+8.8 ps later than the netlist's. Before this change the missing slew
+hid that offset. The earliest clock to output of the partition lies
+within +0.3 to +0.5 ps at SS for the same reason, and a probe that gave
+the partition's ``clk`` 72.6 ps moved every output by +7.8 to +8.2 ps, so a
+clock axis on those tables would have made the early view 8.5 ps late. It
+was left out.
+
+Interpolation between indices was measured by writing tables at the
+mid-points of the indices (clock 12.5, 30, 60 and 120 ps, input 12.5 to
+360 ps) and comparing them with the bilinear interpolation of the views at
+SS. Hold came out at most 0.50 ps below the measured value in the
+partition's tables (``wb_ready`` at 120 and 12.5 ps) and 0.85 ps in the
+top's (``scan_in[11]`` at 60 and 130 ps), setup at most 1.27 and 1.04 ps
+below. The 2 ps tolerance is their sum, rounded up.
+
+The view stages of fa77a18's code and of this change were run back to back
+at four threads on the shared machine (load 9 to 12), with the times listed
+below in seconds (file times for the partition, the stage's own line for
+the top). The working run of fa77a18 ran at eight threads.
+
+============================  ======================  ======================  ======================
+Stage                         Working run of fa77a18  fa77a18, 4 threads      This change, 4 threads
+============================  ======================  ======================  ======================
+Partition abstract, SS/TT/FF  100 / 99 / 106          106 / 96 / 95           133 / 131 / 121
+Top views, SS/TT/FF           72 / 68 / 70            65 / 61 / 63            88 / 82 / 78
+============================  ======================  ======================  ======================
+
+The new stages take about 1.3 times as long. An earlier pair under a heavier
+load gave 136, 130 and 134 s against 137, 123 and 143 s for the partition.
+
+Not checked: the TT and FF tables' interpolation, the clock axis beyond
+160 ps, the ``shift`` SDC, and the top's layout flow on the new partition
+views (the top was not laid out again, so the flat ``shift`` hold of
++3.2 ps at FF in section 9 still belongs to a top laid out on the old
+views). The setup of both
+levels now errs on the optimistic side by up to 10.0 ps at SS, and the
+insertion arcs of the top still lie up to 18.9 ps below the netlist's. On
+the top's present layout and SPEF, timed through the new partition views at
+FF with the full SDC, the top's least hold is +9.55 ps at
+``u_antenna2/scan_in[7]``, where the old views gave +10.84 ps elsewhere, so
+the top's next layout run will repair hold there to its 10 ps margin.

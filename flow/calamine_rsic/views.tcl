@@ -176,16 +176,17 @@ if {$corner eq "slow"} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup and hold at the input slew, and the early view
+# Setup and hold at the input and clock slews, and the early view
 # ----------------------------------------------------------------------------
 # Both procedures are the partition's (flow/lib/liberty_views.tcl). The
 # slew tables are taken with the partition's late views, as the late view's
-# values were. The resets and scan_en reach registers under the SDC's
+# values were, so each partition's checks follow the slew of the top's tree
+# at its clock pin. The resets and scan_en reach registers under the SDC's
 # set_max_delay (the reset inputs, and scan_en from clk_core's input delay to
 # clk_reg's registers), so their values sit at offsets of their own: 571.4
 # and 843.6 ps for the resets and 782.7 and 829.2 ps for scan_en's setup at
 # SS, against 970.0 and 4970.0 ps for the other inputs.
-write_slew_checks $out_dir/${design}_$corner.lib $view_check_slews {rst_core_n rst_reg_n scan_en}
+write_slew_checks $out_dir/${design}_$corner.lib $view_check_slews $view_clock_slews {rst_core_n rst_reg_n scan_en}
 
 # The partition's early view is read as the min library only now, so that
 # the late view above cannot depend on it. Reading a library after the link

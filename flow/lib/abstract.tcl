@@ -92,7 +92,7 @@ proc segment_supply_pins {file layer length} {
 # ----------------------------------------------------------------------------
 source $flow_lib/liberty_views.tcl
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
-write_slew_checks $out_dir/${design}_$corner.lib $view_check_slews
+write_slew_checks $out_dir/${design}_$corner.lib $view_check_slews $view_clock_slews
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
     # 10.8 um is the top's M7 strap pitch (flow/calamine_rsic/pdn.tcl).

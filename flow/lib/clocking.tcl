@@ -380,8 +380,9 @@ proc report_clock_arrivals {file clock groups} {
 # behind it. Instead the register tree is built as if the flops were
 # ungated. Then the leaf buffers below each tree net are removed, and their
 # flops are grouped again by register gate, near neighbours together, at
-# most a leaf's worth to a group: each group of a gate gets a copy of that
-# gate, and each group of ungated flops a leaf buffer, all on that tree net.
+# most a leaf's worth and a leaf's span to a group. Each group of a gate
+# gets a copy of that gate, and each group of ungated flops a leaf buffer,
+# all on that tree net.
 # A gate thus stands where a leaf buffer stood. The gates at the clock pin
 # (those on the port net) are not touched.
 proc register_gates {port_name} {
@@ -425,7 +426,25 @@ proc is_dummy_load {inst} {
     return 1
 }
 
-proc insert_register_gates {gates gate_master_name max_sinks} {
+# Groups of at most max_sinks {pin x y} entries whose bounding box is at
+# most max_span_um wide and high together, halving along the wider side.
+proc compact_groups {entries max_sinks max_span_um} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $entries] <= $max_sinks && ($width + $height) <= $max_span_um * $dbu} {
+        return [list $entries]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [compact_groups [lrange $sorted 0 $half-1] $max_sinks $max_span_um] \
+                   [compact_groups [lrange $sorted $half end] $max_sinks $max_span_um]]
+}
+
+proc insert_register_gates {gates gate_master_name max_sinks max_span_um} {
     global gate_of
     set block [ord::get_db_block]
     set gate_master [[ord::get_db] findMaster $gate_master_name]
@@ -476,7 +495,7 @@ proc insert_register_gates {gates gate_master_name max_sinks} {
             incr removed
         }
         foreach gate [dict keys $groups] {
-            foreach cluster [bisect_sinks [dict get $groups $gate] $max_sinks] {
+            foreach cluster [compact_groups [dict get $groups $gate] $max_sinks $max_span_um] {
                 if {$gate eq ""} {
                     incr buffers
                     set cell [odb::dbInst_create $block $leaf_master "clkleaf_$buffers"]

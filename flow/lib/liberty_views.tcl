@@ -8,30 +8,85 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Setup and hold at the input slew
+# Setup and hold at the input and clock slews
 # ----------------------------------------------------------------------------
 # write_timing_model gives each input's setup and hold one value, taken with
-# an ideal edge at the pin. A partition pin at the top is reached through the
-# top's wires, with up to 233 ps of slew at SS on the scan inputs of the far
-# copies, and the first cell inside then switches later: timed through the
-# view, the top's scan_in[11] read 45.7 ps less setup and 40.0 ps more hold
-# than timed flat (Run record: Liberty view correlation, section 4). Each
-# check therefore becomes a table over the constrained pin's transition.
+# an ideal edge at the pin and at the clock pin. A partition pin at the top
+# is reached through the top's wires, with up to 233 ps of slew at SS on the
+# scan inputs of the far copies, and the first cell inside then switches
+# later: timed through the view, the top's scan_in[11] read 45.7 ps less
+# setup and 40.0 ps more hold than timed flat (Run record: Liberty view
+# correlation, section 4). A slow edge at the clock pin delays the registers
+# behind it, each by its own amount: 40 ps at the partition's clk took
+# 11.8 ps from rst's hold slack at SS and 4.9 ps from cmd_valid's (same
+# record, section 9). Each check therefore becomes a table over the clock
+# pin's transition (index_1) and the constrained pin's transition (index_2).
 #
-# At each index, every constrained input gets that transition
-# (set_input_transition, with the clock ports left ideal) and the pin's own
-# worst setup and hold slack is read for each data edge. A port's slack
-# depends only on the paths that start at it, so all ports are measured in
-# one update. Each port's input delay is set to 0 against the clock of its
-# checks. With the input delay and the clock fixed, a check's value moves
-# by minus its slack's move, so the table is the view's value plus the slack
-# at an ideal edge less the slack at the index. The view's own value stays
-# the one at an ideal edge, which is below the first index and is
-# extrapolated from it. A check on a port that is not an input, a table that
-# already has an axis, a line of an
-# arc that is not understood, an unconstrained slack and a view value that is
-# not the clock's offset less the ideal slack each stop the stage.
-proc write_slew_checks {file slews {exempt {}}} {
+# Every clock pin of a check gets one transition and every constrained
+# input another (set_input_transition), and each pin's own worst setup and
+# hold slack is read for each data edge. A port's slack depends only on the
+# paths that start at it, so all ports are measured in one update. Each
+# port's input delay is set to 0 against the clock of its checks. With the
+# input delay and the clock fixed, a check's value moves by minus its
+# slack's move, so a table is the view's value plus the slack at ideal edges
+# less the slack at its indices. The view's own value stays the one at ideal
+# edges, which lies below the first indices and is extrapolated from them.
+#
+# The clock's transition moves the capture side of a check and the input's
+# the launch side, so their moves add. Each change of the clock's
+# transition times the whole tree again (4 to 10 s), so the slack is
+# measured along each axis from the first index of the other, and at the
+# far corner of the grid to test the sum. Measured at all 40 points, every
+# table of both levels lay within 0.001 ps of the sum at all corners (Run
+# record: Liberty view correlation, section 10). They would not add behind
+# a clock gate whose enable is an input, since the kit's gate has a check
+# table over both transitions. Where the far corner lies more than 0.5 ps
+# from the sum, the whole grid is therefore measured.
+
+# Worst setup and hold slack of each check at each point (the clock pins'
+# and the inputs' transition), added to slack
+proc read_slew_slacks {file points clock_ports ports arcs related_of port_clock slack} {
+    foreach point $points {
+        lassign $point clock_slew slew
+        set_input_transition $clock_slew $clock_ports
+        set_input_transition $slew $ports
+        foreach group [list $clock_ports $ports] target [list $clock_slew $slew] {
+            foreach port $group {
+                foreach side {slew_min slew_max} {
+                    set measured [get_property $port $side]
+                    if {abs($measured - $target) > 0.01} {
+                        error "[get_full_name $port] has a $side of $measured ps where the slew tables set $target ps"
+                    }
+                }
+            }
+        }
+        foreach key [dict keys $arcs] {
+            lassign $key pin check edge related
+            if {[llength [dict get $related_of $pin]] == 1} {
+                set value [get_property [get_ports $pin] slack_${check}_$edge]
+            } else {
+                set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [dict get $port_clock $related] \
+                              -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $ends]} {
+                    error "$pin has a $check check against $related in $file and no path to its registers"
+                }
+                set value [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+            }
+            if {![string is double -strict $value] || abs($value) > 1e6} {
+                error "$pin has a $check check against $related in $file and no constrained $edge slack at $slew ps, clock at $clock_slew ps ($value)"
+            }
+            dict set slack $key $point $value
+        }
+    }
+    return $slack
+}
+
+# The stage stops on a port whose slew is not the one set (a driving cell
+# overrides set_input_transition), a check on a port that is not an input, a
+# clock pin that no clock enters, a table that already has an axis, a line
+# of an arc that is not understood, an unconstrained slack, and a view value
+# that is not the clock's offset less the ideal slack.
+proc write_slew_checks {file slews clock_slews {exempt {}}} {
     set handle [open $file]
     set lines [split [read $handle] \n]
     close $handle
@@ -87,7 +142,7 @@ proc write_slew_checks {file slews {exempt {}}} {
         error "no setup or hold check in $file"
     }
 
-    # Slack of each constrained pin and edge at an ideal edge and at each index
+    # Constrained and clock ports
     set pins [lsort -unique [lmap key [dict keys $arcs] {lindex $key 0}]]
     set ports {}
     foreach pin $pins {
@@ -97,54 +152,92 @@ proc write_slew_checks {file slews {exempt {}}} {
         }
         lappend ports $port
     }
-    # Each constrained port gets an input delay of 0 against the clock of each
-    # of its checks, as write_timing_model gives it: the SDC leaves scan_en
-    # without one. A value that does not change with the slew does not move a
-    # table. A port with checks against one clock is read by its own slack; a
-    # port with checks against two (the top's scan_en) by its worst path to
-    # each clock's registers, the worst of its path groups.
     set port_clock {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             dict set port_clock [get_full_name $source] $clock
         }
     }
+    set clock_pins [lsort -unique [concat {*}[dict values $related_of]]]
+    foreach related $clock_pins {
+        if {![dict exists $port_clock $related]} {
+            error "checks in $file are against $related, which no clock enters"
+        }
+    }
+    set clock_ports [get_ports $clock_pins]
+
+    # Each constrained port gets an input delay of 0 against the clock of each
+    # of its checks, as write_timing_model gives it: the SDC leaves scan_en
+    # without one. A value that does not change with the slew does not move a
+    # table. A port with checks against one clock is read by its own slack; a
+    # port with checks against two (the top's scan_en) by its worst path to
+    # each clock's registers, the worst of its path groups.
     foreach pin $pins {
         set add {}
         foreach related [dict get $related_of $pin] {
-            if {![dict exists $port_clock $related]} {
-                error "$pin has checks in $file against $related, which no clock enters"
-            }
             set_input_delay 0 -clock [dict get $port_clock $related] {*}$add [get_ports $pin]
             set add -add_delay
         }
     }
 
-    set slack {}
-    foreach slew [concat 0 $slews] {
-        set_input_transition $slew $ports
-        foreach key [dict keys $arcs] {
-            lassign $key pin check edge related
-            if {[llength [dict get $related_of $pin]] == 1} {
-                set value [get_property [get_ports $pin] slack_${check}_$edge]
-            } else {
-                set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [dict get $port_clock $related] \
-                              -path_delay $check -group_path_count 1 -endpoint_path_count 1]
-                if {![llength $ends]} {
-                    error "$pin has a $check check against $related in $file and no path to its registers"
+    # Slack at ideal edges, along each axis and at the far corner
+    set first_clock [lindex $clock_slews 0]
+    set last_clock [lindex $clock_slews end]
+    set first_slew [lindex $slews 0]
+    set last_slew [lindex $slews end]
+    set points [list {0 0}]
+    foreach slew $slews {
+        lappend points [list $first_clock $slew]
+    }
+    foreach clock_slew [lrange $clock_slews 1 end] {
+        lappend points [list $clock_slew $first_slew]
+    }
+    lappend points [list $last_clock $last_slew]
+    set slack [read_slew_slacks $file $points $clock_ports $ports $arcs $related_of $port_clock {}]
+
+    # Grid from the two axes, tested at the far corner
+    set grid {}
+    set worst {0.0 {}}
+    dict for {key values} $slack {
+        set base [dict get $values [list $first_clock $first_slew]]
+        foreach clock_slew $clock_slews {
+            foreach slew $slews {
+                dict set grid $key [list $clock_slew $slew] [expr {[dict get $values [list $clock_slew $first_slew]]
+                                                                  + [dict get $values [list $first_clock $slew]] - $base}]
+            }
+        }
+        set excess [expr {[dict get $values [list $last_clock $last_slew]] - [dict get $grid $key [list $last_clock $last_slew]]}]
+        if {abs($excess) >= abs([lindex $worst 0])} {
+            set worst [list $excess $key]
+        }
+    }
+    lassign $worst excess key
+    puts [format "slew checks: slack at %s and %s ps less the sum of the moves along the axes %.3f ps at most (%s %s %s)" \
+        $last_clock $last_slew $excess {*}[lrange $key 0 2]]
+    if {abs($excess) > 0.5} {
+        set points {}
+        foreach clock_slew [lrange $clock_slews 1 end] {
+            foreach slew [lrange $slews 1 end] {
+                if {$clock_slew != $last_clock || $slew != $last_slew} {
+                    lappend points [list $clock_slew $slew]
                 }
-                set value [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
             }
-            if {![string is double -strict $value] || abs($value) > 1e6} {
-                error "$pin has a $check check against $related in $file and no constrained $edge slack at $slew ps ($value)"
+        }
+        puts "slew checks: the moves do not add, so the other [llength $points] points of the grid are measured"
+        set slack [read_slew_slacks $file $points $clock_ports $ports $arcs $related_of $port_clock $slack]
+        dict for {key values} $slack {
+            foreach clock_slew $clock_slews {
+                foreach slew $slews {
+                    dict set grid $key [list $clock_slew $slew] [dict get $values [list $clock_slew $slew]]
+                }
             }
-            dict set slack $key $slew $value
         }
     }
     set_input_transition 0 $ports
+    set_input_transition 0 $clock_ports
 
-    # The view's value is the clock's fixed offset less the slack at an ideal
-    # edge, for every pin of one clock and check. A spread above 0.5 ps means
+    # The view's value is the clock's fixed offset less the slack at ideal
+    # edges, for every pin of one clock and check. A spread above 0.5 ps means
     # that the view was taken otherwise, and the tables would not fit it. The
     # ports in exempt reach their registers under a set_max_delay, whose
     # offset is its own; it is the same at every slew, and they are left out.
@@ -152,7 +245,7 @@ proc write_slew_checks {file slews {exempt {}}} {
     dict for {key arc} $arcs {
         lassign $key pin check edge related
         if {$pin in $exempt} continue
-        dict lappend offsets [list $related $check] [expr {[lindex $arc 2] + [dict get $slack $key 0]}]
+        dict lappend offsets [list $related $check] [expr {[lindex $arc 2] + [dict get $slack $key {0 0}]}]
     }
     dict for {group values} $offsets {
         set values [lsort -real $values]
@@ -165,23 +258,32 @@ proc write_slew_checks {file slews {exempt {}}} {
     }
 
     # Tables
-    set index [join [lmap slew $slews {format %.5f $slew}] ", "]
+    set index_1 [join [lmap slew $clock_slews {format %.5f $slew}] ", "]
+    set index_2 [join [lmap slew $slews {format %.5f $slew}] ", "]
     set moves {}
     dict for {key arc} $arcs {
         lassign $arc header number value
-        set ideal [dict get $slack $key 0]
-        set values {}
-        foreach slew $slews {
-            lappend values [format %.5f [expr {$value + $ideal - [dict get $slack $key $slew]}]]
+        set ideal [dict get $slack $key {0 0}]
+        set rows {}
+        foreach clock_slew $clock_slews {
+            set row {}
+            foreach slew $slews {
+                lappend row [format %.5f [expr {$value + $ideal - [dict get $grid $key [list $clock_slew $slew]]}]]
+            }
+            lappend rows [join $row ", "]
         }
-        lappend moves [list [expr {[lindex $values end] - $value}] {*}$key]
+        set at_slew [expr {[dict get $slack $key [list $first_clock $first_slew]] - [dict get $slack $key [list $first_clock $last_slew]]}]
+        set at_clock [expr {[dict get $slack $key [list $first_clock $first_slew]] - [dict get $slack $key [list $last_clock $first_slew]]}]
+        lappend moves [list $at_slew $at_clock {*}$key]
         set indent [lindex [regexp -inline {^\s*} [lindex $lines $number]] 0]
         lset lines $header [regsub {\(scalar\)} [lindex $lines $header] (constraint_slew)]
-        lset lines $number "${indent}index_1(\"$index\");\n${indent}values(\"[join $values ", "]\");"
+        lset lines $number [join [list "${indent}index_1(\"$index_1\");" "${indent}index_2(\"$index_2\");" \
+                                      "${indent}values(\"[join $rows {", "}]\");"] \n]
     }
     set template [list "  lu_table_template(constraint_slew) \{" \
-                      "    variable_1 : constrained_pin_transition;" \
-                      "    index_1(\"$index\");" "  \}"]
+                      "    variable_1 : related_pin_transition;" \
+                      "    variable_2 : constrained_pin_transition;" \
+                      "    index_1(\"$index_1\");" "    index_2(\"$index_2\");" "  \}"]
     set first [lsearch -regexp $lines {^  lu_table_template\(}]
     if {$first < 0} {
         error "no lu_table_template in $file to put the slew template beside"
@@ -192,17 +294,24 @@ proc write_slew_checks {file slews {exempt {}}} {
     close $handle
 
     foreach check {max min} name {setup hold} {
-        set list [lsort -real -index 0 [lsearch -all -inline -index 2 $moves $check]]
-        lassign [lindex $list 0] low low_pin
-        lassign [lindex $list end] high high_pin
-        puts [format "slew checks: %d %s tables of %d inputs at %d transitions to %s ps, value at the last less ideal %.2f (%s) to %.2f ps (%s)" \
-            [llength $list] $name [llength $pins] [llength $slews] [lindex $slews end] $low $low_pin $high $high_pin]
+        set list [lsearch -all -inline -index 3 $moves $check]
+        foreach position {0 1} axis [list input clock] first [list $first_slew $first_clock] last [list $last_slew $last_clock] {
+            set list [lsort -real -index $position $list]
+            set low [lindex $list 0]
+            set high [lindex $list end]
+            puts [format "slew checks: %d %s tables of %d inputs, %s at %s ps less at %s ps %.2f (%s) to %.2f ps (%s)" \
+                [llength $list] $name [llength $pins] $axis $last $first \
+                [lindex $low $position] [lindex $low 2] [lindex $high $position] [lindex $high 2]]
+        }
     }
 }
 
-# The transitions of the tables: from a buffer's near pin to the kit's 320 ps
-# limit and past it, where the top's widest nets reached at SS.
+# The transitions of the tables. The input's run from a buffer's near pin to
+# the kit's 320 ps limit and past it, where the top's widest nets reached at
+# SS. The clock pin's cover the partitions' clock pins at the top (61 to
+# 63 ps at SS) and the partition's clk under the SDC's BUFx4 (73 ps at SS).
 set view_check_slews {5 20 50 100 160 240 320 400}
+set view_clock_slews {5 20 40 80 160}
 
 # ----------------------------------------------------------------------------
 # Early view

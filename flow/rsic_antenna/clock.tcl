@@ -72,13 +72,18 @@ foreach gate [instances_of_master ICG*] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -clk_nets [join $gate_nets " "]
-# The release 1.1 tree's leaf buffers drove 5 to 14 flops.
-insert_register_gates $register_gates ICGx5_ASAP7_75t_SL 14
+# The release 1.1 tree's leaf buffers drove 5 to 14 flops. A group is also
+# kept within 40 um of width and height together.
+insert_register_gates $register_gates ICGx5_ASAP7_75t_SL 14 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The slot tree is shallower than the pass tree, so its root gets a delay
-# branch that brings its flops to the pass tree's mean arrival.
+# The slot tree is two levels shallower than the pass tree, so its root gets
+# a delay branch that brings its flops to 20 ps ahead of the pass tree's
+# mean at SS. The branch's lightly loaded stages run relatively slower at
+# FF than the tree's, so full matching at SS left the slot tree up to 28 ps
+# late at FF, where hold on the pass-to-slot paths is short.
+set slot_tree_lead 20
 set slot_gate ""
 foreach gate [instances_of_master ICG*] {
     if {$gate ne $sram_gate && [[$gate findITerm CLK] getNet] eq [[$sram_gate findITerm CLK] getNet]} {
@@ -100,7 +105,7 @@ foreach iterm $slot_roots {
     $iterm disconnect
 }
 build_delay_branch slot_delay $slot_roots $slot_net $clock_name \
-    [expr {$root_arrival + $pass_mean - $slot_mean}] BUFx12_ASAP7_75t_SL
+    [expr {$root_arrival + $pass_mean - $slot_tree_lead - $slot_mean}] BUFx12_ASAP7_75t_SL
 estimate_parasitics -placement
 write_db $build_dir/5_clock_tree.odb
 tee -file $report_dir/clock_tree.path.txt -quiet {report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
