@@ -36,6 +36,31 @@ Clock gates           2          177        0.5          46.5
 Logic                 56,448     54,623     5,849.7      5,680.8
 ===================== ========== ========== ============ ============
 
+The same run's table by unit is below. Gated flops are behind a register
+gate, enabled flops keep a hold multiplexer, and the two gates at the clock
+pin are ``u_clock_gate`` and ``u_pass_gate``.
+
+========================  =======  =======  =========  ======  ========  =========  ========
+Unit                      Flops    Gated    Enabled    Gates   um2       Hold mux   um2
+========================  =======  =======  =========  ======  ========  =========  ========
+``u_symbol_store``        837      512      0          4       1.0       0          0.0
+``u_transform``           2642     2642     28         1       0.3       51         5.4
+``u_tap_filter``          3200     3200     9          68      17.8      14         1.5
+``u_beam_power``          607      607      0          3       0.8       0          0.0
+``u_reconstruct``         820      811      9          2       0.5       18         1.8
+``u_writeback_queue``     1230     1216     7          9       2.4       14         1.5
+``u_reorder``             1212     1152     47         32      8.4       91         8.9
+``u_ls_estimate``         576      568      4          4       1.0       8          0.8
+``u_sequence_stepper``    380      380      0          34      8.9       0          0.0
+``u_capture``             332      320      3          10      2.6       5          0.6
+``u_pass_control``        179      66       34         7       1.8       64         6.6
+``u_clock_gate``          0        0        0          1       0.3       0          0.0
+``u_pass_gate``           0        0        0          1       0.3       0          0.0
+``u_pwr_gate``            0        0        0          1       0.3       0          0.0
+``rsic_antenna``          276      64       0          0       0.0       0          0.0
+Partition                 12291    11538    141        177     46.4      265        27.1
+========================  =======  =======  =========  ======  ========  =========  ========
+
 Of the 12,291 flops, 11,538 are behind a register gate, 751 behind the slot
 or pass gate alone and 2 (``rst_q`` and ``clk_enable_q``) on the ungated
 clock. The 141 flops that keep an enable are in groups of fewer than eight
