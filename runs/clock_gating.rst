@@ -154,3 +154,32 @@ Partition                           65.38        47.91
 The transform draws 11.17 mW of it, because its whole-unit gate is open in
 88.6% of the cycles. The cell area at this stage, with taps, SRAMs, fill and
 decap left out, is 11,687.5 um2.
+
+4. Routing
+==========
+
+The partition was then routed from that clock stage at 8 threads. The
+stages and their own figures are listed below, against the release 1.1
+rebuild (Run record: partition rebuild at the 54% outline).
+
+==================  ================================  ================================
+Stage               Release 1.1                       Gated
+==================  ================================  ================================
+Clock tree          456 s                             512 s
+Global route        715 s, 133 hold buffers           1,643 s, 1,650 hold buffers,
+                                                      no overflow, hold +10.0 ps
+Detailed route      4,726 s, 30.2 GB                  3,963 s, 26.9 GB, 22,025
+                                                      violations after the first pass,
+                                                      0 after the last
+ECO                 closed by flavour swaps           closed by flavour swaps (690 in
+                                                      three hold rounds), every wire
+                                                      kept: setup +10.7 ps, hold
+                                                      +7.1 ps
+==================  ================================  ================================
+
+The global-route stage took twice as long, because its hold repair had
+1,231 endpoints to fix with incremental routing against 133. ``make
+gate-depth`` on the routed netlist read 0 of 12,291 flops behind more than
+two gates and the four SRAM clock pins behind the pass gate alone, with
+1,679 gates on the clock paths (the two at the pin and 1,677 register gate
+copies).
