@@ -1218,6 +1218,16 @@ and rounded up to whole rows, give a core 198.99 um high, and the die is
 of about 50.1 um give a core of about 689.5 um, and the die is about 692.9 um
 wide with the 1.728 um margins, about 139,400 um².
 
+The register clock gates of section 7.7 took the synthesized area down to
+10,333.3 um². The first gated partition (commit dc997a2, Run record: register
+clock gating) stood in the outline that the growth of 1.102 gives, 290.304
+by 95.04 um, and routed with 11,919.9 um² of standard cells, a growth of
+1.154 and a utilization of 56.4%. The gate copies of the clock tree and the
+extra hold buffers make the difference. With that growth the core is
+5,618 + 10,333.3 × 1.154 / 0.54 = 27,700 um², 298.24 um wide, and the
+outline 300.672 by 95.04 um (28,576 um²). The die is then about 654.9 by
+201.15 um, about 131,700 um², with a spine of about 50.1 um.
+
 12.5 Clock insertion and hold offset
 ------------------------------------
 

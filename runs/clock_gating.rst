@@ -183,3 +183,55 @@ gate-depth`` on the routed netlist read 0 of 12,291 flops behind more than
 two gates and the four SRAM clock pins behind the pass gate alone, with
 1,679 gates on the clock paths (the two at the pin and 1,677 register gate
 copies).
+
+5. The top on the gated partition
+=================================
+
+The top was taken through global routing on the gated partition's abstract
+(views with the clock-transition axis). Its floorplan is 634.176 by
+201.150 um (127,564 um², against 139,382 um² in release 1.1), and the bump
+file was generated again from its grid (52 VDD and 48 VSS bumps). At
+global routing it read setup +13.1 ps and hold +15.0 ps after 842 hold
+buffers, with no overflow. It was not routed.
+
+The partition's view gives a clock insertion from its pin to its registers
+of 238.2 to 324.7 ps at SS (rising edge), against 187.9 to 265.9 ps in
+release 1.1, about 55 ps more. At the tree stage the partition's mean
+register arrival had grown by 34 ps. The rest came with routing, on the tree
+nets that now drive 1,677 gate copies where 1,037 leaf buffers stood. The
+top's clock stage matched the spine to the partition (pins at 301.1 ps plus
+295.5 ps inside, against 306.7 plus 238.3 ps), and the spine registers
+arrive at 571.7 to 640.1 ps at SS. With the partition's latest register
+near 301 + 325 = 626 ps, the flat insertion would exceed its 595 ps limit by
+about 30 ps, which is design review R13's case. The partition's tree must
+therefore come back by at least that much before the top is routed. Fewer
+gate copies (groups merged across neighbouring tree nets), a register tree
+one level shallower, and copies placed at their tree net's branch point are
+the next steps. None of them has been tried.
+
+6. What failed or was not checked
+=================================
+
+- Hold at the partition's tree stage was not met (-30.5 ps, section 3.2);
+  the global-route stage closed it (+10.0 ps) with 1,650 more hold buffers.
+- The partition's routed utilization is 56.4% against 54% +- 1, because
+  its outline came from the growth of release 1.1. The flow now derives the
+  outline from this run's growth of 1.154 (300.672 um), which no run has
+  yet used (Calamine-RSIC Specification, section 12.4).
+- The partition's mutant draw on the gated RTL read 93.3% (28 of 30) and
+  90% (18 of 20 control). Its survivors are constant inversions in two
+  reset branches (``rsic_beam_power.sv:243``, ``stage1_valid_q``, and
+  ``rsic_antenna.sv:235``, ``wb_ready_q``), ``pass_timing_q`` stuck at 1
+  (``rsic_pass_control.sv:501``) and ``!pack_flush_q`` stuck at 1 in
+  capture (``rsic_capture.sv:74``). The bench is locked and has no run for
+  them. A wrong register-gate enable that is held open, or that loses its
+  valid term, also passed the bench in probes of the write-back beat
+  registers and of the reorder words, and so did the removal of any one of
+  five terms of the whole-unit enables (``threshold_step``, ``noise_done``
+  and ``read_pending`` of the tap filter, the twiddle ``tag_valid`` and
+  ``rst`` of the transform), because back-to-back frames keep a neighbouring
+  valid set. The rules check covers only the reset terms of the 18 gates in
+  front of reset registers.
+- The flat checks (clock report, flat timing, view correlation, SRAM
+  offset, reset and scan simulations of the gated netlists) have not been
+  run, because the top is not routed.

@@ -29,10 +29,13 @@ set supply_pin_layer        M6
 # ----------------------------------------------------------------------------
 # Utilization is standard-cell area, taps included, over the core area less
 # the SRAM area. The growth from the synthesized area to the routed area is
-# that of the routed partition of commit 02e75bc (Run record: partition
-# routing): 11,686.1 um2 synthesized, 12,874 um2 routed, 1.102.
+# that of the routed partition of commit dc997a2, the first with register
+# clock gates (Run record: register clock gating): 10,333.3 um2 synthesized,
+# 11,919.9 um2 routed, 1.154. The gate copies and the added hold buffers
+# grow it more than the 1.102 of release 1.1, whose outline gave the gated
+# partition 56.4%.
 set utilization_target 0.54
-set cell_growth        1.102
+set cell_growth        1.154
 
 # ----------------------------------------------------------------------------
 # SRAM row
