@@ -267,17 +267,20 @@ it. The findings are listed below in the same form.
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | ID  | Failing case                   | Severity | Fix                            | Covered by       | Result               |
 +=====+================================+==========+================================+==================+======================+
-| R13 | A register gate adds 25 to 35  | medium   | Each gate takes the place of a | flat clock       | Open. Partition tree |
-|     | ps to the flops behind it,     |          | tree stage (the leaf           | report and flat  | stage: gated and     |
-|     | which moves the flat spread    |          | buffer's), so gated and        | hold at FF of    | ungated flops 328.4  |
-|     | from 80.9 ps to 106 to 116 ps  |          | ungated flops keep one         | the port paths   | to 402.9 ps at SS,   |
-|     | and takes 15 to 20 ps from the |          | arrival. The spine tree is     |                  | mean 367.7 ps        |
-|     | hold of the spine-to-partition |          | matched again to the           |                  | against 333.4 ps in  |
-|     | port paths at FF.              |          | partition's register arrival,  |                  | release 1.1 (Run     |
-|     |                                |          | read from its view.            |                  | record: register     |
-|     |                                |          |                                |                  | clock gating). The   |
-|     |                                |          |                                |                  | gated top is not yet |
-|     |                                |          |                                |                  | laid out.            |
+| R13 | A register gate adds 25 to 35  | medium   | Each gate takes the place of a | flat clock       | Open. The            |
+|     | ps to the flops behind it,     |          | tree stage (the leaf           | report and flat  | partition's view     |
+|     | which moves the flat spread    |          | buffer's), so gated and        | hold at FF of    | gives 238.2 to 324.7 |
+|     | from 80.9 ps to 106 to 116 ps  |          | ungated flops keep one         | the port paths   | ps of insertion at   |
+|     | and takes 15 to 20 ps from the |          | arrival. The spine tree is     |                  | SS, about 55 ps more |
+|     | hold of the spine-to-partition |          | matched again to the           |                  | than release 1.1's,  |
+|     | port paths at FF.              |          | partition's register arrival,  |                  | so the flat          |
+|     |                                |          | read from its view.            |                  | insertion would be   |
+|     |                                |          |                                |                  | about 30 ps over 595 |
+|     |                                |          |                                |                  | ps (Run record:      |
+|     |                                |          |                                |                  | register clock       |
+|     |                                |          |                                |                  | gating, section 5).  |
+|     |                                |          |                                |                  | The gated top is not |
+|     |                                |          |                                |                  | routed.              |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | R14 | Rebalancing the SRAM branch to | medium   | The SRAM branch stays inside   | make             | Open. Partition tree |
 |     | later registers leaves 6.7 to  |          | the -80 to 0 ps window and     | check-targets    | stage: offset -25.7  |
@@ -292,15 +295,18 @@ it. The findings are listed below in the same form.
 |     | so every window is thresholded |          | delayed, and a long one would  | netlists; the    | levels with the      |
 |     | from wrong taps.               |          | be decoded a cycle early.      | model's cases    | figures of release   |
 |     |                                |          |                                |                  | 1.1 (49132de).       |
-|     |                                |          |                                |                  | Netlists: wait for   |
+|     |                                |          |                                |                  | Partition netlists:  |
 |     |                                |          |                                |                  | signoff's gate-level |
-|     |                                |          |                                |                  | run on the routed    |
-|     |                                |          |                                |                  | pair.                |
+|     |                                |          |                                |                  | runs passed, 24 of   |
+|     |                                |          |                                |                  | 24 (build of         |
+|     |                                |          |                                |                  | dc997a2). The top's  |
+|     |                                |          |                                |                  | netlist waits for    |
+|     |                                |          |                                |                  | the routed top.      |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | R16 | Word gates inside a unit gated | low      | A word gate hangs on the       | make gate-depth  | Passed on the        |
-|     | as a whole put three gates in  |          | unit's clock, never behind the | on the partition | synthesized          |
-|     | series.                        |          | unit's gate.                   | netlist          | partition of         |
-|     |                                |          |                                |                  | 49132de: 0 of 12,291 |
+|     | as a whole put three gates in  |          | unit's clock, never behind the | on the partition | synthesized and the  |
+|     | series.                        |          | unit's gate.                   | netlist          | routed partition of  |
+|     |                                |          |                                |                  | dc997a2: 0 of 12,291 |
 |     |                                |          |                                |                  | flops behind more    |
 |     |                                |          |                                |                  | than two gates, SRAM |
 |     |                                |          |                                |                  | clock pins behind    |
@@ -311,19 +317,20 @@ it. The findings are listed below in the same form.
 |     |                                |          |                                |                  | with an SRAM clock   |
 |     |                                |          |                                |                  | pin on the port.     |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R17 | Removing the hold multiplexers | low      | Hold at FF and the hold-buffer | Run record:      | Run. 15,498 hold     |
-|     | shortens D paths, and pure     |          | share read at the first gated  | register clock   | endpoints before     |
-|     | copies become bare Q-to-D      |          | clock tree, before the outline | gating, hold     | repair against 6,583 |
-|     | wires.                         |          | is fixed.                      | repair counts at | in release 1.1,      |
-|     |                                |          |                                | the clock stage  | 3,963 hold buffers   |
-|     |                                |          |                                |                  | against 2,996, 289.0 |
-|     |                                |          |                                |                  | um2 of hold buffers  |
-|     |                                |          |                                |                  | (2.5% of the cells)  |
-|     |                                |          |                                |                  | against 228.1 um2.   |
-|     |                                |          |                                |                  | -30.5 ps left at the |
-|     |                                |          |                                |                  | tree stage, repaired |
-|     |                                |          |                                |                  | further at global    |
-|     |                                |          |                                |                  | routing.             |
+| R17 | Removing the hold multiplexers | low      | Hold at FF and the hold-buffer | Run record:      | Run. Clock stage:    |
+|     | shortens D paths, and pure     |          | share read at the first gated  | register clock   | 15,498 hold          |
+|     | copies become bare Q-to-D      |          | clock tree, before the outline | gating, hold     | endpoints before     |
+|     | wires.                         |          | is fixed.                      | repair counts at | repair against 6,583 |
+|     |                                |          |                                | the clock stage  | in release 1.1,      |
+|     |                                |          |                                |                  | 3,963 hold buffers   |
+|     |                                |          |                                |                  | against 2,996, -30.5 |
+|     |                                |          |                                |                  | ps left. Routed:     |
+|     |                                |          |                                |                  | 5,613 hold buffers,  |
+|     |                                |          |                                |                  | 409.3 um2, 3.45% of  |
+|     |                                |          |                                |                  | the cell area (1.77% |
+|     |                                |          |                                |                  | in release 1.1),     |
+|     |                                |          |                                |                  | hold +7.1 ps         |
+|     |                                |          |                                |                  | (dc997a2).           |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 
 5. Bench runs

@@ -184,6 +184,42 @@ two gates and the four SRAM clock pins behind the pass gate alone, with
 1,679 gates on the clock paths (the two at the pin and 1,677 register gate
 copies).
 
+.. image:: pictures/partition_gated.png
+   :alt: Routed gated partition, 290.304 by 95.04 um, the four SRAMs at the east edge
+
+The picture is the routed gated partition, drawn from its ``final.def`` by
+``scripts/layout_picture.py`` with the kit's LEFs.
+
+4.1 Sign-off
+------------
+
+The partition's whole ``signoff run`` on that build read SIGNOFF FAIL with
+28 passed and one failed check, the record: the change moved the main
+figures from those recorded for release 1.1, and they were not written
+with ``--record``, because the partition is to be laid out again (section
+6). A row in ``tb/pending`` lists the item. Its other figures are listed
+below.
+
+==============================  ===================  ===================
+Figure                          Release 1.1          Gated (dc997a2)
+==============================  ===================  ===================
+Power, workload at TT           65.354 mW            47.948 mW
+Cell area                       12,811.8 um2         11,858 um2
+Die area                        30,382 um2           27,590 um2
+Setup at SS / hold              +7.9 / +8.6 ps       +10.7 / +7.1 ps
+Port skew, SS                   42.5 ps              43.1 ps
+IR drop, VDD / VSS (of 0.5%)    0.35 / 0.40%         0.446 / 0.495%
+Mutants, all / control          93.3 / 90%           93.3 / 90%
+==============================  ===================  ===================
+
+The bench on the netlists (signoff's gate-level runs, 24 of 24), the
+equivalence of RTL and netlist with the gate copies, LVS and DRC passed.
+The IR drop on VSS is within 0.03 points of its limit: the narrower
+partition has 18 supply pin shapes on M6 for each rail. ``make area-power``
+on the routed partition gave 47.95 mW, with flops at 7.74 mW, the gates at
+3.42 mW and the tree at 5.43 mW (16.51 and 16.44 mW for flops and tree in
+release 1.1), and 5,613 hold buffers of 409.3 um2, 3.45% of the cell area.
+
 5. The top on the gated partition
 =================================
 

@@ -62,6 +62,11 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 42  2026-12-26 calamine_rsic signoff run        +11.8     0.0        +10.8  --       0     4,940        fa77a18 [35]
 43  2026-12-26 calamine_rsic signoff --release  +11.8     0.0        +10.8  --       0     4,940        68ec783 [36]
 44  2026-12-26 calamine_rsic signoff --release  +6.8      0.0        +10.5  --       0     4,940        fa45534 [37]
+45  2026-12-26 rsic_antenna  clock tree         +1.3      0.0        -30.5  --       --    11,749       dc997a2 [38]
+46  2026-12-26 rsic_antenna  global route       +10.2     0.0        +10.0  0        --    11,920       dc997a2 [39]
+47  2026-12-26 rsic_antenna  ECO, final         +10.7     0.0        +7.1   0        0     11,920       dc997a2 [40]
+48  2026-12-26 rsic_antenna  signoff run        +10.7     0.0        +7.1   --       0     11,858       dc997a2 [41]
+49  2026-12-26 calamine_rsic global route       +13.1     0.0        +15.0  0        --    5,076        dc997a2 [42]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -164,6 +169,18 @@ passed, failed only mutants (25 of 30); 70 min at ``-j 8``.
 [37] ``signoff run --release`` of the top on release 1.1's own build (the
 clean checkout of fa45534): SIGNOFF FAIL, 29 passed, failed only mutants
 (25 of 30); 100 min at ``-j 5`` (Run record: release run of 1.1).
+[38] Release 1.2's first partition with register clock gates (RTL of
+49132de), in the outline that release 1.1's growth gives (290.304 um): the
+clock stage with the register gates in place of the leaf buffers; hold at
+FF after its repair, 3,963 hold buffers (Run record: register clock gating).
+[39] Its global route, 1,650 hold buffers more. [40] Its detailed route
+(3,963 s, 26.9 GB), ECO closed by 690 flavour swaps, the ECO stage's own
+slacks. [41] Its whole sign-off: SIGNOFF FAIL, 28 passed, the three goals
+among them (47.948 mW, 11,858 um2, 27,590 um2), failed only the record
+check, whose figures the change moved (row added to ``tb/pending``); IR
+drop 0.446% VDD and 0.495% VSS of 0.5%; 46 min at ``-j 5``.
+[42] The top on that partition's views, through global routing only; die
+634.176 by 201.150 um.
 
 Records:
 
@@ -183,3 +200,4 @@ Records:
 - Run record: partition area and power baseline.
 - Run record: Liberty view correlation.
 - Run record: release run of 1.1 (``make signoff``, fa45534).
+- Run record: register clock gating.

@@ -12,39 +12,56 @@ copies of the hardened antenna partition `rsic_antenna`, each with four
 
 ![Routed top with the placed contents of its four partitions: units by colour, SRAMs by index, the left pair mirrored (FN)](runs/pictures/top_contents.png)
 
-The picture is the routed top (692.9 by 201.2 um) with each partition's
-placed cells, SRAMs and clock tree drawn in its placement and orientation,
-from both levels' final DEFs by `make top-picture` (`scripts/top_picture.py`).
+The picture is release 1.1's routed top (692.9 by 201.2 um, laid out again
+in the working run of fa77a18) with each partition's placed cells, SRAMs
+and clock tree drawn in its placement and orientation, from both levels'
+final DEFs by `make top-picture` (`scripts/top_picture.py`).
 The left pair is mirrored (FN), so every copy has its SRAMs at the die's
 outer edge and its ports on the spine side.
 
 ## Sign-off
 
-**The block is not signed off.** The antenna partition is: its whole
-`signoff run` reads SIGNOFF PASS (29 passed, the lock check among them).
-The top's whole run reads SIGNOFF OPEN: 29 passed, and the one open item is
-its mutant draw, 25 of 30 caught with 26 needed. Its row in `tb/pending`
-starts with `tool:`: signoff's proofs run under 20 s of CPU at `patience`
-1, 4 and 16 alike, and they read the kit's clock-gate cell as a black box
-whose enable they observe, so the clock-gate enable survivor can never be
-replaced as signoff's help says (Run record: the top's mutant survivors and
-signoff's proofs; run again unchanged at signoff 1.6d, same survivors).
-`make rules-check` stands in for the two specified rules that the survivors
-break.
+**The block is not signed off.** The released design is release 1.1
+(commit fa45534, Calamine-RSIC Release Note 1.1), made by one `make signoff`
+from a clean checkout (4 h 47 min 55 s). Its partition reads SIGNOFF PASS;
+its top reads SIGNOFF OPEN, open only on the mutant draw, 25 of 30 caught
+with 26 needed. That row in `tb/pending` starts with `tool:`: signoff's
+proofs run under 20 s of CPU at `patience` 1, 4 and 16 alike and cannot
+decide the top's survivors (Run record: the top's mutant survivors and
+signoff's proofs). `make rules-check` stands in for the specified rules
+that the survivors break.
 
-The last release is 1.1 (commit fa45534, Calamine-RSIC Release Note 1.1),
-made by one `make signoff` from a clean checkout (4 h 47 min 55 s). Since
-then the Liberty views of both levels carry setup and hold as tables over
-the input's transition (fa77a18), the view correlation passes, and the top
-was laid out again on the new partition views. The figures below are those
-of `make signoff` on the working checkout at fa77a18 (the "working run",
-rows 40 to 42 of the run table: the partition's abstract, its whole
-sign-off beside the top's flow from placement, the top's whole sign-off
-beside the own checks, the hand-off), unless a row names the release run.
-The partition's layout is byte for byte release 1.1's. A clean-checkout
-`make signoff` of this state has not been run.
+Release 1.2 is being built on `main`. It gates the partition's registers
+(Calamine-RSIC Specification, section 7.7): 175 register gates behind the
+slot and pass gates, 11,538 of the 12,291 flops behind them, 12,162 hold
+multiplexers down to 261. The partition is narrower (290.304 um against
+319.680 um), the clock tree puts each gate where a leaf buffer stood, and the
+views of both levels carry setup and hold over the clock pin's transition
+as well as the input's. The partition of commit dc997a2 is routed, and its
+whole `signoff run` reads SIGNOFF FAIL with 28 passed, its three goals
+among them, failing only the record check: its figures moved from those
+recorded for release 1.1, as the change intends, and are not recorded yet.
+A row in `tb/pending`, added after the run, lists that item. The top has
+not yet been laid out on it, so no figure of the gated top, the flat pair or the
+block's power exists yet, and no release 1.2 has been made.
 
-## Targets and results
+## Release 1.2 goals
+
+The partition's figures are those of its whole `signoff run` and of `make
+area-power` on the routed partition of dc997a2 (run table, rows 45 to 48;
+Run record: register clock gating). The partition's setup and hold there
+read +10.7 and +7.1 ps, its IR drop, DRC, LVS, equivalence and gate-level
+bench runs passed, and its mutant draw read 93.3% / 90%.
+
+| Goal | Release 1.1 | Goal | Release 1.2 partition run |
+|---|---|---|---|
+| Partition `power_mw`, workload at TT | 65.35 mW | at most 55.0 | 47.95 mW (`make area-power`: 47.95 mW; flops 7.74, gates 3.42, tree 5.43) |
+| Partition `cell_area_um2` | 12,811.8 um² | at most 12,100 | 11,858 um² |
+| Partition `die_area_um2` | 30,382 um² | at most 29,100 | 27,590 um² (290.304 by 95.040 um) |
+| Top `power_mw` | 276.0 mW | at most 235.0 | not run (top not laid out) |
+| Top `die_area_um2` | 139,382 um² | at most 134,500 | 127,564 um² at the top's floorplan (634.176 by 201.150 um), not routed |
+
+## Targets and results of release 1.1
 
 Figures name their run; runs are listed in `runs/index.rst`. "Working run"
 is `make signoff` on the working checkout at fa77a18 (rows 40 to 42);
@@ -80,84 +97,66 @@ and 37), whose partition figures the working run repeated.
 
 Closed:
 
-- The antenna partition at 319.68 by 95.04 um: routed clean, its ECO closed
-  by threshold-flavour swaps with every wire kept, SIGNOFF PASS (Run record:
-  partition rebuild at the 54% outline).
-- The top on that partition: every check of its whole sign-off passes but
-  mutants (Run record: top rebuild at the 54% outline; laid out again in
-  the working run, its ECO again closed by swaps).
-- Liberty views: each level has a late and an early view at SS, TT and FF,
-  each corner written in a session of its own from an SDC without a driving
-  cell. The top's views give the block's clock insertion, the partitions'
-  inside insertion included (`clk_core` 403.8 / 489.5 ps at SS). Setup and
-  hold of every input are tables over the input's transition, 5 to 400 ps
-  (fa77a18), so the partition views follow the slew that the top's wires
-  give their pins. `make view-correlation` passes on all 56 items in the
-  working run, within 18.9 ps; it failed on 9 in the release run (Run
-  record: Liberty view correlation, sections 8 and 9; integration notes,
-  section 13).
-- The own checks' known weaknesses of release 1.0: the RTL reset simulation
-  now also starts with each reset synchronizer at 1 and catches a lost reset
-  on `reg_ack`; every own simulation has a scratch folder of its own, under
-  the build folder, and they run two at a time; `make check-targets` fails
-  on an SRAM clock pin outside -80 to 0 ps at SS; one corrected SRAM model
-  serves every own simulation.
-- `make checks` on the final pair in the working run: reset simulation of
-  RTL and netlists, scan flush of all 37 chains, the rules check, flat
-  timing in both modes at SS and FF, the flat clock report, the view
-  correlation, the utilization, SLVT, hold-buffer, channel and SRAM-offset
-  targets, and the feed points passed.
-- `make handoff` writes both levels' views and the flat clock report into
-  `build/handoff` with a manifest; `make port-budgets` writes the
-  port-budget and beam-handoff tables of the integration notes.
-- The release run of 1.1: `make signoff` from a clean checkout of fa45534,
-  4 h 47 min 55 s (Run record: release run of 1.1). `make signoff` fails unless
-  both levels read SIGNOFF PASS, so it fails there and in the working run,
+- Release 1.1 and its records: the partition at 319.68 by 95.04 um, SIGNOFF
+  PASS; the top on it, every check passing but mutants; `make checks`,
+  `make handoff` and `make port-budgets` on that pair; the release run of
+  1.1 from a clean checkout (Run record: release run of 1.1). `make
+  signoff` fails unless both levels read SIGNOFF PASS, so it fails there,
   as it must.
-- The partition's area and power by unit and cell class, the baseline of
-  the next release's recovery (Run record: partition area and power
-  baseline).
-- CI runs the function checks of both levels, the RTL rules check, the
-  partition's flow through placement and the top's synthesis side by side,
-  with the top's early sign-off beside the partition's placement (from
-  fa45534). The CI of commit e8cb6a1, the last measured, passed in 1,157 s
-  (19.3 minutes), within the 20-minute aim; that of bcf4611, before the
-  change, took 1,185 s.
+- Register clock gating in the RTL (49132de): 175 register gates, each on
+  the slot or pass clock of its unit, with the reset and scan rules of the
+  specification, section 7.7. The bench's twelve runs pass at both levels
+  with release 1.1's figures, the partition's mutant draw reads 93.3% / 90%
+  (four survivors listed in the run record), and `make rules-check` also
+  checks that the 18 gates in front of reset registers are open in every
+  `rst` cycle (seen failing with `rst` taken out of one enable).
+- `make gate-depth` (`scripts/gate_depth`, in `make checks`): at most two
+  gates above any flop and one above each SRAM clock pin, read from the
+  partition's netlist; it passes on the routed gated partition and was seen
+  failing on two bad netlists.
+- `make area-power-floorplan` and `make area-power-clock`: the partition's
+  area, gates and hold multiplexers by unit after synthesis, and its power
+  with placement parasitics at the clock stage; `COMPARE=release-1.1`
+  prints the change against the baseline record.
+- The gated partition's clock tree: the tree is built on the ungated flops
+  and its leaf buffers then give way to copies of the register gates, so a
+  gate stands where a leaf buffer stood (Run record: register clock gating).
+- The hand-off views of both levels carry setup and hold over the clock
+  pin's transition as well as the input's (dc997a2). `make view-correlation`
+  now requires every hold to lie at most 2 ps below the netlist's; on the
+  fa77a18 pair every hold lies 0.9 to 8.5 ps above it, 56 of 56 passed, and
+  the earlier views fail the rule (Run record: Liberty view correlation,
+  section 10; integration notes, section 13.3).
+- Design review rows R13 to R17 of the gating, each with its test or run
+  (design review, section 4).
 
 Open:
 
-- Mutants at the top: 25 of 30 (the row in `tb/pending` starts with
-  `tool:`). signoff's proofs run under 20 s of CPU at `patience` 1, 4 and
-  16 alike, while the top's miter needs about 250 s to reduce; given the
-  time, the clock-gate enable survivor is found different at once on the
-  kit clock-gate cell's `ENA` pin, which the proof model keeps as a black
-  box, although signoff's help says it replaces such an enable; the other
-  four stay undecided after 45 minutes and no bounded check finds a trace.
-  The check run again unchanged at signoff 1.6d kept the same survivors.
-  `make rules-check` stands in for the two specified rules (Calamine-RSIC
-  Specification, sections 7.2 and 3.3) that survivors break: it checks both
-  on the RTL under the bench's twelve runs and fails on RTL with either
-  change. The top, and so the block, cannot read SIGNOFF PASS while the row
-  stands.
-- The views' hold errs on the optimistic side by up to 11.2 ps at SS (the
-  partition's `rst` under the `BUFx4` drive, the top's `scan_in[7]`), and
-  the top's flow repairs hold through the partition views to a 10 ps
-  margin: the flat `shift` hold at FF fell from +9.4 ps (release run) to
-  +3.2 ps in the working run, on `scan_in[23]` into `u_antenna2`. It
-  passes, and sign-off's own `shift` hold reads +10.8 ps. The views take
-  every arc with an ideal edge at the clock pin; in a probe of the
-  partition a 40 ps edge at `clk` took 11.8 ps from hold at its inputs, the
-  size of the difference. A second table axis over the clock pin's
-  transition would follow it; it is not built (Run record: Liberty view
-  correlation, section 9).
-- A clean-checkout `make signoff` of fa77a18 or later, and so a release
-  with the new views, has not been run.
-- `signoff run --release` of release 1.1: the partition's, on a build
-  whose files are byte for byte the release run's, reads SIGNOFF PASS (29
-  passed); the top's, on the release run's own build, SIGNOFF FAIL, 29
-  passed, failed only mutants (run table, rows 38 and 44). The top's on the
-  working run's build reads the same (row 43). A `--release` run fails on any open item, so the top's
-  cannot pass while the mutant row stands.
+- The gated partition's clock insertion is about 55 ps above release 1.1's
+  (its view: 238.2 to 324.7 ps at SS), which would put the flat insertion
+  about 30 ps over its 595 ps limit (design review R13). The partition's
+  tree must come back before the top is routed.
+- The gated partition routed at 56.4% utilization against 54% +- 1; the
+  flow now derives a 300.672 um outline from its growth, which no run has
+  yet used.
+- The gated partition's IR drop on VSS reads 0.495% of its 0.5% (VDD
+  0.446%), against 0.40% in release 1.1: the narrower partition has fewer
+  supply pin shapes. The wider 300.672 um outline gains some of it back;
+  no grid change has been tried.
+- The gated partition's sign-off figures are not recorded in
+  `runs/signoff.csv` (its record check fails and is listed in
+  `tb/pending`), because the partition is to be laid out again.
+- The top has not been routed on the gated partition, so the top's power
+  and die goals, R13 and R14, the flat checks and the gated netlists' reset
+  and scan simulations are open. A release 1.2 from a clean checkout has not
+  been made.
+- Mutants at the top: 25 of 30 on the gated RTL as before (the row in
+  `tb/pending` starts with `tool:` and lists this draw's survivors).
+- The locked bench misses some wrong register-gate enables (a gate held
+  open on registers that nothing reads while it is closed, a lost valid
+  term of a whole-unit enable); they are listed in the run record.
+- CI: the last measured time is that of 0f72ca6, 1,265 s (21.1 minutes),
+  above the 20-minute aim.
 
 ## Using the repository
 
@@ -173,10 +172,11 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make place-rsic_antenna`, `make place-calamine_rsic` | The flow through placement of one level |
 | `make pictures` | Floorplan pictures from the placed databases |
 | `make eco-rsic_antenna`, `make gds-rsic_antenna`, `make abstract-rsic_antenna`, `make gds-calamine_rsic`, `make views-calamine_rsic` | The partition's ECO, the flow to GDS, and the hand-off views of each level (LEF and a Liberty view for each corner, each written in a session of its own) |
-| `make checks` | The project's own checks of the routed design, and `make rules-check` (the partition clock-gating and engine-valid rules on the RTL, with the top's bench) |
+| `make checks` | The project's own checks of the routed design, and `make rules-check` (the partition clock-gating, register-gate reset and engine-valid rules on the RTL, with the top's bench) |
 | `make view-correlation` | Times every Liberty view of both levels, late and early, at SS, TT and FF, in a one-instance wrapper against its routed netlist (part of `make checks`) |
 | `make top-picture` | The README's picture, from both levels' final DEFs |
-| `make area-power` | The partition's area and workload power at TT by unit and cell class, with stored bits and write rates |
+| `make area-power` | The partition's area and workload power at TT by unit and cell class, with stored bits and write rates; `make area-power-clock` the same on the clock-stage database with placement parasitics, `make area-power-floorplan` the area, gates and hold multiplexers after synthesis; `COMPARE=release-1.1` adds the change against the baseline record |
+| `make gate-depth` | The clock gates above every flop and SRAM clock pin of the routed partition (part of `make checks`) |
 | `make signoff` | Both levels to GDS, both whole `signoff run`s and the own checks (simulations beside flat analyses), then `make handoff`; times in `build/signoff/times.txt`; fails unless every part passed and both levels read SIGNOFF PASS |
 | `make handoff` | The views of both levels and the flat clock report in `build/handoff`, with a manifest |
 | `make port-budgets` | The port-budget tables of the integration notes, timed flat on the routed pair |
