@@ -129,6 +129,9 @@ Closed:
   section 10; integration notes, section 13.3).
 - Design review rows R13 to R17 of the gating, each with its test or run
   (design review, section 4).
+- CI: `.ci/run` on a clean clone of 2143005 with an empty HOME passed in
+  815 s (13.6 minutes), within the 20-minute aim, on an otherwise idle
+  machine; the landing of 0f72ca6 took 1,265 s.
 
 Open:
 
@@ -155,8 +158,6 @@ Open:
 - The locked bench misses some wrong register-gate enables (a gate held
   open on registers that nothing reads while it is closed, a lost valid
   term of a whole-unit enable); they are listed in the run record.
-- CI: the last measured time is that of 0f72ca6, 1,265 s (21.1 minutes),
-  above the 20-minute aim.
 
 ## Using the repository
 
