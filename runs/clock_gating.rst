@@ -155,6 +155,66 @@ The transform draws 11.17 mW of it, because its whole-unit gate is open in
 88.6% of the cycles. The cell area at this stage, with taps, SRAMs, fill and
 decap left out, is 11,687.5 um2.
 
+3.4 Insertion brought back
+--------------------------
+
+The first gated build's registers arrived 34 ps later than release 1.1's
+at the tree stage and about 55 ps later in its routed view (section 5),
+which would put the flat insertion about 30 ps over its limit. Its tree
+was read stage by stage on the clock-stage database (SS, placement
+parasitics): the pin reaches the slot and pass gates over 105 to 138 um of
+wire at 80.6 ps (190 ps of slew at the far gate, with the SDC's driving
+cell), the two gates, the RTL's ``ICGx1_ASAP7_75t_R``, add 48 to 50 ps, the
+pass tree has seven buffers above a gate copy against six above a leaf
+buffer in release 1.1, and the tree nets above the copies drove up to 37
+copies, with 55 ps in their stage. Swaps on that database gave the
+following mean and latest register arrival (the pin driven by a
+``BUFx16f_ASAP7_75t_SL``, as the top drives it):
+
+==========================================  =========  =========
+Change on the first gated tree              Mean (ps)  Latest
+==========================================  =========  =========
+None                                        337.2      370.6
+Pin gates ``ICGx1_ASAP7_75t_SL``            310.3      343.6
+Pin gates ``ICGx2_ASAP7_75t_SL``            310.0      343.2
+Pin gates ``ICGx3_ASAP7_75t_SL``            313.4      346.6
+Pin gates ``ICGx4_ASAP7_75t_SL``            316.6      349.8
+==========================================  =========  =========
+
+With the SDC's ``BUFx4_ASAP7_75t_L`` at the pin, ``ICGx5`` gained 18 ps
+and ``ICGx8DC`` 6 ps, since larger gates load the pin's wire more. Two
+changes in the placement of the copies were measured by full clock stages
+on the same placement (SDC's driving cell, pin gates ``ICGx5``): grouping
+each gate's flops over all the tree nets that drove them, not leaf by leaf,
+gave 1,251 copies for 1,677 and 2.4 ps (mean 362.7 against 365.1 ps); the
+drivers of the tree nets above the copies as ``BUFx16f_ASAP7_75t_SL``
+another 5.8 ps of mean and 10.4 ps of the latest.
+
+The flow now takes all three: pin gates ``ICGx2_ASAP7_75t_SL``, copies
+grouped by gate over the whole tree, and ``BUFx16f_ASAP7_75t_SL`` drivers
+above them (``flow/rsic_antenna/clock.tcl``, ``insert_register_gates`` and
+``size_leaf_drivers`` in ``flow/lib/clocking.tcl``). The second gated build,
+in the 300.672 um outline, gave at its clock stage:
+
+==============================  ===============  ===============  ===============
+Figure                          Release 1.1      First gated      Second gated
+==============================  ===============  ===============  ===============
+Register gate copies            \-               1,677            1,245
+Leaf buffers                    1,037            94               89
+Mean register arrival           333.4 ps         367.7 ps         333.0 ps
+Register spread                 55.2 ps          74.5 ps          53.9 ps
+SRAM branch offset              -21.8 ps         -25.7 ps         -14.2 ps
+Hold endpoints before repair    6,583            15,498           12,650
+Hold buffers inserted           2,996            3,963            3,734
+Worst hold after repair (FF)    +10.0 ps         -30.5 ps         -33.9 ps
+==============================  ===============  ===============  ===============
+
+The SRAM branch now arrives later than planned: its tap, the first level
+of the pass tree at 170.6 ps, lies far from the SRAMs, and the branch of
+two stages from it reached 331.6 ps at its fastest against a target of
+250 ps (the flow's warning). The offset stays inside its window (-80 to
+0 ps) but with less room than in release 1.1.
+
 4. Routing
 ==========
 

@@ -467,14 +467,16 @@ proc insert_register_gates {gates gate_master_name max_sinks max_span_um} {
         }
     }
 
-    # Each group of leaves is replaced by gate copies and leaf buffers that
-    # each take at most max_sinks flops of one gate (or of none).
-    set copies 0
-    set buffers 0
+    # The leaf buffers are removed. Ungated flops are grouped again by the
+    # tree net that drove their leaf buffer; the flops of each register gate
+    # over all the tree nets that drove them, since the tree nets' leaves
+    # arrive together. Grouping a gate's flops leaf by leaf gave 1.6 times
+    # as many gate copies as leaf buffers, and so heavier tree nets.
+    set ungated [dict create]
+    set gated [dict create]
     set removed 0
+    set leaf_master ""
     foreach source [dict keys $leaves] {
-        set groups [dict create]
-        set leaf_master ""
         foreach leaf [dict keys [dict get $leaves $source]] {
             set leaf_master [$leaf getMaster]
             set output [[$leaf findITerm Y] getNet]
@@ -486,40 +488,72 @@ proc insert_register_gates {gates gate_master_name max_sinks max_span_um} {
                     continue
                 }
                 set name [$inst getName]
-                set key [expr {[info exists gate_of($name)] ? $gate_of($name) : ""}]
-                dict lappend groups $key [concat [list $iterm] [iterm_location $iterm]]
+                set entry [concat [list $iterm] [iterm_location $iterm] [list $source]]
+                if {[info exists gate_of($name)]} {
+                    dict lappend gated $gate_of($name) $entry
+                } else {
+                    dict lappend ungated $source $entry
+                }
                 $iterm disconnect
             }
             odb::dbInst_destroy $leaf
             odb::dbNet_destroy $output
             incr removed
         }
-        foreach gate [dict keys $groups] {
-            foreach cluster [compact_groups [dict get $groups $gate] $max_sinks $max_span_um] {
-                if {$gate eq ""} {
-                    incr buffers
-                    set cell [odb::dbInst_create $block $leaf_master "clkleaf_$buffers"]
-                    set net [odb::dbNet_create $block "clkleaf_${buffers}_net"]
-                    [$cell findITerm A] connect $source
-                    [$cell findITerm Y] connect $net
-                } else {
-                    incr copies
-                    set cell [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$copies"]
-                    set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_leaf$copies"]
-                    [$cell findITerm CLK] connect $source
-                    [$cell findITerm ENA] connect [[$gate findITerm ENA] getNet]
-                    [$cell findITerm SE] connect [[$gate findITerm SE] getNet]
-                    [$cell findITerm GCLK] connect $net
-                }
-                $net setSigType CLOCK
-                foreach entry $cluster {
-                    [lindex $entry 0] connect $net
-                }
-                set x [expr {round([mean_of [lmap entry $cluster {lindex $entry 1}]])}]
-                set y [expr {round([mean_of [lmap entry $cluster {lindex $entry 2}]])}]
-                place_on_row $cell $x $y
+    }
+
+    # Each group of at most max_sinks flops within max_span_um gets a gate
+    # copy (or, ungated, a leaf buffer) at its centre, on the tree net that
+    # drove most of its flops.
+    set copies 0
+    set buffers 0
+    set groups {}
+    foreach source [dict keys $ungated] {
+        foreach cluster [compact_groups [dict get $ungated $source] $max_sinks $max_span_um] {
+            lappend groups [list "" $cluster]
+        }
+    }
+    foreach gate [dict keys $gated] {
+        foreach cluster [compact_groups [dict get $gated $gate] $max_sinks $max_span_um] {
+            lappend groups [list $gate $cluster]
+        }
+    }
+    foreach group $groups {
+        lassign $group gate cluster
+        set votes [dict create]
+        foreach entry $cluster {
+            dict incr votes [lindex $entry 3]
+        }
+        set source ""
+        set best 0
+        foreach net [dict keys $votes] {
+            if {[dict get $votes $net] > $best} {
+                set source $net
+                set best [dict get $votes $net]
             }
         }
+        if {$gate eq ""} {
+            incr buffers
+            set cell [odb::dbInst_create $block $leaf_master "clkleaf_$buffers"]
+            set net [odb::dbNet_create $block "clkleaf_${buffers}_net"]
+            [$cell findITerm A] connect $source
+            [$cell findITerm Y] connect $net
+        } else {
+            incr copies
+            set cell [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$copies"]
+            set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_leaf$copies"]
+            [$cell findITerm CLK] connect $source
+            [$cell findITerm ENA] connect [[$gate findITerm ENA] getNet]
+            [$cell findITerm SE] connect [[$gate findITerm SE] getNet]
+            [$cell findITerm GCLK] connect $net
+        }
+        $net setSigType CLOCK
+        foreach entry $cluster {
+            [lindex $entry 0] connect $net
+        }
+        set x [expr {round([mean_of [lmap entry $cluster {lindex $entry 1}]])}]
+        set y [expr {round([mean_of [lmap entry $cluster {lindex $entry 2}]])}]
+        place_on_row $cell $x $y
     }
 
     foreach gate $gates {
@@ -530,6 +564,40 @@ proc insert_register_gates {gates gate_master_name max_sinks max_span_um} {
     puts [format "register gates: %d placed as %d leaf copies (%s), %d leaf buffers replaced by %d" \
         [llength $gates] $copies $gate_master_name $removed $buffers]
     return $copies
+}
+
+# Drivers of the tree nets that now drive gate copies and leaf buffers
+# take the given buffer: a gate copy's clock pin loads its net more than
+# the leaf buffer it replaced.
+proc size_leaf_drivers {buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match clkleaf_* [$inst getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            continue
+        }
+        if {$net ne "NULL"} {
+            dict set nets $net 1
+        }
+    }
+    set resized 0
+    foreach net [dict keys $nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[string match clkbuf_* [$driver getName]] && [$driver getMaster] ne $master} {
+                $driver swapMaster $master
+                incr resized
+            }
+        }
+    }
+    puts "leaf drivers: $resized of [dict size $nets] tree nets' drivers now $buffer"
+    return $resized
 }
 
 # Clock pins of the flops below a clock net, through buffers and gates

@@ -56,6 +56,20 @@ puts "SRAM clock pins: [llength $srams] behind [$sram_gate getName]; ungated reg
 # below them are taken off while the tree is built and then take the place
 # of the leaf buffers (register_gates in clocking.tcl), so that gated flops
 # keep the ungated insertion.
+# The slot and pass gates at the clock pin are synthesized as the RTL's
+# RVT cell of the smallest drive. They take the SLVT cell of twice the
+# drive, which brought the registers' mean arrival 27 ps earlier at SS
+# on the tree of the first gated build, with the pin driven as the top
+# drives it; larger gates load the pin's long wire more and gained less
+# (Run record: register clock gating, section 3.4).
+set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+set root_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach gate [instances_of_master ICG*] {
+    if {[[$gate findITerm CLK] getNet] eq $port_net} {
+        $gate swapMaster $root_gate_master
+        puts "clock gate [$gate getName] at the pin: [$root_gate_master getName]"
+    }
+}
 set register_gates [bypass_register_gates $clock_port]
 set gate_nets {}
 foreach gate [instances_of_master ICG*] {
@@ -73,8 +87,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -clk_nets [join $gate_nets " "]
 # The release 1.1 tree's leaf buffers drove 5 to 14 flops. A group is also
-# kept within 40 um of width and height together.
+# kept within 40 um of width and height together. The tree nets above the
+# copies then drive up to about 40 clock pins, so their drivers take the
+# largest tree buffer.
 insert_register_gates $register_gates ICGx5_ASAP7_75t_SL 14 40
+size_leaf_drivers BUFx16f_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
