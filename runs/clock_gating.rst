@@ -132,30 +132,7 @@ inputs between flops of the two trees. The hold endpoints before repair grew
 takes its D one cell sooner, and shift paths between gated flops are bare
 wires.
 
-3.3 Power and area before routing
----------------------------------
-
-``make area-power-clock COMPARE=release-1.1`` read the clock-stage database
-with placement parasitics and the workload's activity at TT (an estimate
-before routing). The partition's power is compared below with the routed
-release 1.1.
-
-==================================  ===========  ===========
-Class                               1.1 (mW)     Gated (mW)
-==================================  ===========  ===========
-Flops                               16.51        7.73
-Clock gates                         0.00         3.45
-Clock tree                          16.44        5.50
-SRAMs (12.0 mW of it added)         23.19        23.16
-Logic, buffers, hold multiplexers   9.24         8.06
-Partition                           65.38        47.91
-==================================  ===========  ===========
-
-The transform draws 11.17 mW of it, because its whole-unit gate is open in
-88.6% of the cycles. The cell area at this stage, with taps, SRAMs, fill and
-decap left out, is 11,687.5 um2.
-
-3.4 Insertion brought back
+3.3 Insertion brought back
 --------------------------
 
 The first gated build's registers arrived 34 ps later than release 1.1's
@@ -214,6 +191,29 @@ of the pass tree at 170.6 ps, lies far from the SRAMs, and the branch of
 two stages from it reached 331.6 ps at its fastest against a target of
 250 ps (the flow's warning). The offset stays inside its window (-80 to
 0 ps) but with less room than in release 1.1.
+
+3.4 Power and area before routing
+---------------------------------
+
+``make area-power-clock COMPARE=release-1.1`` read the first gated build's
+clock-stage database (dc997a2) with placement parasitics and the workload's activity at TT (an estimate
+before routing). The partition's power is compared below with the routed
+release 1.1.
+
+==================================  ===========  ===========
+Class                               1.1 (mW)     Gated (mW)
+==================================  ===========  ===========
+Flops                               16.51        7.73
+Clock gates                         0.00         3.45
+Clock tree                          16.44        5.50
+SRAMs (12.0 mW of it added)         23.19        23.16
+Logic, buffers, hold multiplexers   9.24         8.06
+Partition                           65.38        47.91
+==================================  ===========  ===========
+
+The transform draws 11.17 mW of it, because its whole-unit gate is open in
+88.6% of the cycles. The cell area at this stage, with taps, SRAMs, fill and
+decap left out, is 11,687.5 um2.
 
 4. Routing
 ==========

@@ -61,7 +61,7 @@ puts "SRAM clock pins: [llength $srams] behind [$sram_gate getName]; ungated reg
 # drive, which brought the registers' mean arrival 27 ps earlier at SS
 # on the tree of the first gated build, with the pin driven as the top
 # drives it; larger gates load the pin's long wire more and gained less
-# (Run record: register clock gating, section 3.4).
+# (Run record: register clock gating, section 3.3).
 set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
 set root_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 foreach gate [instances_of_master ICG*] {
