@@ -18,15 +18,15 @@ calamine_rsic,wire_length_um,306046
 rsic_antenna,bench_handoff_cycles,6
 rsic_antenna,bench_pass_cycles,1791
 rsic_antenna,bench_slot_cycles,59369
-rsic_antenna,cell_area_um2,12811.8
-rsic_antenna,core_area_um2,29491.3
-rsic_antenna,die_area_um2,30382.4
+rsic_antenna,cell_area_um2,11688.5
+rsic_antenna,core_area_um2,27725.8
+rsic_antenna,die_area_um2,28575.9
 rsic_antenna,excepted_endpoints,0
 rsic_antenna,exceptions,2
-rsic_antenna,hold_slack_ns,0.008598
+rsic_antenna,hold_slack_ns,0.006068
 rsic_antenna,period_ns,1
-rsic_antenna,power_mw,65.3537
-rsic_antenna,setup_slack_ns,0.007926
-rsic_antenna,synth_cells,83958
-rsic_antenna,timed_endpoints,50586
-rsic_antenna,wire_length_um,464801
+rsic_antenna,power_mw,46.8446
+rsic_antenna,setup_slack_ns,0.00987
+rsic_antenna,synth_cells,68595
+rsic_antenna,timed_endpoints,53052
+rsic_antenna,wire_length_um,405542
