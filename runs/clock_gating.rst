@@ -17,7 +17,7 @@ Specification, section 7.7). The hold multiplexers of those groups are gone.
 The RTL is that of commit 49132de, and the bench passed on it at both levels
 with the figures of release 1.1 (slot 59,369, pass 1,791 and handoff 6
 cycles). The partition's mutant draw on it read 93.3% (28 of 30, control
-18 of 20), with four survivors listed in section 6.
+18 of 20), with four survivors listed in section 7.
 
 2. Synthesis
 ============
@@ -305,7 +305,66 @@ gate copies (groups merged across neighbouring tree nets), a register tree
 one level shallower, and copies placed at their tree net's branch point are
 the next steps. None of them has been tried.
 
-6. What failed or was not checked
+6. The second gated build
+=========================
+
+The partition was laid out again in the 300.672 um outline (Calamine-RSIC
+Specification, section 12.4) with the tree of section 3.3, from synthesis
+through routing at 8 threads (flow files of ff49991; run table rows 50 to
+53).
+
+==================  ================================  ================================
+Stage               First gated (dc997a2)             Second gated (ff49991)
+==================  ================================  ================================
+Clock tree          512 s, hold -30.5 ps after        390 s, hold -33.9 ps after
+                    3,963 hold buffers                3,734 hold buffers
+Global route        1,643 s, 1,650 hold buffers,      1,408 s, 1,425 hold buffers,
+                    hold +10.0 ps                     no overflow, setup +3.0 ps,
+                                                      hold +6.3 ps
+Detailed route      3,963 s, 26.9 GB                  3,616 s, 27.5 GB, 22,413
+                                                      violations after the first pass,
+                                                      0 after the last
+ECO                 690 swaps, setup +10.7 ps,        444 swaps in four hold rounds,
+                    hold +7.1 ps                      every wire kept: setup +9.9 ps,
+                                                      hold +4.9 ps (two endpoints
+                                                      stayed under the 10 ps margin
+                                                      with no swap left)
+==================  ================================  ================================
+
+The partition's view now gives a clock insertion of 235.3 to 299.4 ps at
+SS (rising edge), against 238.2 to 324.7 ps in the first gated build and
+187.9 to 265.9 ps in release 1.1. On the routed database with its SPEF
+(SS, the SDC's driving cell at the pin), the registers arrive at 291.5 to
+347.6 ps; the latest are a write-back queue word behind the copy
+``u_writeback_queue/g_word[2].u_gate/u_cell_leaf45``, which hangs 119 um
+(Manhattan) from its tree net's driver and adds 84 ps from that driver's
+output to its flops. That tree net drove most of the group's flops through
+its former leaf buffers. Hanging each group on the nearest tree net of its
+own tree instead (at most 16 groups a net) was tried on this placement at
+the clock stage: the earliest register came 8.3 ps earlier and the latest
+0.7 ps earlier (353.7 against 354.4 ps), so the flow was left as it ran.
+
+The whole ``signoff run`` of the partition read SIGNOFF PASS, 28 passed,
+and wrote its figures to ``runs/signoff.csv`` with ``--record``:
+
+==============================  ===================  ===================  ===================
+Figure                          Release 1.1          First gated          Second gated
+==============================  ===================  ===================  ===================
+Power, workload at TT           65.354 mW            47.948 mW            46.845 mW
+Cell area                       12,811.8 um2         11,858 um2           11,688 um2
+Die area                        30,382 um2           27,590 um2           28,576 um2
+Setup at SS / hold              +7.9 / +8.6 ps       +10.7 / +7.1 ps      +9.9 / +6.1 ps
+Port skew (worst corner)        42.5 ps              43.1 ps              34.8 ps (FF)
+Clock-pin slew at TT            28.3 ps              --                   24.0 ps
+IR drop, VDD / VSS (of 0.5%)    0.35 / 0.40%         0.446 / 0.495%       0.407 / 0.347%
+Mutants, all / control          93.3 / 90%           93.3 / 90%           93.3 / 90%
+Synthesized cells               83,958               68,595               68,595
+==============================  ===================  ===================  ===================
+
+The mutant survivors are the four of the first gated build (section 7).
+The gate-level bench runs (24 of 24), equivalence, LVS and DRC passed.
+
+7. What failed or was not checked
 =================================
 
 - Hold at the partition's tree stage was not met (-30.5 ps, section 3.2);

@@ -67,6 +67,10 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 47  2026-12-26 rsic_antenna  ECO, final         +10.7     0.0        +7.1   0        0     11,920       dc997a2 [40]
 48  2026-12-26 rsic_antenna  signoff run        +10.7     0.0        +7.1   --       0     11,858       dc997a2 [41]
 49  2026-12-26 calamine_rsic global route       +13.1     0.0        +15.0  0        --    5,076        dc997a2 [42]
+50  2026-12-26 rsic_antenna  clock tree         -1.5      -1.5       -33.9  --       --    11,608       ff49991 [43]
+51  2026-12-26 rsic_antenna  global route       +3.0      0.0        +6.3   0        --    11,750       ff49991 [44]
+52  2026-12-26 rsic_antenna  ECO, final         +9.9      0.0        +4.9   0        0     11,750       ff49991 [45]
+53  2026-12-26 rsic_antenna  signoff run        +9.9      0.0        +6.1   --       0     11,688       ff49991 [46]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -181,6 +185,16 @@ check, whose figures the change moved (row added to ``tb/pending``); IR
 drop 0.446% VDD and 0.495% VSS of 0.5%; 46 min at ``-j 5``.
 [42] The top on that partition's views, through global routing only; die
 634.176 by 201.150 um.
+[43] The second gated build, in the 300.672 um outline, with the pin's
+gates as ``ICGx2_ASAP7_75t_SL``, gate copies grouped by gate over the whole
+tree and ``BUFx16f_ASAP7_75t_SL`` above them (flow files of ff49991; Run
+record: register clock gating, sections 3.3 and 6); 3,734 hold buffers.
+[44] Its global route, 1,425 hold buffers more, 1,408 s. [45] Its detailed
+route (3,616 s, 27.5 GB), ECO closed by 444 flavour swaps in four hold
+rounds, the ECO stage's own slacks. [46] Its whole sign-off: SIGNOFF PASS,
+28 passed, written to ``runs/signoff.csv`` by ``--record``; power 46.845 mW,
+die 28,576 um2, IR drop 0.407% VDD and 0.347% VSS; 47 min at ``-j 5``
+beside the top's flow.
 
 Records:
 
