@@ -364,15 +364,63 @@ Synthesized cells               83,958               68,595               68,595
 The mutant survivors are the four of the first gated build (section 7).
 The gate-level bench runs (24 of 24), equivalence, LVS and DRC passed.
 
+6.1 The top and the flat pair
+-----------------------------
+
+The top was laid out on the second gated partition's views (run table rows
+54 to 56). Its floorplan is 654.912 by 201.150 um (131,736 um2), and the
+bump file was generated again from its grid (``make bumps``: 52 VDD and 52
+VSS bumps). The clock stage matched the spine to the partitions (pins at
+312.4 ps plus 280.7 ps inside, 6 delay stages; spine registers 598.7 to
+612.5 ps with placement parasitics). Global routing read setup -7.6 ps
+with no overflow, and the routed top +33.0 ps setup and +11.1 ps hold
+after its ECO, which needed no swap.
+
+The trunk's repeater spacing was tried on the top's placement before
+routing: repeaters every 70 or 55 um put the partition pins 10 and 22 ps
+later, every 120 um 6 ps earlier and every 170 um 2 ps earlier, and a
+smaller first trunk buffer gained at most 3.5 ps. The trunk was left at
+95 um; the 120 um spacing was not taken, since its slews were not read.
+
+The top's whole ``signoff run`` read SIGNOFF OPEN with 28 passed, open
+only on the mutant draw (25 of 30 caught, control 15 of 20), the listed
+``tool:`` row; its goals passed: power 202.0 mW (at most 235.0) and die
+131,736 um2 (at most 134,500). IR drop read 1.27% on VDD and 1.07% on VSS
+(limit 2.5%), the worst port skew 19.3 ps (``clk_reg``) and 8.1 ps
+(``clk_core``), DRC, LVS and the 24 gate-level bench runs passed.
+
+``make checks`` on the pair read:
+
+==========================================  =================  =================
+Figure                                      Release 1.1        Second gated
+==========================================  =================  =================
+Flat insertion / skew, SS                   548.9 / 80.9 ps    583.0 / 57.1 ps
+Flat insertion / skew, FF                   365.9 / 46.8 ps    441.3 / 75.6 ps
+Flat ``func`` setup SS / hold SS / hold FF  +7.9 / -- / +10.0  +9.9 / +6.3 / +8.8
+Flat ``shift`` hold FF                      +3.2 ps            +5.5 ps
+Flat SRAM offset SS / FF                    --                 -9.7 / -0.0 ps
+==========================================  =================  =================
+
+The latest register at both corners is the one of section 6, behind the
+copy that hangs 119 um from its tree net's driver. The SRAM offset at FF
+lies at the window's edge: the SRAM branch's clock arrives with the
+registers' mean there.
+
 7. What failed or was not checked
 =================================
 
 - Hold at the partition's tree stage was not met (-30.5 ps, section 3.2);
   the global-route stage closed it (+10.0 ps) with 1,650 more hold buffers.
-- The partition's routed utilization is 56.4% against 54% +- 1, because
-  its outline came from the growth of release 1.1. The flow now derives the
-  outline from this run's growth of 1.154 (300.672 um), which no run has
-  yet used (Calamine-RSIC Specification, section 12.4).
+- The first gated partition's routed utilization was 56.4% against 54%
+  +- 1, because its outline came from the growth of release 1.1. The
+  second gated build used the outline derived from that run's growth of
+  1.154 (300.672 um; Calamine-RSIC Specification, section 12.4).
+- The SRAM branch of the second gated build reached its clock-stage target
+  only within 14 ps (section 3.3), and its flat offset at FF sits at the
+  window's edge (section 6.1). No change of the branch was tried.
+- The second gated partition's ECO left two endpoints under its 10 ps hold
+  margin (+4.9 ps) with no flavour swap left; no hold buffer was added by
+  ECO.
 - The partition's mutant draw on the gated RTL read 93.3% (28 of 30) and
   90% (18 of 20 control). Its survivors are constant inversions in two
   reset branches (``rsic_beam_power.sv:243``, ``stage1_valid_q``, and
@@ -387,6 +435,5 @@ The gate-level bench runs (24 of 24), equivalence, LVS and DRC passed.
   ``rst`` of the transform), because back-to-back frames keep a neighbouring
   valid set. The rules check covers only the reset terms of the 18 gates in
   front of reset registers.
-- The flat checks (clock report, flat timing, view correlation, SRAM
-  offset, reset and scan simulations of the gated netlists) have not been
-  run, because the top is not routed.
+- The flat checks ran on the second gated build only (section 6.1); the
+  first gated build's top was not routed.

@@ -71,6 +71,9 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 51  2026-12-26 rsic_antenna  global route       +3.0      0.0        +6.3   0        --    11,750       ff49991 [44]
 52  2026-12-26 rsic_antenna  ECO, final         +9.9      0.0        +4.9   0        0     11,750       ff49991 [45]
 53  2026-12-26 rsic_antenna  signoff run        +9.9      0.0        +6.1   --       0     11,688       ff49991 [46]
+54  2026-12-26 calamine_rsic global route       -7.6      -32.7      +15.0  0        --    5,001        ff49991 [47]
+55  2026-12-26 calamine_rsic ECO, final         +33.0     0.0        +11.1  0        0     5,001        ff49991 [48]
+56  2026-12-27 calamine_rsic signoff run        +29.3     0.0        +11.1  --       0     4,941        ff49991 [49]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -195,6 +198,13 @@ rounds, the ECO stage's own slacks. [46] Its whole sign-off: SIGNOFF PASS,
 28 passed, written to ``runs/signoff.csv`` by ``--record``; power 46.845 mW,
 die 28,576 um2, IR drop 0.407% VDD and 0.347% VSS; 47 min at ``-j 5``
 beside the top's flow.
+[47] The top on the second gated partition's views (654.912 by 201.150 um),
+1,361 hold buffers at its clock stage and 558 at global route. [48] Its
+detailed route (2,417 s, 13.6 GB) and ECO, no swap needed. [49] Its whole
+sign-off: SIGNOFF OPEN, 28 passed, open only on the mutant draw (25 of 30,
+the ``tool:`` row); written to ``runs/signoff.csv`` by ``--record``; power
+202.0 mW, die 131,736 um2, IR drop 1.27% (VDD); 68 min at ``-j 9`` beside
+``make checks``.
 
 Records:
 
