@@ -267,70 +267,105 @@ it. The findings are listed below in the same form.
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | ID  | Failing case                   | Severity | Fix                            | Covered by       | Result               |
 +=====+================================+==========+================================+==================+======================+
-| R13 | A register gate adds 25 to 35  | medium   | Each gate takes the place of a | flat clock       | Open. The            |
-|     | ps to the flops behind it,     |          | tree stage (the leaf           | report and flat  | partition's view     |
-|     | which moves the flat spread    |          | buffer's), so gated and        | hold at FF of    | gives 238.2 to 324.7 |
-|     | from 80.9 ps to 106 to 116 ps  |          | ungated flops keep one         | the port paths   | ps of insertion at   |
-|     | and takes 15 to 20 ps from the |          | arrival. The spine tree is     |                  | SS, about 55 ps more |
-|     | hold of the spine-to-partition |          | matched again to the           |                  | than release 1.1's,  |
-|     | port paths at FF.              |          | partition's register arrival,  |                  | so the flat          |
-|     |                                |          | read from its view.            |                  | insertion would be   |
-|     |                                |          |                                |                  | about 30 ps over 595 |
-|     |                                |          |                                |                  | ps (Run record:      |
-|     |                                |          |                                |                  | register clock       |
-|     |                                |          |                                |                  | gating, section 5).  |
-|     |                                |          |                                |                  | The gated top is not |
-|     |                                |          |                                |                  | routed.              |
+| R13 | A register gate adds 25 to 35  | medium   | Each gate takes the place of a | flat clock       | Closed on the second |
+|     | ps to the flops behind it,     |          | tree stage (the leaf           | report and flat  | gated build (flow of |
+|     | which moves the flat spread    |          | buffer's), so gated and        | hold at FF of    | ff49991): the        |
+|     | from 80.9 ps to 106 to 116 ps  |          | ungated flops keep one         | the port paths   | partition's view     |
+|     | and takes 15 to 20 ps from the |          | arrival. The spine tree is     |                  | gives 235.3 to 299.4 |
+|     | hold of the spine-to-partition |          | matched again to the           |                  | ps of insertion at   |
+|     | port paths at FF.              |          | partition's register arrival,  |                  | SS (first gated      |
+|     |                                |          | read from its view.            |                  | build 238.2 to       |
+|     |                                |          |                                |                  | 324.7). Flat clock   |
+|     |                                |          |                                |                  | report: insertion    |
+|     |                                |          |                                |                  | 583.0 ps and skew    |
+|     |                                |          |                                |                  | 57.1 ps at SS, 441.3 |
+|     |                                |          |                                |                  | and 75.6 ps at FF    |
+|     |                                |          |                                |                  | (limits 595 and      |
+|     |                                |          |                                |                  | 100). Flat hold at   |
+|     |                                |          |                                |                  | FF: func +8.8 ps,    |
+|     |                                |          |                                |                  | shift +5.5 ps (Run   |
+|     |                                |          |                                |                  | record: register     |
+|     |                                |          |                                |                  | clock gating,        |
+|     |                                |          |                                |                  | sections 3.3 and 6). |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R14 | Rebalancing the SRAM branch to | medium   | The SRAM branch stays inside   | make             | Open. Partition tree |
-|     | later registers leaves 6.7 to  |          | the -80 to 0 ps window and     | check-targets    | stage: offset -25.7  |
-|     | 11.2 ps of SRAM input hold at  |          | moves only where SRAM input    | (offset at SS    | ps at SS (release    |
-|     | FF.                            |          | hold at FF or write setup at   | and FF), SRAM    | 1.1 -21.8 ps). Hold  |
-|     |                                |          | SS asks for it.                | input hold at    | at FF and the flat   |
-|     |                                |          |                                | FF, partition    | figures wait for the |
-|     |                                |          |                                | alone and flat   | routed pair.         |
+| R14 | Rebalancing the SRAM branch to | medium   | The SRAM branch stays inside   | make             | Closed on the second |
+|     | later registers leaves 6.7 to  |          | the -80 to 0 ps window and     | check-targets    | gated build: flat    |
+|     | 11.2 ps of SRAM input hold at  |          | moves only where SRAM input    | (offset at SS    | SRAM offset -9.7 ps  |
+|     | FF.                            |          | hold at FF or write setup at   | and FF), SRAM    | at SS and -0.0 ps at |
+|     |                                |          | SS asks for it.                | input hold at    | FF, make             |
+|     |                                |          |                                | FF, partition    | check-targets at SS  |
+|     |                                |          |                                | alone and flat   | -14.0 to -6.6 ps     |
+|     |                                |          |                                |                  | (mean -9.6 ps),      |
+|     |                                |          |                                |                  | inside the -80 to 0  |
+|     |                                |          |                                |                  | window               |
+|     |                                |          |                                |                  | (check-targets reads |
+|     |                                |          |                                |                  | SS only; FF from the |
+|     |                                |          |                                |                  | flat clock report).  |
+|     |                                |          |                                |                  | SRAM input hold at   |
+|     |                                |          |                                |                  | FF inside the flat   |
+|     |                                |          |                                |                  | func hold of +8.8 ps |
+|     |                                |          |                                |                  | and the partition's  |
+|     |                                |          |                                |                  | signoff hold of +6.1 |
+|     |                                |          |                                |                  | ps. The offset keeps |
+|     |                                |          |                                |                  | little room: the     |
+|     |                                |          |                                |                  | branch's tap lies    |
+|     |                                |          |                                |                  | early in the pass    |
+|     |                                |          |                                |                  | tree and far from    |
+|     |                                |          |                                |                  | the SRAMs.           |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | R15 | A registered enable loads a    | medium   | Every enable keeps the load    | locked bench on  | RTL: the twelve runs |
 |     | tap-bank word one cycle late,  |          | cycle of release 1.1. None is  | the RTL and both | passed at both       |
 |     | so every window is thresholded |          | delayed, and a long one would  | netlists; the    | levels with the      |
 |     | from wrong taps.               |          | be decoded a cycle early.      | model's cases    | figures of release   |
 |     |                                |          |                                |                  | 1.1 (49132de).       |
-|     |                                |          |                                |                  | Partition netlists:  |
+|     |                                |          |                                |                  | Netlists of the      |
+|     |                                |          |                                |                  | second gated build:  |
 |     |                                |          |                                |                  | signoff's gate-level |
 |     |                                |          |                                |                  | runs passed, 24 of   |
-|     |                                |          |                                |                  | 24 (build of         |
-|     |                                |          |                                |                  | dc997a2). The top's  |
-|     |                                |          |                                |                  | netlist waits for    |
-|     |                                |          |                                |                  | the routed top.      |
+|     |                                |          |                                |                  | 24 at the partition  |
+|     |                                |          |                                |                  | and 24 of 24 at the  |
+|     |                                |          |                                |                  | top; the reset and   |
+|     |                                |          |                                |                  | scan-flush           |
+|     |                                |          |                                |                  | simulations of both  |
+|     |                                |          |                                |                  | netlists passed      |
+|     |                                |          |                                |                  | (make checks).       |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | R16 | Word gates inside a unit gated | low      | A word gate hangs on the       | make gate-depth  | Passed on the        |
-|     | as a whole put three gates in  |          | unit's clock, never behind the | on the partition | synthesized and the  |
-|     | series.                        |          | unit's gate.                   | netlist          | routed partition of  |
-|     |                                |          |                                |                  | dc997a2: 0 of 12,291 |
-|     |                                |          |                                |                  | flops behind more    |
-|     |                                |          |                                |                  | than two gates, SRAM |
-|     |                                |          |                                |                  | clock pins behind    |
-|     |                                |          |                                |                  | one. Seen failing on |
-|     |                                |          |                                |                  | a netlist with a     |
-|     |                                |          |                                |                  | flop behind three    |
-|     |                                |          |                                |                  | gates and on one     |
-|     |                                |          |                                |                  | with an SRAM clock   |
-|     |                                |          |                                |                  | pin on the port.     |
+|     | as a whole put three gates in  |          | unit's clock, never behind the | on the partition | synthesized          |
+|     | series.                        |          | unit's gate.                   | netlist          | partition and on the |
+|     |                                |          |                                |                  | routed partitions of |
+|     |                                |          |                                |                  | dc997a2 and of the   |
+|     |                                |          |                                |                  | second gated build:  |
+|     |                                |          |                                |                  | 0 of 12,291 flops    |
+|     |                                |          |                                |                  | behind more than two |
+|     |                                |          |                                |                  | gates, SRAM clock    |
+|     |                                |          |                                |                  | pins behind one.     |
+|     |                                |          |                                |                  | Seen failing on a    |
+|     |                                |          |                                |                  | netlist with a flop  |
+|     |                                |          |                                |                  | behind three gates   |
+|     |                                |          |                                |                  | and on one with an   |
+|     |                                |          |                                |                  | SRAM clock pin on    |
+|     |                                |          |                                |                  | the port.            |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R17 | Removing the hold multiplexers | low      | Hold at FF and the hold-buffer | Run record:      | Run. Clock stage:    |
-|     | shortens D paths, and pure     |          | share read at the first gated  | register clock   | 15,498 hold          |
-|     | copies become bare Q-to-D      |          | clock tree, before the outline | gating, hold     | endpoints before     |
-|     | wires.                         |          | is fixed.                      | repair counts at | repair against 6,583 |
-|     |                                |          |                                | the clock stage  | in release 1.1,      |
-|     |                                |          |                                |                  | 3,963 hold buffers   |
-|     |                                |          |                                |                  | against 2,996, -30.5 |
-|     |                                |          |                                |                  | ps left. Routed:     |
-|     |                                |          |                                |                  | 5,613 hold buffers,  |
-|     |                                |          |                                |                  | 409.3 um2, 3.45% of  |
-|     |                                |          |                                |                  | the cell area (1.77% |
-|     |                                |          |                                |                  | in release 1.1),     |
-|     |                                |          |                                |                  | hold +7.1 ps         |
-|     |                                |          |                                |                  | (dc997a2).           |
+| R17 | Removing the hold multiplexers | low      | Hold at FF and the hold-buffer | Run record:      | Run. First gated     |
+|     | shortens D paths, and pure     |          | share read at the first gated  | register clock   | build: 15,498 hold   |
+|     | copies become bare Q-to-D      |          | clock tree, before the outline | gating, hold     | endpoints at the     |
+|     | wires.                         |          | is fixed.                      | repair counts at | clock stage against  |
+|     |                                |          |                                | the clock stage  | 6,583 in release     |
+|     |                                |          |                                |                  | 1.1, 3,963 hold      |
+|     |                                |          |                                |                  | buffers, -30.5 ps    |
+|     |                                |          |                                |                  | left; routed 5,613   |
+|     |                                |          |                                |                  | hold buffers, 3.45%  |
+|     |                                |          |                                |                  | of the cell area.    |
+|     |                                |          |                                |                  | Second gated build:  |
+|     |                                |          |                                |                  | 12,650 endpoints,    |
+|     |                                |          |                                |                  | 3,734 buffers, -33.9 |
+|     |                                |          |                                |                  | ps left; routed      |
+|     |                                |          |                                |                  | 5,159 hold buffers   |
+|     |                                |          |                                |                  | of 376.2 um2, 3.2%   |
+|     |                                |          |                                |                  | of the cell area     |
+|     |                                |          |                                |                  | (limit 10%), hold    |
+|     |                                |          |                                |                  | +6.1 ps.             |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 
 5. Bench runs

@@ -1226,7 +1226,10 @@ by 95.04 um, and routed with 11,919.9 um² of standard cells, a growth of
 extra hold buffers make the difference. With that growth the core is
 5,618 + 10,333.3 × 1.154 / 0.54 = 27,700 um², 298.24 um wide, and the
 outline 300.672 by 95.04 um (28,576 um²). The die is then about 654.9 by
-201.15 um, about 131,700 um², with a spine of about 50.1 um.
+201.15 um, about 131,700 um², with a spine of about 50.1 um. The second gated
+partition (Run record: register clock gating, section 6) routed in that
+outline at a utilization of 53.15%, and the top on it is 654.912 by
+201.150 um (131,736 um²).
 
 12.5 Clock insertion and hold offset
 ------------------------------------

@@ -401,6 +401,16 @@ Flat ``shift`` hold FF                      +3.2 ps            +5.5 ps
 Flat SRAM offset SS / FF                    --                 -9.7 / -0.0 ps
 ==========================================  =================  =================
 
+``make check-targets`` read the partition's utilization as 53.15% (11,750.1
+um2 of cells over 22,107.9 um2 of core less the SRAMs; target 54 +- 1) and
+its SRAM offset at SS as -14.0 to -6.6 ps. ``make view-correlation`` failed
+4 of its 56 items: the partition's views at SS and TT read setup 11.6 to
+30.6 ps below the routed netlist's and hold 12.7 to 29.2 ps above it, and
+the insertion 7.8 to 18.4 ps above it at every corner, the largest on the
+``clk_enable`` port; its views at FF and every view of the top passed (the
+top's hold +0.9 to +9.8 ps above the netlist). The views of the first gated
+build were not correlated, so which change moved them was not found.
+
 The latest register at both corners is the one of section 6, behind the
 copy that hangs 119 um from its tree net's driver. The SRAM offset at FF
 lies at the window's edge: the SRAM branch's clock arrives with the
@@ -437,3 +447,7 @@ registers' mean there.
   front of reset registers.
 - The flat checks ran on the second gated build only (section 6.1); the
   first gated build's top was not routed.
+- ``make view-correlation`` fails on the second gated build (section 6.1):
+  the partition's views at SS and TT err beyond 20 ps, setup on the
+  optimistic side. The flat timing of the netlists passed, and no change
+  of the views was tried.

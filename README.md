@@ -12,10 +12,11 @@ copies of the hardened antenna partition `rsic_antenna`, each with four
 
 ![Routed top with the placed contents of its four partitions: units by colour, SRAMs by index, the left pair mirrored (FN)](runs/pictures/top_contents.png)
 
-The picture is release 1.1's routed top (692.9 by 201.2 um, laid out again
-in the working run of fa77a18) with each partition's placed cells, SRAMs
-and clock tree drawn in its placement and orientation, from both levels'
-final DEFs by `make top-picture` (`scripts/top_picture.py`).
+The picture is the routed top of release 1.2's second gated build (654.9
+by 201.2 um, flow files of ff49991; release 1.1's was 692.9 by 201.2 um)
+with each partition's placed cells, SRAMs and clock tree drawn in its
+placement and orientation, from both levels' final DEFs by `make
+top-picture` (`scripts/top_picture.py`).
 The left pair is mirrored (FN), so every copy has its SRAMs at the die's
 outer edge and its ports on the spine side.
 
@@ -34,32 +35,33 @@ that the survivors break.
 Release 1.2 is being built on `main`. It gates the partition's registers
 (Calamine-RSIC Specification, section 7.7): 175 register gates behind the
 slot and pass gates, 11,538 of the 12,291 flops behind them, 12,162 hold
-multiplexers down to 261. The partition is narrower (290.304 um against
-319.680 um), the clock tree puts each gate where a leaf buffer stood, and the
-views of both levels carry setup and hold over the clock pin's transition
-as well as the input's. The partition of commit dc997a2 is routed, and its
-whole `signoff run` reads SIGNOFF FAIL with 28 passed, its three goals
-among them, failing only the record check: its figures moved from those
-recorded for release 1.1, as the change intends, and are not recorded yet.
-A row in `tb/pending`, added after the run, lists that item. The top has
-not yet been laid out on it, so no figure of the gated top, the flat pair or the
-block's power exists yet, and no release 1.2 has been made.
+multiplexers down to 259. The partition is narrower (300.672 um against
+319.680 um), the clock tree puts a copy of each register gate where a leaf
+buffer stood, and the views of both levels carry setup and hold over the
+clock pin's transition as well as the input's. The second gated build
+(flow files of ff49991) reads SIGNOFF PASS at the partition in its whole
+`signoff run` (28 passed), whose figures `--record` wrote to
+`runs/signoff.csv`. The top laid out on it (654.912 by 201.150 um) reads SIGNOFF OPEN in its
+whole `signoff run`, 28 passed, open only on the mutant draw (25 of 30, the
+`tool:` row), with its goals met. No release
+1.2 has been made from a clean checkout yet.
 
 ## Release 1.2 goals
 
-The partition's figures are those of its whole `signoff run` and of `make
-area-power` on the routed partition of dc997a2 (run table, rows 45 to 48;
-Run record: register clock gating). The partition's setup and hold there
-read +10.7 and +7.1 ps, its IR drop, DRC, LVS, equivalence and gate-level
-bench runs passed, and its mutant draw read 93.3% / 90%.
+Figures of the second gated build (flow files of ff49991): the partition's
+and the top's whole `signoff run` (run table, rows 53 and 56; Run
+record: register clock gating, section 6). The partition's setup and hold
+there read +9.9 and +6.1 ps, its IR drop 0.407% (VDD) and 0.347% (VSS),
+and DRC, LVS, equivalence, the gate-level bench runs and its mutant draw
+(93.3% / 90%) passed.
 
-| Goal | Release 1.1 | Goal | Release 1.2 partition run |
+| Goal | Release 1.1 | Goal | Release 1.2, second gated build |
 |---|---|---|---|
-| Partition `power_mw`, workload at TT | 65.35 mW | at most 55.0 | 47.95 mW (`make area-power`: 47.95 mW; flops 7.74, gates 3.42, tree 5.43) |
-| Partition `cell_area_um2` | 12,811.8 um² | at most 12,100 | 11,858 um² |
-| Partition `die_area_um2` | 30,382 um² | at most 29,100 | 27,590 um² (290.304 by 95.040 um) |
-| Top `power_mw` | 276.0 mW | at most 235.0 | not run (top not laid out) |
-| Top `die_area_um2` | 139,382 um² | at most 134,500 | 127,564 um² at the top's floorplan (634.176 by 201.150 um), not routed |
+| Partition `power_mw`, workload at TT | 65.35 mW | at most 55.0 | 46.845 mW (`make area-power`: 46.84 mW; flops 7.74, gates 2.69, tree 5.05) |
+| Partition `cell_area_um2` | 12,811.8 um² | at most 12,100 | 11,688 um² |
+| Partition `die_area_um2` | 30,382 um² | at most 29,100 | 28,576 um² (300.672 by 95.040 um) |
+| Top `power_mw` | 276.0 mW | at most 235.0 | 202.0 mW |
+| Top `die_area_um2` | 139,382 um² | at most 134,500 | 131,736 um² (654.912 by 201.150 um) |
 
 ## Targets and results of release 1.1
 
@@ -95,6 +97,9 @@ and 37), whose partition figures the working run repeated.
 
 ## Status
 
+Figures below name their run; "second gated build" is the layout of both
+levels made with the flow files of ff49991 (run table, rows 50 to 56).
+
 Closed:
 
 - Release 1.1 and its records: the partition at 319.68 by 95.04 um, SIGNOFF
@@ -112,52 +117,76 @@ Closed:
   `rst` cycle (seen failing with `rst` taken out of one enable).
 - `make gate-depth` (`scripts/gate_depth`, in `make checks`): at most two
   gates above any flop and one above each SRAM clock pin, read from the
-  partition's netlist; it passes on the routed gated partition and was seen
-  failing on two bad netlists.
+  partition's netlist; it passes on the routed second gated build and was
+  seen failing on two bad netlists.
 - `make area-power-floorplan` and `make area-power-clock`: the partition's
   area, gates and hold multiplexers by unit after synthesis, and its power
   with placement parasitics at the clock stage; `COMPARE=release-1.1`
   prints the change against the baseline record.
 - The gated partition's clock tree: the tree is built on the ungated flops
-  and its leaf buffers then give way to copies of the register gates, so a
-  gate stands where a leaf buffer stood (Run record: register clock gating).
+  and its leaf buffers then give way to copies of the register gates,
+  grouped by gate over the whole tree, so a gate stands where a leaf buffer
+  stood; the slot and pass gates at the pin are `ICGx2_ASAP7_75t_SL`. The
+  partition's insertion came back from 238.2 to 324.7 ps (first gated
+  build) to 235.3 to 299.4 ps in its view (Run record: register clock
+  gating, sections 3.3 and 6).
+- The second gated partition (300.672 by 95.040 um): whole `signoff run`
+  SIGNOFF PASS, 28 passed, recorded with `--record`; its three goals met
+  (table above); IR drop 0.407% / 0.347% of 0.5%.
+- The top on the second gated partition (654.912 by 201.150 um): whole
+  `signoff run` SIGNOFF OPEN, 28 passed, open only on the mutant draw;
+  power 202.0 mW and die 131,736 um² against the goals of 235.0 mW and
+  134,500 um²; setup +29.3 ps, hold +11.1 ps, IR drop 1.27% of 2.5%.
+- Flat clock on the second gated build (`make checks`, clock report):
+  insertion 583.0 ps and skew 57.1 ps at SS, 441.3 and 75.6 ps at FF
+  (limits 595 and 100 ps); design review R13.
+- Flat timing on the second gated build: `func` setup +9.9 ps (SS), hold
+  +6.3 ps (SS) and +8.8 ps (FF); `shift` setup +78.3 ps, hold +6.3 ps (SS)
+  and +5.5 ps (FF), against +3.2 ps in release 1.1.
+- `make check-targets` on the second gated build: partition utilization
+  53.15% (target 54 +- 1), channels 8.64 um, SLVT share 18.3% and
+  hold-buffer area 3.16% of the whole block; `make gate-depth`, `make
+  rules-check`, the reset x-checks and scan flushes of both netlists and
+  `make bumps-check` passed.
 - The hand-off views of both levels carry setup and hold over the clock
-  pin's transition as well as the input's (dc997a2). `make view-correlation`
-  now requires every hold to lie at most 2 ps below the netlist's; on the
-  fa77a18 pair every hold lies 0.9 to 8.5 ps above it, 56 of 56 passed, and
-  the earlier views fail the rule (Run record: Liberty view correlation,
-  section 10; integration notes, section 13.3).
+  pin's transition as well as the input's (integration notes, section
+  13.3). On the second gated build the top's views pass `make
+  view-correlation` at every corner (hold +0.9 to +9.8 ps above the
+  netlist), and so do the partition's at FF (see Open for SS and TT).
 - Design review rows R13 to R17 of the gating, each with its test or run
   (design review, section 4).
 - CI: `.ci/run` on a clean clone of 2143005 with an empty HOME passed in
   815 s (13.6 minutes), within the 20-minute aim, on an otherwise idle
-  machine; the landing of 0f72ca6 took 1,265 s.
+  machine; the landing of d354f40 took 789 s.
 
 Open:
 
-- The gated partition's clock insertion is about 55 ps above release 1.1's
-  (its view: 238.2 to 324.7 ps at SS), which would put the flat insertion
-  about 30 ps over its 595 ps limit (design review R13). The partition's
-  tree must come back before the top is routed.
-- The gated partition routed at 56.4% utilization against 54% +- 1; the
-  flow now derives a 300.672 um outline from its growth, which no run has
-  yet used.
-- The gated partition's IR drop on VSS reads 0.495% of its 0.5% (VDD
-  0.446%), against 0.40% in release 1.1: the narrower partition has fewer
-  supply pin shapes. The wider 300.672 um outline gains some of it back;
-  no grid change has been tried.
-- The gated partition's sign-off figures are not recorded in
-  `runs/signoff.csv` (its record check fails and is listed in
-  `tb/pending`), because the partition is to be laid out again.
-- The top has not been routed on the gated partition, so the top's power
-  and die goals, R13 and R14, the flat checks and the gated netlists' reset
-  and scan simulations are open. A release 1.2 from a clean checkout has not
-  been made.
-- Mutants at the top: 25 of 30 on the gated RTL as before (the row in
-  `tb/pending` starts with `tool:` and lists this draw's survivors).
+- The partition's flat SRAM clock offset is -9.7 ps at SS and -0.0 ps at
+  FF (window -80 to 0 ps): the SRAM branch's tap lies early in the pass
+  tree and far from the SRAMs, and the branch reached its target only
+  within 14 ps at the clock stage (Run record: register clock gating,
+  section 3.3). `make check-targets` reads the partition's offset at SS as
+  -14.0 to -6.6 ps (mean -9.6 ps), inside the window.
+- `make view-correlation` fails 4 of 56 items on the second gated build:
+  the partition's views at SS and TT read setup 11.6 to 30.6 ps below the
+  routed netlist's (optimistic, tolerance 20 ps) and hold 12.7 to 29.2 ps
+  above it (pessimistic, over the +20 ps bound). Its insertion reads 7.8
+  to 18.4 ps above the netlist's at every corner. The flat timing of the
+  true netlists passes (setup +9.9 ps at SS), so the top's own setup
+  margin on the views (+29.3 ps) is not the flat one. `make checks`
+  therefore fails on this build; nothing else in it failed.
+- A release 1.2 from a clean checkout (`make signoff`, `make handoff`,
+  `signoff run --release` at both levels) and its release note have not
+  been made; `make handoff` has not been run on the second gated build.
+- Mutants at the top: 25 of 30 on the gated RTL as before, tried again on
+  the RTL of a401344 with the same five survivors (the row in `tb/pending`
+  starts with `tool:`).
 - The locked bench misses some wrong register-gate enables (a gate held
   open on registers that nothing reads while it is closed, a lost valid
   term of a whole-unit enable); they are listed in the run record.
+- The partition's ECO left hold at +4.9 ps on two endpoints below its 10 ps
+  margin (no flavour swap left); signoff read +6.1 ps alone and flat timing
+  +6.3 ps at SS and +8.8 ps at FF.
 
 ## Using the repository
 
