@@ -153,6 +153,9 @@ Closed:
   13.3). On the second gated build the top's views pass `make
   view-correlation` at every corner (hold +0.9 to +9.8 ps above the
   netlist), and so do the partition's at FF (see Open for SS and TT).
+- `make handoff` on the second gated build passed (10 items: 26 views,
+  constraints of both levels and modes, the flat clock report, manifest of
+  34 files).
 - Design review rows R13 to R17 of the gating, each with its test or run
   (design review, section 4).
 - CI: `.ci/run` on a clean clone of 2143005 with an empty HOME passed in
@@ -177,7 +180,7 @@ Open:
   therefore fails on this build; nothing else in it failed.
 - A release 1.2 from a clean checkout (`make signoff`, `make handoff`,
   `signoff run --release` at both levels) and its release note have not
-  been made; `make handoff` has not been run on the second gated build.
+  been made.
 - Mutants at the top: 25 of 30 on the gated RTL as before, tried again on
   the RTL of a401344 with the same five survivors (the row in `tb/pending`
   starts with `tool:`).
