@@ -750,8 +750,9 @@ and through single-valued partition views the top's view was 45.7 ps
 optimistic for setup and 40.0 ps pessimistic for hold there (Run record:
 Liberty view correlation). A slower edge at the clock pin delays each
 register behind it by its own amount. The partitions' clock pins see 61 to
-63 ps at the top at SS, and the partition's ``clk`` sees 73 ps under the
-SDC's ``BUFx4``.
+63 ps at the top at SS, and the partition's ``clk`` saw 73 ps under the
+``BUFx4`` that its SDC gave it before release 1.2 (it now takes the top's
+``BUFx16f_ASAP7_75t_SL``, section 13.3).
 
 In the view's own session each clock pin and each constrained input is
 given a transition (``set_input_transition``, with an input delay of 0
@@ -802,7 +803,9 @@ top's flow and its views see the slew at each partition pin and at each
 partition clock pin.
 
 The clock-to-output and clock-tree-path arcs keep a single value for each
-load, taken with an ideal edge at the clock pin. A 73 ps edge at the
+load, taken with an ideal edge at the clock pin. The figures of this
+paragraph are those of release 1.1's partition, under the ``BUFx4``; the
+gated partition's pin lumps 35.6 fF (section 13.3). A 73 ps edge at the
 partition's ``clk`` delays every output by 7.8 to 8.2 ps at SS. The view's
 clock pin, however, is one lumped capacitance of 22.5 fF, of which 17.9 fF
 is the wire to two clock gates and a buffer. The ``BUFx4`` of the SDC
@@ -842,8 +845,10 @@ the late one. The netlist is
 the partition's ``final.v`` with its SPEF, or the top read flat as the clock
 report reads it. Both sides read the level's functional SDC with the changes
 of the views stage (no derate, ``scan_en`` free, no source latency,
-propagated clocks) but keep its ``BUFx4`` drive and 5 fF load, so that the
-comparison holds for the interface of section 6. The SDC is read before the
+propagated clocks) but keep its drive and its 5 fF load, so that the
+comparison holds for the interface of section 6: a ``BUFx4`` on every input,
+and on the partition's ``clk`` the top's ``BUFx16f_ASAP7_75t_SL``, which
+drives each pair of partition clock pins at the top. The SDC is read before the
 tree is taken as built, so that its port delays name no reference pin, and
 each input is then launched at 0 ps from each clock whose registers it
 reaches. The quantities are listed below.
@@ -888,36 +893,38 @@ either view that was not measured, on a group with nothing compared, and on
 any file, report line or session that it cannot read. The supply pins are
 left out of the port comparison.
 
-The largest differences with the views of this procedure are listed below,
-in ps, with the number of quantities beyond the tolerance. Both levels'
-views were written again on the routed databases of the pair of fa77a18,
-whose layout is unchanged.
+The largest differences, view less netlist, are listed below in ps, with
+the number of quantities beyond the tolerance, on the second gated build
+(flow files of ff49991): the top's from ``make checks`` on that build, the
+partition's from ``scripts/view_correlation LEVELS=rsic_antenna`` on the
+same databases and views with the partition's ``clk`` under the top's
+driver (f37621b). Under the ``BUFx4`` the partition's views missed 4 items
+at SS and TT (setup -30.6 ps, hold +29.2 ps at ``clk_enable``), since the
+gated partition's clock pin lumps 35.6 fF, most of it wire (Run record:
+Liberty view correlation, section 11).
 
 =================  =======  =========  =========  =========  ===========  ===========  ======
 Level              Corner   Insertion  Setup      Hold       Output, min  Output, max  Misses
 =================  =======  =========  =========  =========  ===========  ===========  ======
-``rsic_antenna``   SS       -10.8      -10.0      +7.8       +0.5         -1.0         0
-``rsic_antenna``   TT       -4.2       -8.9       +7.9       +2.8         +2.2         0
-``rsic_antenna``   FF       +3.5       -7.9       +7.3       +3.4         +2.9         0
-``calamine_rsic``  SS       -18.9      -9.2       +8.5       -9.1         -10.8        0
-``calamine_rsic``  TT       -14.0      -6.9       +6.6       -5.1         -6.3         0
-``calamine_rsic``  FF       -5.3       -5.2       +5.0       +3.2         -3.7         0
+``rsic_antenna``   SS       +5.2       -15.1      +14.6      +5.8         +5.6         0
+``rsic_antenna``   TT       +3.9       -10.9      +10.5      +4.7         +4.6         0
+``rsic_antenna``   FF       +4.0       -8.3       +8.1       +3.8         +3.8         0
+``calamine_rsic``  SS       -10.0      -10.4      +9.8       -14.8        -16.6        0
+``calamine_rsic``  TT       -6.7       -7.5       +7.1       -10.4        -11.8        0
+``calamine_rsic``  FF       -4.6       -5.7       +5.4       -7.2         -8.3         0
 =================  =======  =========  =========  =========  ===========  ===========  ======
 
-The check passes on all 56 items. Every hold of both levels lies above the
-netlist's, by +0.9 ps (the top's ``re_subcarrier[28]`` at SS) to +8.5 ps.
-The views of fa77a18 lay up to 11.2 ps below it (the partition's ``rst``,
-which fails the 2 ps rule, and the top's ``scan_in[7]`` at 10.4 ps). Most of
-the margin is the late clock of the view's lumped clock pin (section 13.2).
-The same late clock puts setup on the optimistic side. The partition's
-setup lies 1.0 to 10.0 ps below the netlist's at SS (largest at
-``clk_enable``), and the top's down to 9.2 ps below it (``reg_wdata[26]``,
-against ``clk_reg``), where the largest setup difference of fa77a18 was
--13.9 ps (``scan_en``). A chip that times setup at the block's inputs
-through the views should keep a margin of 10 ps at SS for it. The insertion
-and the clock to output are those of fa77a18, since their arcs did not
-change. Run record: Liberty view correlation gives the runs, the failing
-ports of the earlier views and the check's own failures on changed views.
+Every hold of both levels lies above the netlist's: the partition's by +2.6
+to +14.6 ps, the top's by +0.9 to +9.8 ps. Most of the margin is the late
+clock of the view's lumped clock pin (section 13.2), and the same late
+clock puts setup on the optimistic side: the partition's setup lies 2.9 to
+15.1 ps below the netlist's at SS (largest at ``clk_enable``), the top's
+down to 10.4 ps below it. A chip that times setup at the block's inputs
+through the views should keep a margin of 15 ps at SS for it, and should
+drive each partition's ``clk`` as the top does: under a ``BUFx4`` the
+partition's view is late by up to 18.4 ps at SS. Run record: Liberty view
+correlation gives the runs, the failing ports of the earlier views and the
+check's own failures on changed views.
 
 The check takes about 34 minutes. The flat top needs about 4 GB and
 10 minutes for each corner, so its three sessions run one after another

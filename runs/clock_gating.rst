@@ -409,7 +409,12 @@ its SRAM offset at SS as -14.0 to -6.6 ps. ``make view-correlation`` failed
 the insertion 7.8 to 18.4 ps above it at every corner, the largest on the
 ``clk_enable`` port; its views at FF and every view of the top passed (the
 top's hold +0.9 to +9.8 ps above the netlist). The views of the first gated
-build were not correlated, so which change moved them was not found.
+build were not correlated. The cause was found on the second build: the
+gated partition's clock pin lumps 35.6 fF in the view (22.5 fF before),
+which the SDC's ``BUFx4`` drives 18.3 ps later than the routed wire. With
+the top's ``BUFx16f_ASAP7_75t_SL`` on the partition's ``clk`` in its SDC
+(f37621b), the partition's 29 items passed on the same views and databases
+(Run record: Liberty view correlation, section 11).
 
 The latest register at both corners is the one of section 6, behind the
 copy that hangs 119 um from its tree net's driver. The SRAM offset at FF
@@ -447,7 +452,9 @@ registers' mean there.
   front of reset registers.
 - The flat checks ran on the second gated build only (section 6.1); the
   first gated build's top was not routed.
-- ``make view-correlation`` fails on the second gated build (section 6.1):
-  the partition's views at SS and TT err beyond 20 ps, setup on the
-  optimistic side. The flat timing of the netlists passed, and no change
-  of the views was tried.
+- ``make view-correlation`` failed on the second gated build (section 6.1):
+  the partition's views at SS and TT erred beyond 20 ps, setup on the
+  optimistic side. The views did not change; the partition's SDC now
+  drives its ``clk`` as the top does (f37621b), under which the same views
+  passed (Run record: Liberty view correlation, section 11). The layout
+  under that SDC is the release run's.

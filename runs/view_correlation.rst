@@ -670,3 +670,62 @@ the top's present layout and SPEF, timed through the new partition views at
 FF with the full SDC, the top's least hold is +9.55 ps at
 ``u_antenna2/scan_in[7]``, where the old views gave +10.84 ps elsewhere, so
 the top's next layout run will repair hold there to its 10 ps margin.
+
+11. The gated partition's clock pin
+===================================
+
+``make view-correlation`` failed 4 of its 56 items on the second gated
+build (Run record: register clock gating, section 6.1): the partition's
+views at SS and TT read setup up to 30.6 ps below the routed netlist's and
+hold up to 29.2 ps above it (``clk_enable``), with every insertion and every
+clock to output 7.8 to 18.4 ps above the netlist's. A common offset on every
+quantity is a clock offset, and the one of section 10 had grown: the gated
+partition's ``clk`` drives 138 um of wire to the pin gates and the
+ungated branch, and the view's clock pin now lumps 35.6 fF, where it lumped
+22.5 fF before the gating. The correlation drives the pin with the SDC's
+``BUFx4_ASAP7_75t_L``. At SS the earliest rising insertion of the view is
+the pin's arrival plus the 235.3 ps arc, taken at an ideal edge:
+
+==========================  ================  ===============  ============
+Drive of ``clk``            View              Netlist          View less
+                                                               netlist
+==========================  ================  ===============  ============
+``BUFx4_ASAP7_75t_L``       284.2 ps          265.9 ps         +18.4 ps
+``BUFx16f_ASAP7_75t_SL``    247.0 ps          241.8 ps         +5.2 ps
+==========================  ================  ===============  ============
+
+The BUFx4 takes 48.9 ps to drive the lumped 35.6 fF and 30.6 ps (slew
+included) on the routed wire, whose resistance shields most of it; the
+BUFx16f takes 11.7 and 6.5 ps. The top drives the four partition clock pins
+with one ``BUFx16f_ASAP7_75t_SL`` for each pair (Run record: top clock
+tree, section 3), and through the top the views correlated within 10.0 ps
+of insertion on the same build. The partition's SDC therefore now drives
+``clk`` with the top's cell in both modes (commit f37621b); every other
+input keeps the ``BUFx4``. The views are written without a driving cell
+(Calamine-RSIC Integration Notes, section 13.2), so they do not
+change; the partition's own clock tree, timing repair and sign-off see the
+stronger drive.
+
+``scripts/view_correlation LEVELS=rsic_antenna`` on the second gated build
+with the new SDC (7 min 22 s) passed all 29 of the partition's items:
+
+=======  ===============  ===============  ===============  ===============
+Corner   Insertion        Setup            Hold             Clock to output
+=======  ===============  ===============  ===============  ===============
+SS       +3.3 to +5.2     -15.1 to -2.9    +4.7 to +14.6    +4.5 to +5.8
+TT       +2.7 to +3.9     -10.9 to -3.7    +3.2 to +10.5    +3.3 to +4.7
+FF       +2.3 to +4.0     -8.3 to -3.0     +2.6 to +8.1     +2.6 to +3.8
+=======  ===============  ===============  ===============  ===============
+
+Every hold lies above the netlist's; the largest differences remain on
+``clk_enable``, which reaches the pin gates' enable, behind the same
+clock wire. ``signoff run --only timing`` of the partition on the same
+build with the new SDC passed its parasitics, electrical, slack and corner
+checks (36 of 36 slack items). The top's views and SDC did not change, so
+its 27 items stand as run on the second gated build. A chip that drives a
+partition's ``clk`` with a weaker cell than ``BUFx16f_ASAP7_75t_SL`` gets a
+view that is late by up to 18.4 ps at SS (the ``BUFx4`` above).
+
+Not checked here: the layout under the new SDC, which the release run of
+1.2 builds from a clean checkout, and the ``shift`` SDC's drive, which no
+check compares.
