@@ -149,3 +149,22 @@ The survivors of the draw over all modules are again 1, 7, 13, 16 and 26,
 and mutant 0 is again the one proved equivalent and replaced. Every proof
 log but the miter's (``proofs/proof.log``) is empty, as before. The row in
 ``tb/pending`` keeps its ``tool:`` reason.
+
+9. Tried again on the RTL of release 1.2
+========================================
+
+The check was run once more, unchanged, on the RTL of f37621b (``signoff
+run signoff/calamine_rsic.toml --only mutants -j 4``, signoff 1.6d, 19 min
+18 s beside a partition flow):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1158 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The survivors are the five of the gated RTL: ``rsic_gold_init.sv:285``,
+``rsic_capture.sv:108`` (``armed_q`` of ``u_antenna0``),
+``rsic_beam_power.sv:242`` (``stage2_valid_q`` of ``u_antenna3``),
+``rsic_sequencer.sv:497`` and ``rsic_pass_control.sv:421``
+(``engine_valid_q`` of ``u_antenna1``); the control draw reads 15 of 20 and
+passes. The row in ``tb/pending`` keeps its ``tool:`` reason.

@@ -160,7 +160,8 @@ Closed:
   (design review, section 4).
 - CI: `.ci/run` on a clean clone of 2143005 with an empty HOME passed in
   815 s (13.6 minutes), within the 20-minute aim, on an otherwise idle
-  machine; the landing of d354f40 took 789 s.
+  machine; the landing of d354f40 took 789 s and that of 6140a49 948 s
+  (15.8 minutes).
 
 Open:
 
