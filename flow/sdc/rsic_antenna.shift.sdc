@@ -21,12 +21,6 @@ set_case_analysis 1 [get_ports scan_en]
 # Boundary drive and load
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-# The clock pin is driven as the top drives it: one BUFx16f_ASAP7_75t_SL of
-# the top's clock tree for each pair of partition clock pins (Run record:
-# top clock tree, section 3). Its 35.6 fF of pin load, most of it the
-# wire to the pin gates, under a BUFx4 put the partition's view 18 ps late
-# against its netlist at SS, since the view lumps that wire.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
