@@ -750,9 +750,8 @@ and through single-valued partition views the top's view was 45.7 ps
 optimistic for setup and 40.0 ps pessimistic for hold there (Run record:
 Liberty view correlation). A slower edge at the clock pin delays each
 register behind it by its own amount. The partitions' clock pins see 61 to
-63 ps at the top at SS, and the partition's ``clk`` saw 73 ps under the
-``BUFx4`` that its SDC gave it before release 1.2 (it now takes the top's
-``BUFx16f_ASAP7_75t_SL``, section 13.3).
+63 ps at the top at SS, and the partition's ``clk`` sees 73 ps under the
+SDC's ``BUFx4``.
 
 In the view's own session each clock pin and each constrained input is
 given a transition (``set_input_transition``, with an input delay of 0
@@ -845,10 +844,8 @@ the late one. The netlist is
 the partition's ``final.v`` with its SPEF, or the top read flat as the clock
 report reads it. Both sides read the level's functional SDC with the changes
 of the views stage (no derate, ``scan_en`` free, no source latency,
-propagated clocks) but keep its drive and its 5 fF load, so that the
-comparison holds for the interface of section 6: a ``BUFx4`` on every input,
-and on the partition's ``clk`` the top's ``BUFx16f_ASAP7_75t_SL``, which
-drives each pair of partition clock pins at the top. The SDC is read before the
+propagated clocks) but keep its ``BUFx4`` drive and 5 fF load, so that the
+comparison holds for the interface of section 6. The SDC is read before the
 tree is taken as built, so that its port delays name no reference pin, and
 each input is then launched at 0 ps from each clock whose registers it
 reaches. The quantities are listed below.
@@ -894,36 +891,40 @@ any file, report line or session that it cannot read. The supply pins are
 left out of the port comparison.
 
 The largest differences, view less netlist, are listed below in ps, with
-the number of quantities beyond the tolerance, on the second gated build
-(flow files of ff49991): the top's from ``make checks`` on that build, the
-partition's from ``scripts/view_correlation LEVELS=rsic_antenna`` on the
-same databases and views with the partition's ``clk`` under the top's
-driver (f37621b). Under the ``BUFx4`` the partition's views missed 4 items
-at SS and TT (setup -30.6 ps, hold +29.2 ps at ``clk_enable``), since the
-gated partition's clock pin lumps 35.6 fF, most of it wire (Run record:
-Liberty view correlation, section 11).
+the number of quantities beyond the tolerance, from ``make checks`` on the
+second gated build (flow files of ff49991).
 
 =================  =======  =========  =========  =========  ===========  ===========  ======
 Level              Corner   Insertion  Setup      Hold       Output, min  Output, max  Misses
 =================  =======  =========  =========  =========  ===========  ===========  ======
-``rsic_antenna``   SS       +5.2       -15.1      +14.6      +5.8         +5.6         0
-``rsic_antenna``   TT       +3.9       -10.9      +10.5      +4.7         +4.6         0
-``rsic_antenna``   FF       +4.0       -8.3       +8.1       +3.8         +3.8         0
+``rsic_antenna``   SS       +18.4      -30.6      +29.2      +18.2        +17.2        3
+``rsic_antenna``   TT       +14.1      -24.1      +23.0      +13.9        +13.4        3
+``rsic_antenna``   FF       +10.2      -19.2      +18.7      +10.4        +10.0        0
 ``calamine_rsic``  SS       -10.0      -10.4      +9.8       -14.8        -16.6        0
 ``calamine_rsic``  TT       -6.7       -7.5       +7.1       -10.4        -11.8        0
 ``calamine_rsic``  FF       -4.6       -5.7       +5.4       -7.2         -8.3         0
 =================  =======  =========  =========  =========  ===========  ===========  ======
 
-Every hold of both levels lies above the netlist's: the partition's by +2.6
-to +14.6 ps, the top's by +0.9 to +9.8 ps. Most of the margin is the late
-clock of the view's lumped clock pin (section 13.2), and the same late
-clock puts setup on the optimistic side: the partition's setup lies 2.9 to
-15.1 ps below the netlist's at SS (largest at ``clk_enable``), the top's
-down to 10.4 ps below it. A chip that times setup at the block's inputs
-through the views should keep a margin of 15 ps at SS for it, and should
-drive each partition's ``clk`` as the top does: under a ``BUFx4`` the
-partition's view is late by up to 18.4 ps at SS. Run record: Liberty view
-correlation gives the runs, the failing ports of the earlier views and the
+**The check fails on 4 of 56 items**: the partition's setup and hold at SS
+and TT (``clk_enable`` in setup, ``clk_enable`` and ``rst`` in hold). Every hold of both levels lies above
+the netlist's, the partition's by +9.6 to +29.2 ps and the top's by +0.9 to
++9.8 ps, so the hold of the views errs on the safe side everywhere, but the
+partition's lies beyond the +20 ps bound at SS and TT, and its setup up to
+30.6 ps on the optimistic side. The cause is the gated partition's clock
+pin: it drives 138 um of wire to the pin gates, and the view lumps that
+wire into a pin of 35.6 fF (22.5 fF before the gating), which the
+``BUFx4`` drives 48.9 ps after its input, against 30.6 ps on the routed
+wire at SS. Every quantity of the partition's view is therefore about
+18 ps late at SS. Driven as the top drives it, by one
+``BUFx16f_ASAP7_75t_SL`` for each pair of pins, the same views passed all
+29 partition items (setup -15.1 to -2.9 ps, hold +2.6 to +14.6 ps at SS),
+but the sign-off configuration drives every partition input, the clock too,
+with the ``BUFx4``, so the SDC keeps it and the check's failure stays open.
+The top's views, which the chip reads, carry the partition's through the
+top's own clock drive and pass at every corner. A chip that times setup at
+the block's inputs through the top's views should keep a margin of 10 ps
+at SS for their optimism. Run record: Liberty view correlation, sections
+10 and 11, gives the runs, the failing ports of the earlier views and the
 check's own failures on changed views.
 
 The check takes about 34 minutes. The flat top needs about 4 GB and

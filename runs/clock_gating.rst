@@ -413,8 +413,11 @@ build were not correlated. The cause was found on the second build: the
 gated partition's clock pin lumps 35.6 fF in the view (22.5 fF before),
 which the SDC's ``BUFx4`` drives 18.3 ps later than the routed wire. With
 the top's ``BUFx16f_ASAP7_75t_SL`` on the partition's ``clk`` in its SDC
-(f37621b), the partition's 29 items passed on the same views and databases
-(Run record: Liberty view correlation, section 11).
+(a trial, f37621b), the partition's 29 items passed on the same views and
+databases, but signoff's ``sdc`` check failed, since the sign-off
+configuration drives every partition input, the clock too, with the
+``BUFx4``; the SDC was put back (Run record: Liberty view correlation,
+section 11).
 
 The latest register at both corners is the one of section 6, behind the
 copy that hangs 119 um from its tree net's driver. The SRAM offset at FF
@@ -454,7 +457,7 @@ registers' mean there.
   first gated build's top was not routed.
 - ``make view-correlation`` failed on the second gated build (section 6.1):
   the partition's views at SS and TT erred beyond 20 ps, setup on the
-  optimistic side. The views did not change; the partition's SDC now
-  drives its ``clk`` as the top does (f37621b), under which the same views
-  passed (Run record: Liberty view correlation, section 11). The layout
-  under that SDC is the release run's.
+  optimistic side. Under the top's clock drive the same views passed, but
+  the sign-off configuration drives the partition's ``clk`` with the
+  ``BUFx4``, so the failure stays open (Run record: Liberty view
+  correlation, section 11).

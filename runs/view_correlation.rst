@@ -699,15 +699,14 @@ included) on the routed wire, whose resistance shields most of it; the
 BUFx16f takes 11.7 and 6.5 ps. The top drives the four partition clock pins
 with one ``BUFx16f_ASAP7_75t_SL`` for each pair (Run record: top clock
 tree, section 3), and through the top the views correlated within 10.0 ps
-of insertion on the same build. The partition's SDC therefore now drives
-``clk`` with the top's cell in both modes (commit f37621b); every other
-input keeps the ``BUFx4``. The views are written without a driving cell
-(Calamine-RSIC Integration Notes, section 13.2), so they do not
-change; the partition's own clock tree, timing repair and sign-off see the
-stronger drive.
+of insertion on the same build.
 
-``scripts/view_correlation LEVELS=rsic_antenna`` on the second gated build
-with the new SDC (7 min 22 s) passed all 29 of the partition's items:
+The second row comes from a trial: the partition's SDC of both modes was
+given ``set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL`` on ``clk``
+(commit f37621b), and ``scripts/view_correlation LEVELS=rsic_antenna`` was
+run on the second gated build's databases and views (7 min 22 s), which do
+not change, since the views are written without a driving cell. All 29 of
+the partition's items passed:
 
 =======  ===============  ===============  ===============  ===============
 Corner   Insertion        Setup            Hold             Clock to output
@@ -717,15 +716,28 @@ TT       +2.7 to +3.9     -10.9 to -3.7    +3.2 to +10.5    +3.3 to +4.7
 FF       +2.3 to +4.0     -8.3 to -3.0     +2.6 to +8.1     +2.6 to +3.8
 =======  ===============  ===============  ===============  ===============
 
-Every hold lies above the netlist's; the largest differences remain on
-``clk_enable``, which reaches the pin gates' enable, behind the same
-clock wire. ``signoff run --only timing`` of the partition on the same
-build with the new SDC passed its parasitics, electrical, slack and corner
-checks (36 of 36 slack items). The top's views and SDC did not change, so
-its 27 items stand as run on the second gated build. A chip that drives a
-partition's ``clk`` with a weaker cell than ``BUFx16f_ASAP7_75t_SL`` gets a
-view that is late by up to 18.4 ps at SS (the ``BUFx4`` above).
+``signoff run --only timing`` of the partition with that SDC then failed
+its ``sdc`` check on both modes:
 
-Not checked here: the layout under the new SDC, which the release run of
-1.2 builds from a clean checkout, and the ``shift`` SDC's drive, which no
-check compares.
+.. code-block:: text
+
+   FAIL  sdc          18 of 20 items passed, 826 s
+           fail driver/func: clk: driven by BUFx16f_ASAP7_75t_SL, and the specification has BUFx4_ASAP7_75t_L
+           fail driver/shift: clk: driven by BUFx16f_ASAP7_75t_SL, and the specification has BUFx4_ASAP7_75t_L
+
+Its slack, corner, electrical and parasitic checks passed (hold +7.4 ps,
+setup +9.87 ps). A named ``[[timing.port]]`` entry for ``clk`` with the
+``BUFx16f`` in the partition's sign-off configuration was tried with
+``--only sdc`` and failed the same way, since an entry after ``"*"`` can
+only tighten the drive. The sign-off configuration drives every partition
+input, the clock too, with the ``BUFx4``, so the SDC was put back
+(081aaf9), and the partition's views stay 18 ps late under that drive.
+The check's failure at SS and TT stays open. What would close it is a
+clock pin that lumps little: a buffer or the pin gates at the pin, with
+the wire behind them, a change of the partition's clock tree that was not
+tried, since it moves the flat insertion (583.0 ps against 595 ps).
+
+Under the drive that the partition's views meet in the top's flow, the
+top's ``BUFx16f``, they err by up to 15.1 ps (setup) and on the safe side
+in hold. The top's views, which a chip reads, passed all 27 of their items
+on the same build.

@@ -171,16 +171,19 @@ Open:
   within 14 ps at the clock stage (Run record: register clock gating,
   section 3.3). `make check-targets` reads the partition's offset at SS as
   -14.0 to -6.6 ps (mean -9.6 ps), inside the window.
-- `make view-correlation` failed 4 of 56 items on the second gated build:
+- `make view-correlation` fails 4 of 56 items on the second gated build:
   the partition's views at SS and TT read setup up to 30.6 ps below the
-  routed netlist's and hold up to 29.2 ps above it, since the gated
-  partition's clock pin lumps 35.6 fF in the view and the correlation
-  drove it with the SDC's `BUFx4`. The partition's SDC now drives `clk`
-  with the top's `BUFx16f_ASAP7_75t_SL` (f37621b); on the same views and
-  databases the partition's 29 items then passed (setup -15.1 to -2.9 ps,
-  hold +2.6 to +14.6 ps; Run record: Liberty view correlation, section
-  11), and its `signoff run --only timing` passed. The layout under that
-  SDC is the release run's, which is running.
+  routed netlist's (optimistic, tolerance 20 ps) and hold up to 29.2 ps
+  above it (pessimistic, over the +20 ps bound). The gated partition's
+  clock pin drives 138 um of wire, which the view lumps into 35.6 fF, and
+  the SDC's `BUFx4` drives that lumped pin 18 ps later than the routed
+  wire at SS. Driven by the top's `BUFx16f_ASAP7_75t_SL`, the same views
+  passed all 29 partition items, but with that drive in the partition's
+  SDC signoff's `sdc` check failed (its configuration drives every input,
+  the clock too, with the `BUFx4`), so the SDC was put back (081aaf9; Run
+  record: Liberty view correlation, section 11). The top's views pass at
+  every corner, and the flat timing of the true netlists passes. `make
+  checks` therefore fails on this check alone.
 - A release 1.2 from a clean checkout (`make signoff`, `make handoff`,
   `signoff run --release` at both levels) and its release note have not
   been made.
