@@ -979,6 +979,99 @@ foreach unit [concat $ordered all] {
 }
 table [list $rule]
 
+# Share of cycles that each gate is open
+# A gate passes one rising edge in each cycle that it is open, so its share
+# of the run is the rising edges of its output net, half the net's toggles,
+# over the cycles of the run. The copies of one register gate that the
+# clock tree makes (u_cell_leafN) share its enable, so a gate's share is
+# read on each copy and the copies' spread is given. A gate whose output
+# net has no activity, a share above 1, or copies that differ by more than
+# one cycle in a thousand fail the item. Flops counts the flops whose
+# nearest gate is the gate or one of its copies.
+if {$with_power} {
+    array set gate_share {}
+    array set gate_flops {}
+    array set gate_unit {}
+    array set gate_copies {}
+    set unread {}
+    set bad {}
+    foreach {name class} [array get inst_class] {
+        if {$class ne "clock_gate"} continue
+        set iterm [$odb_inst($name) findITerm GCLK]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL" || ![dict exists $activity [plain [$net getName]]]} {
+            lappend unread $name
+            continue
+        }
+        set share [expr {[lindex [dict get $activity [plain [$net getName]]] 2] / 2.0 / $cycles}]
+        if {$share > 1.0 + 1.0 / $cycles} {
+            lappend bad [format "%s %.4f" $name $share]
+        }
+        set gate [regsub {_leaf\d+$} $name ""]
+        lappend gate_share($gate) $share
+        incr gate_copies($gate)
+        set gate_unit($gate) $inst_unit($name)
+        set flops [expr {[info exists gate_sinks($name)] ? [dict_value $gate_sinks($name) flops] : 0}]
+        set gate_flops($gate) [expr {([info exists gate_flops($gate)] ? $gate_flops($gate) : 0) + $flops}]
+    }
+    foreach gate [array names gate_share] {
+        set shares [lsort -real $gate_share($gate)]
+        if {[lindex $shares end] - [lindex $shares 0] > 0.001} {
+            lappend bad [format "%s copies %.4f to %.4f" $gate [lindex $shares 0] [lindex $shares end]]
+        }
+    }
+    set detail "[array size gate_share] gates, [llength [lsearch -all -exact [array get inst_class] clock_gate]] cells, $cycles cycles"
+    if {[llength $unread] || [llength $bad] || ![array size gate_share]} {
+        item FAIL "gate open share" "$detail; no activity: [lrange $unread 0 4] ([llength $unread]); wrong: [lrange $bad 0 4] ([llength $bad])"
+    } else {
+        item PASS "gate open share" $detail
+    }
+
+    # By unit: gates, copies, flops behind them, and the share of cycles open
+    # over the unit's gates (least, flop-weighted mean, most)
+    set rule "[string repeat = 20] [string repeat = 7] [string repeat = 7] [string repeat = 7] [string repeat = 8] [string repeat = 8] [string repeat = 8]"
+    table [list "" "Share of cycles that the gates are open, workload" "" $rule \
+        [format "%-20s %7s %7s %7s %8s %8s %8s" Unit Gates Copies Flops Least Mean Most] $rule]
+    array set by_unit {}
+    foreach gate [array names gate_share] {
+        lappend by_unit($gate_unit($gate)) $gate
+    }
+    set all_flops 0
+    set all_weighted 0.0
+    foreach unit [concat $ordered [lsort [array names by_unit]]] {
+        if {![info exists by_unit($unit)] || [info exists shown($unit)]} continue
+        set shown($unit) 1
+        set copies 0
+        set flops 0
+        set weighted 0.0
+        set shares {}
+        foreach gate $by_unit($unit) {
+            set share [lindex $gate_share($gate) 0]
+            lappend shares $share
+            incr copies $gate_copies($gate)
+            incr flops $gate_flops($gate)
+            set weighted [expr {$weighted + $share * $gate_flops($gate)}]
+        }
+        set shares [lsort -real $shares]
+        incr all_flops $flops
+        set all_weighted [expr {$all_weighted + $weighted}]
+        table [list [format "%-20s %7d %7d %7d %8.3f %8s %8.3f" $unit [llength $by_unit($unit)] $copies $flops \
+            [lindex $shares 0] [expr {$flops ? [format %.3f [expr {$weighted / $flops}]] : "--"}] [lindex $shares end]]]
+    }
+    table [list $rule [format "%-20s %7d %7d %7d %8s %8.3f %8s" Partition [array size gate_share] \
+        [llength [lsearch -all -exact [array get inst_class] clock_gate]] $all_flops "" \
+        [expr {$all_flops ? $all_weighted / $all_flops : 0.0}] ""] $rule]
+
+    # Each gate
+    set rule "[string repeat = 56] [string repeat = 7] [string repeat = 7] [string repeat = 8]"
+    table [list "" "Share of cycles that each gate is open, workload" "" $rule \
+        [format "%-56s %7s %7s %8s" Gate Copies Flops Open] $rule]
+    foreach gate [lsort [array names gate_share]] {
+        table [list [format "%-56s %7d %7d %8.3f" $gate $gate_copies($gate) $gate_flops($gate) [lindex $gate_share($gate) 0]]]
+    }
+    table [list $rule]
+}
+
 # Stored bits and the registers that change in most cycles
 if {$with_power} {
     set handle [open [kit_sram_liberty]]
