@@ -123,6 +123,13 @@ Closed:
   area, gates and hold multiplexers by unit after synthesis, and its power
   with placement parasitics at the clock stage; `COMPARE=release-1.1`
   prints the change against the baseline record.
+- `make area-power COMPARE=release-1.1` on the second gated partition:
+  46.84 mW against 65.38 mW (flops 16.51 to 7.74, tree 16.44 to 5.05 mW,
+  gates 2.69 mW), hold multiplexers 12,162 to 259, 11,538 flops behind
+  the register gates, and the share of cycles that each of the 177 gates is
+  open on the workload (pin gates 98.3%, the transform's 88.6%,
+  flop-weighted mean 32.9%; Run record: register clock gating, section
+  6.2 and appendix).
 - The gated partition's clock tree: the tree is built on the ungated flops
   and its leaf buffers then give way to copies of the register gates,
   grouped by gate over the whole tree, so a gate stands where a leaf buffer
