@@ -74,6 +74,10 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 54  2026-12-26 calamine_rsic global route       -7.6      -32.7      +15.0  0        --    5,001        ff49991 [47]
 55  2026-12-26 calamine_rsic ECO, final         +33.0     0.0        +11.1  0        0     5,001        ff49991 [48]
 56  2026-12-27 calamine_rsic signoff run        +29.3     0.0        +11.1  --       0     4,941        ff49991 [49]
+57  2026-12-27 rsic_antenna  signoff timing     +9.9      0.0        +7.4   --       --    11,688       f37621b [50]
+58  2026-12-27 rsic_antenna  signoff sdc        --        --         --     --       --    --           f37621b [50]
+59  2026-12-27 calamine_rsic signoff mutants    --        --         --     --       --    --           f37621b [51]
+60  2026-12-27 rsic_antenna  signoff --release  +9.9      0.0        +6.1   --       0     11,688       081aaf9 [52]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -205,6 +209,18 @@ sign-off: SIGNOFF OPEN, 28 passed, open only on the mutant draw (25 of 30,
 the ``tool:`` row); written to ``runs/signoff.csv`` by ``--record``; power
 202.0 mW, die 131,736 um2, IR drop 1.27% (VDD); 68 min at ``-j 9`` beside
 ``make checks``.
+[50] A trial on the second gated build's databases: the partition's SDC
+drove ``clk`` with ``BUFx16f_ASAP7_75t_SL`` (f37621b). ``signoff run --only
+timing``: SIGNOFF FAIL, 7 passed, failed ``sdc`` on the clock's driver
+(slack, corners, electrical and parasitics passed); ``--only sdc`` with a
+named ``clk`` entry in the sign-off configuration failed the same way. The
+SDC was put back (081aaf9; Run record: Liberty view correlation, section
+11). [51] The top's mutant check tried again, unchanged: 25 of 30, the same
+five survivors, 19 min at ``-j 4`` (Run record: the top's mutant survivors
+and signoff's proofs, section 9). [52] ``signoff run --release`` of the
+partition on the second gated build, whose flow files are those of 081aaf9:
+SIGNOFF PASS, 29 passed, the record check among them; 1 h 43 min at ``-j
+3`` beside a clean-checkout ``make signoff``.
 
 Records:
 
