@@ -78,6 +78,7 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 58  2026-12-27 rsic_antenna  signoff sdc        --        --         --     --       --    --           f37621b [50]
 59  2026-12-27 calamine_rsic signoff mutants    --        --         --     --       --    --           f37621b [51]
 60  2026-12-27 rsic_antenna  signoff --release  +9.9      0.0        +6.1   --       0     11,688       081aaf9 [52]
+61  2026-12-27 calamine_rsic signoff --release  +29.3     0.0        +11.1  --       0     4,941        081aaf9 [53]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -220,7 +221,10 @@ five survivors, 19 min at ``-j 4`` (Run record: the top's mutant survivors
 and signoff's proofs, section 9). [52] ``signoff run --release`` of the
 partition on the second gated build, whose flow files are those of 081aaf9:
 SIGNOFF PASS, 29 passed, the record check among them; 1 h 43 min at ``-j
-3`` beside a clean-checkout ``make signoff``.
+3`` beside a clean-checkout ``make signoff``. [53] ``signoff run --release``
+of the top on the same build: SIGNOFF FAIL, 29 passed, failed only on the
+mutant row (25 of 30), since a ``--release`` run fails on any open item;
+goals (202.0 mW, 131,736 um2) and record passed; 2 h 42 min at ``-j 4``.
 
 Records:
 
