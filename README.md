@@ -44,7 +44,13 @@ clock pin's transition as well as the input's. The second gated build
 `runs/signoff.csv`. The top laid out on it (654.912 by 201.150 um) reads SIGNOFF OPEN in its
 whole `signoff run`, 28 passed, open only on the mutant draw (25 of 30, the
 `tool:` row), with its goals met. No release
-1.2 has been made from a clean checkout yet.
+1.2 has been made from a clean checkout yet: a `make signoff` on a clean
+clone of the release commit 081aaf9 built the partition byte for byte as
+the second gated build, and was stopped at the end of the session,
+before the top's sign-off and the own checks (Run record: release run of
+1.2). On the second gated build, whose flow files are the release
+commit's, `signoff run --release` reads SIGNOFF PASS at the partition (29
+passed) and SIGNOFF FAIL at the top, failed only on the mutant row.
 
 ## Release 1.2 goals
 
@@ -191,12 +197,19 @@ Open:
   record: Liberty view correlation, section 11). The top's views pass at
   every corner, and the flat timing of the true netlists passes. `make
   checks` therefore fails on this check alone.
-- A release 1.2 from a clean checkout (`make signoff`, `make handoff`,
-  `signoff run --release` at both levels) and its release note have not
-  been made.
+- Release 1.2 from a clean checkout: `make signoff` of 081aaf9 was
+  started twice and has not ended (Run record: release run of 1.2). The
+  first start, on f37621b, was stopped when its partition SDC's clock
+  drive failed signoff's `sdc` check; the second, slowed to about half
+  speed by the `--release` runs beside it, reproduced the partition byte
+  for byte and was stopped at the end of the session. Its
+  own checks, hand-off and release note are not made. `signoff run
+  --release` on the second gated build (flow files of 081aaf9): partition
+  SIGNOFF PASS, 29 passed (1 h 43 min); top SIGNOFF FAIL, 29 passed,
+  failed only on the mutant row (2 h 42 min; run table rows 60 and 61).
 - Mutants at the top: 25 of 30 on the gated RTL as before, tried again on
-  the RTL of a401344 with the same five survivors (the row in `tb/pending`
-  starts with `tool:`).
+  the RTL of a401344 and of f37621b with the same five survivors (the row
+  in `tb/pending` starts with `tool:`).
 - The locked bench misses some wrong register-gate enables (a gate held
   open on registers that nothing reads while it is closed, a lost valid
   term of a whole-unit enable); they are listed in the run record.
