@@ -244,4 +244,5 @@ Records:
 - Run record: partition area and power baseline.
 - Run record: Liberty view correlation.
 - Run record: release run of 1.1 (``make signoff``, fa45534).
+- Run record: release run of 1.2 (``make signoff``, 081aaf9; not yet ended).
 - Run record: register clock gating.
