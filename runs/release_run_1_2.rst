@@ -49,7 +49,8 @@ of the router's passes took about twice as long. The partition reached its
 abstract at 06:01, 3 h 2 min after the start; the partition's phase of the
 release run of 1.1 took 3 h 8 min to the end of its sign-off beside the
 top's flow. With the own checks after the top's sign-off, the whole run
-would have ended after the eighth hour of the session, so it was stopped.
+would have ended after the eighth hour of the session, so it was stopped
+(section 3).
 
 
 3. Same layout as the second gated build
@@ -58,31 +59,48 @@ would have ended after the eighth hour of the session, so it was stopped.
 The second start's results were compared by SHA-256 with the second gated
 build, the working checkout's build:
 
-===================================================== ============ ============ =========
-File                                                  Release run  Second       Same
-                                                                   gated build
-===================================================== ============ ============ =========
-``rsic_antenna/1_synth.v``                            2e258ac360b3 2e258ac360b3 yes
-``rsic_antenna/4_place.odb``                          a9e7ebe96347 a9e7ebe96347 yes
-``rsic_antenna/5_clock.odb``                          3b85a66f688a 3b85a66f688a yes
-``rsic_antenna/6_grt.odb``                            3422fee13d83 1ba9c062aaa6 no
-``rsic_antenna/7_route.odb``                          2440cd5f54e4 2440cd5f54e4 yes
-``rsic_antenna/final.odb``                            3e35e4b7ef54 3e35e4b7ef54 yes
-``rsic_antenna/final.def``                            9edab5c6d1cd 9edab5c6d1cd yes
-``rsic_antenna/final.v``                              b0e79230bf17 b0e79230bf17 yes
-``rsic_antenna/abstract/rsic_antenna_slow.lib``       2fa83069b726 2fa83069b726 yes
-``rsic_antenna/abstract/rsic_antenna_slow_early.lib`` b03d05e71874 b03d05e71874 yes
-``rsic_antenna/abstract/rsic_antenna_typical.lib``    8363ce28cd05 8363ce28cd05 yes
-``rsic_antenna/abstract/rsic_antenna.lef``            4e6907992c0e 4e6907992c0e yes
-===================================================== ============ ============ =========
+======================================================== ============ ============ =========
+File                                                     Release run  Second       Same
+                                                                      gated build
+======================================================== ============ ============ =========
+``rsic_antenna/1_synth.v``                               2e258ac360b3 2e258ac360b3 yes
+``rsic_antenna/4_place.odb``                             a9e7ebe96347 a9e7ebe96347 yes
+``rsic_antenna/5_clock.odb``                             3b85a66f688a 3b85a66f688a yes
+``rsic_antenna/6_grt.odb``                               3422fee13d83 1ba9c062aaa6 no
+``rsic_antenna/7_route.odb``                             2440cd5f54e4 2440cd5f54e4 yes
+``rsic_antenna/final.odb``                               3e35e4b7ef54 3e35e4b7ef54 yes
+``rsic_antenna/final.def``                               9edab5c6d1cd 9edab5c6d1cd yes
+``rsic_antenna/final.v``                                 b0e79230bf17 b0e79230bf17 yes
+``rsic_antenna/abstract/rsic_antenna_slow.lib``          2fa83069b726 2fa83069b726 yes
+``rsic_antenna/abstract/rsic_antenna_slow_early.lib``    b03d05e71874 b03d05e71874 yes
+``rsic_antenna/abstract/rsic_antenna_typical.lib``       8363ce28cd05 8363ce28cd05 yes
+``rsic_antenna/abstract/rsic_antenna_typical_early.lib`` f501a84829d2 f501a84829d2 yes
+``rsic_antenna/abstract/rsic_antenna_fast.lib``          d79a161257f5 d79a161257f5 yes
+``rsic_antenna/abstract/rsic_antenna_fast_early.lib``    7b60bfe40210 7b60bfe40210 yes
+``rsic_antenna/abstract/rsic_antenna.lef``               4e6907992c0e 4e6907992c0e yes
+``calamine_rsic/1_synth.v``                              5f9346c088b3 5f9346c088b3 yes
+``calamine_rsic/2_floorplan.odb``                        ea933d8a95c6 ea933d8a95c6 yes
+``calamine_rsic/3_pdn.odb``                              28f2a8e73aca 28f2a8e73aca yes
+``calamine_rsic/4_place.odb``                            8532a55c1240 8532a55c1240 yes
+``calamine_rsic/5_clock.odb``                            59a51cb81ea5 59a51cb81ea5 yes
+``calamine_rsic/6_grt.odb``                              e61d753cd426 08607e83f4ec no
+======================================================== ============ ============ =========
 
 The partition's SPEF differs only in its ``*DATE`` line, and its GDS only in
 the dates of its library and structure records (the record streams compared
-equal with those dates left out). The global-route database differs while
-the routed one is the same; the second gated build's global-route
-database was written an hour before its detailed route, and the difference
-was not looked into. The partition's typical and fast views were not
-compared.
+equal with those dates left out). Every partition view and the LEF are the
+same, so the top of any release run reads the same partition.
+
+The global-route databases differ at both levels although their logs are
+the same line for line (paths and times left out). At the partition the
+difference did not reach the routed database. At the top it did: the
+detailed router read 380,600 route guides against 380,604 in the second
+gated build, and its first pass left 15,527 violations against 15,567, so
+the release run's top is not the second gated build's layout. Global
+routing at a fixed thread count is therefore not bit-reproducible here;
+its cause was not looked into. The release run was stopped at 07:07 in the
+top's detailed route (second pass), with the partition's whole sign-off
+at 22 checks passed and none failed.
 
 4. ``signoff run --release``
 ============================
@@ -110,5 +128,6 @@ figures are those of ``runs/signoff.csv``.
 A whole ``make signoff`` from a clean checkout of the release commit,
 started at the beginning of a session with nothing beside it, its own
 checks and hand-off, and the comparison of its results with the second
-gated build. The ``--release`` verdicts of section 4 stand for it if its
-databases and views are the same.
+gated build. The partition's ``--release`` verdict of section 4 stands for
+it if its partition is again the same. Its top will be a layout of its
+own, so the top's ``--release`` run has to be made on it.

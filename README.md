@@ -46,9 +46,9 @@ whole `signoff run`, 28 passed, open only on the mutant draw (25 of 30, the
 `tool:` row), with its goals met. No release
 1.2 has been made from a clean checkout yet: a `make signoff` on a clean
 clone of the release commit 081aaf9 built the partition byte for byte as
-the second gated build, and was stopped at the end of the session,
-before the top's sign-off and the own checks (Run record: release run of
-1.2). On the second gated build, whose flow files are the release
+the second gated build (its top diverged in global routing), and was
+stopped in the top's detailed route, before the top's sign-off and the
+own checks (Run record: release run of 1.2). On the second gated build, whose flow files are the release
 commit's, `signoff run --release` reads SIGNOFF PASS at the partition (29
 passed) and SIGNOFF FAIL at the top, failed only on the mutant row.
 
@@ -202,7 +202,11 @@ Open:
   first start, on f37621b, was stopped when its partition SDC's clock
   drive failed signoff's `sdc` check; the second, slowed to about half
   speed by the `--release` runs beside it, reproduced the partition byte
-  for byte and was stopped at the end of the session. Its
+  for byte (final database, netlist, DEF, views, LEF) and was stopped in
+  the top's detailed route. The top's global route gave 4 fewer route
+  guides than the second gated build's with the same log, so the release
+  run's top will be a layout of its own, and its `--release` run has to be
+  made on it. Its
   own checks, hand-off and release note are not made. `signoff run
   --release` on the second gated build (flow files of 081aaf9): partition
   SIGNOFF PASS, 29 passed (1 h 43 min); top SIGNOFF FAIL, 29 passed,
