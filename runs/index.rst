@@ -79,6 +79,7 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 59  2026-12-27 calamine_rsic signoff mutants    --        --         --     --       --    --           f37621b [51]
 60  2026-12-27 rsic_antenna  signoff --release  +9.9      0.0        +6.1   --       0     11,688       081aaf9 [52]
 61  2026-12-27 calamine_rsic signoff --release  +29.3     0.0        +11.1  --       0     4,941        081aaf9 [53]
+62  2026-12-27 rsic_antenna  signoff run        +9.9      0.0        +6.1   --       0     11,688       a8f2565 [54]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -225,6 +226,11 @@ SIGNOFF PASS, 29 passed, the record check among them; 1 h 43 min at ``-j
 of the top on the same build: SIGNOFF FAIL, 29 passed, failed only on the
 mutant row (25 of 30), since a ``--release`` run fails on any open item;
 goals (202.0 mW, 131,736 um2) and record passed; 2 h 42 min at ``-j 4``.
+[54] The partition's whole sign-off in the release run of 1.2 (third
+start, clean checkout of a8f2565): SIGNOFF PASS, 29 passed, the lock and
+record checks among them; every figure as in row 53 (power
+46.845 mW, cell area 11,688 um2, die 28,576 um2, IR drop 0.407%); 1 h 26
+min at ``-j 5`` beside the top's flow (Run record: release run of 1.2).
 
 Records:
 
@@ -244,5 +250,5 @@ Records:
 - Run record: partition area and power baseline.
 - Run record: Liberty view correlation.
 - Run record: release run of 1.1 (``make signoff``, fa45534).
-- Run record: release run of 1.2 (``make signoff``, 081aaf9; not yet ended).
+- Run record: release run of 1.2 (``make signoff``, a8f2565; not yet ended).
 - Run record: register clock gating.

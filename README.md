@@ -12,11 +12,12 @@ copies of the hardened antenna partition `rsic_antenna`, each with four
 
 ![Routed top with the placed contents of its four partitions: units by colour, SRAMs by index, the left pair mirrored (FN)](runs/pictures/top_contents.png)
 
-The picture is the routed top of release 1.2's second gated build (654.9
-by 201.2 um, flow files of ff49991; release 1.1's was 692.9 by 201.2 um)
-with each partition's placed cells, SRAMs and clock tree drawn in its
-placement and orientation, from both levels' final DEFs by `make
-top-picture` (`scripts/top_picture.py`).
+The picture is the routed top of release 1.2 (654.9 by 201.2 um; release
+1.1's was 692.9 by 201.2 um) with each partition's placed cells, SRAMs and
+clock tree drawn in its placement and orientation, from both levels' final
+DEFs by `make top-picture` (`scripts/top_picture.py`). Drawn from the
+release run of a8f2565, it is byte for byte the picture of the second gated
+build, whose DEFs are the same.
 The left pair is mirrored (FN), so every copy has its SRAMs at the die's
 outer edge and its ports on the spine side.
 
@@ -38,19 +39,25 @@ slot and pass gates, 11,538 of the 12,291 flops behind them, 12,162 hold
 multiplexers down to 259. The partition is narrower (300.672 um against
 319.680 um), the clock tree puts a copy of each register gate where a leaf
 buffer stood, and the views of both levels carry setup and hold over the
-clock pin's transition as well as the input's. The second gated build
-(flow files of ff49991) reads SIGNOFF PASS at the partition in its whole
-`signoff run` (28 passed), whose figures `--record` wrote to
-`runs/signoff.csv`. The top laid out on it (654.912 by 201.150 um) reads SIGNOFF OPEN in its
-whole `signoff run`, 28 passed, open only on the mutant draw (25 of 30, the
-`tool:` row), with its goals met. No release
-1.2 has been made from a clean checkout yet: a `make signoff` on a clean
-clone of the release commit 081aaf9 built the partition byte for byte as
-the second gated build (its top diverged in global routing), and was
-stopped in the top's detailed route, before the top's sign-off and the
-own checks (Run record: release run of 1.2). On the second gated build, whose flow files are the release
-commit's, `signoff run --release` reads SIGNOFF PASS at the partition (29
-passed) and SIGNOFF FAIL at the top, failed only on the mutant row.
+clock pin's transition as well as the input's.
+
+Its release run, `make signoff` from a clean clone of the release commit
+a8f2565 with an empty `build/`, has not ended: it built both levels and
+the partition's whole `signoff run` read SIGNOFF PASS (29 passed, run
+table row 62) in 4 h 45 min, on a day when this machine's detailed
+routes took 1.6 and 1.7 times as long as before for the same work; it was
+stopped at the end of a session, in its top's sign-off and own checks,
+before the hand-off (Run record: release run of 1.2). Every product of that run that the top and a chip
+read is byte for byte the second gated build's (flow files of ff49991,
+the same as the release commit's): both levels' final DEF and netlist,
+all twelve Liberty views and both LEFs, the top's final database; the
+GDS compare equal in KLayout and the SPEF differ only in their date line.
+On the second gated build the partition reads SIGNOFF PASS (28 passed,
+figures recorded in `runs/signoff.csv`), the top SIGNOFF OPEN, open only
+on the mutant draw (25 of 30, the `tool:` row), with its goals met; and
+`signoff run --release` reads SIGNOFF PASS at the partition (29 passed)
+and SIGNOFF FAIL at the top, failed only on the mutant row (run table
+rows 60 and 61).
 
 ## Release 1.2 goals
 
@@ -59,7 +66,8 @@ and the top's whole `signoff run` (run table, rows 53 and 56; Run
 record: register clock gating, section 6). The partition's setup and hold
 there read +9.9 and +6.1 ps, its IR drop 0.407% (VDD) and 0.347% (VSS),
 and DRC, LVS, equivalence, the gate-level bench runs and its mutant draw
-(93.3% / 90%) passed.
+(93.3% / 90%) passed. The partition's whole sign-off in the release run
+of a8f2565 gave the same figures to the last digit (row 62).
 
 | Goal | Release 1.1 | Goal | Release 1.2, second gated build |
 |---|---|---|---|
@@ -173,8 +181,8 @@ Closed:
   (design review, section 4).
 - CI: `.ci/run` on a clean clone of 2143005 with an empty HOME passed in
   815 s (13.6 minutes), within the 20-minute aim, on an otherwise idle
-  machine; the landing of d354f40 took 789 s and that of 6140a49 948 s
-  (15.8 minutes).
+  machine; the landing of d354f40 took 789 s, that of 6140a49 948 s and
+  that of a8f2565 1,121 s (18.7 minutes).
 
 Open:
 
@@ -197,20 +205,19 @@ Open:
   record: Liberty view correlation, section 11). The top's views pass at
   every corner, and the flat timing of the true netlists passes. `make
   checks` therefore fails on this check alone.
-- Release 1.2 from a clean checkout: `make signoff` of 081aaf9 was
-  started twice and has not ended (Run record: release run of 1.2). The
-  first start, on f37621b, was stopped when its partition SDC's clock
-  drive failed signoff's `sdc` check; the second, slowed to about half
-  speed by the `--release` runs beside it, reproduced the partition byte
-  for byte (final database, netlist, DEF, views, LEF) and was stopped in
-  the top's detailed route. The top's global route gave 4 fewer route
-  guides than the second gated build's with the same log, so the release
-  run's top will be a layout of its own, and its `--release` run has to be
-  made on it. Its
-  own checks, hand-off and release note are not made. `signoff run
-  --release` on the second gated build (flow files of 081aaf9): partition
-  SIGNOFF PASS, 29 passed (1 h 43 min); top SIGNOFF FAIL, 29 passed,
-  failed only on the mutant row (2 h 42 min; run table rows 60 and 61).
+- Release 1.2 from a clean checkout has not ended (Run record: release
+  run of 1.2). Its third start, a clean clone of a8f2565 with an empty
+  `build/`, built both levels (4 h 45 min, the partition's whole sign-off
+  SIGNOFF PASS beside the top's flow) and was stopped at the end of a
+  session in the top's sign-off and own checks; its hand-off, the
+  release note of 1.2 and `signoff run --release` on its own build are
+  not made. Its products are byte for byte the second gated build's
+  (DEFs, netlists, views, LEFs; GDS equal in KLayout; SPEF apart from the
+  date), so the `--release` verdicts on that build, partition SIGNOFF
+  PASS (29 passed) and top SIGNOFF FAIL only on the mutant row (run table
+  rows 60 and 61), were made on the same layout. Global routing is not
+  byte-reproducible here: its databases differ at every start, and in
+  one of three starts (the second) the top's route guides differed too.
 - Mutants at the top: 25 of 30 on the gated RTL as before, tried again on
   the RTL of a401344 and of f37621b with the same five survivors (the row
   in `tb/pending` starts with `tool:`).
