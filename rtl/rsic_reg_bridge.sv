@@ -39,6 +39,7 @@ module rsic_reg_bridge (
   logic        reg_req_q;
   logic        cross_request;
   logic        ack_sync;
+  logic        take_fields;
   logic        start_access;
   logic        finish_access;
   logic        request_sync;
@@ -96,8 +97,15 @@ module rsic_reg_bridge (
   end
 
   // Request holding and read data
+  // The holding registers take the bus on every edge at which reg_req_q
+  // takes reg_req while no request is seen and none is crossing, so they
+  // hold the fields of the very sample that first finds reg_req high, and
+  // nothing that the master drives after it lowers reg_req in a register
+  // reset. They stay unchanged while the request crosses (PORT_REQUEST).
+  assign take_fields = !reg_req_q && port_state != PORT_REQUEST;
+
   always_ff @(posedge clk_reg) begin
-    if (start_access) begin
+    if (take_fields) begin
       hold_write <= reg_write;
       hold_addr  <= reg_addr;
       hold_wdata <= reg_wdata;

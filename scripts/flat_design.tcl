@@ -147,9 +147,11 @@ proc read_flat_design {check} {
 
     # The SRAM has a typical view only. The partition's SDC derates it, and
     # the top's SDC, written for the partition abstract, does not name it.
+    # Both check derates are 1.10, so that setup and hold requirements grow
+    # by 10% (OpenSTA scales a hold requirement by the early one).
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-    set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x128]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
     set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
     if {$mode eq "shift"} {

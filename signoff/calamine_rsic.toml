@@ -88,7 +88,7 @@ reason = "asynchronous register-port reset pin, released through the clk_reg res
 scheme = "qualified"
 from   = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata"]
 to     = ["u_reg_bridge.access_write", "u_reg_bridge.access_addr", "u_reg_bridge.access_wdata"]
-reason = "held in clk_reg from start_access until the acknowledge returns; clk_core loads them on request_rise, which follows from the synchronized request"
+reason = "taken in clk_reg on the edge at which reg_req_q first samples reg_req high and held from then until the acknowledge returns to PORT_ACKNOWLEDGE; clk_core loads them on request_rise, which follows from the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -1694,6 +1694,36 @@ module calamine_rsic_tb;
     model_shadow[address] = data;
   endtask
 
+  // The master raises a read of ID, its own reset comes after the clk_reg
+  // edge that first samples reg_req, and before the next edge it withdraws
+  // the request and drives a write of SEQUENCE. The read may be performed or
+  // dropped (Calamine-RSIC Interface, section 3.3), and nothing is written.
+  task automatic reg_reset_withdrawn_read(input int step);
+    logic [31:0] kept;
+
+    kept = 32'h0000_0040 + 32'(step);
+    reg_write_word(ADDR_SEQUENCE, kept);
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr  = ADDR_ID;
+    reg_wdata = 32'h0;
+    reg_req   = 1'b1;
+    reg_busy  = 1'b1;
+    @(posedge clk_reg);
+    #(REG_PERIOD_NS * (step + 1) / 10.0);
+    reg_master_reset = 1'b1;
+    rst_reg_n        = 1'b0;
+    reg_req          = 1'b0;
+    reg_write        = 1'b1;
+    reg_addr         = ADDR_SEQUENCE;
+    reg_wdata        = 32'h0005_1234;
+    reg_busy         = 1'b0;
+    #(reg_reset_ns);
+    rst_reg_n        = 1'b1;
+    reg_master_reset = 1'b0;
+    expect_register(ADDR_SEQUENCE, kept, $sformatf("withdrawn read, register reset %0d tenths of a clk_reg cycle after the edge", step + 1));
+  endtask
+
   task automatic test_reset_reg();
     int transfer;
     int done_before;
@@ -1719,6 +1749,11 @@ module calamine_rsic_tb;
       reg_reset_in_transfer(1'b1, 1'b0, step);
     end
     check_all_config("after register resets");
+
+    section("a read withdrawn in a register reset, with other values on the bus");
+    for (int step = 0; step < 9; step++)
+      reg_reset_withdrawn_read(step);
+    check_all_config("after withdrawn reads");
 
     wait_slot_done(done_before, "slot during register resets");
     check_slot("slot during register resets", 1'b1, 1'b1, 1'b1, 1'b0);
@@ -1826,6 +1861,12 @@ module calamine_rsic_tb;
 
   task automatic test_beam_order();
     int done_before;
+    int rank_count;
+    int position;
+    int beam;
+    logic [31:0] case_rank;
+    logic [31:0] twin_rank;
+    logic [31:0] identity;
 
     watchdog_cycles = 150000;
     power_on_reset();
@@ -1850,6 +1891,44 @@ module calamine_rsic_tb;
     wait_slot_done(done_before, "beam_order");
     replay_active = 1'b0;
     check_slot("beam_order", 1'b1, 1'b1, 1'b1, 1'b0);
+
+    // Beam k takes the identity of a lower beam j, so both measure exactly
+    // the same power and k ranks right after j (Calamine-RSIC Specification,
+    // section 2.6). Every pair of the case's beams in turn.
+    section("two beams with one identity rank by beam index");
+    case_rank  = expected_values[1];
+    rank_count = int'(case_rank[27:24]);
+    for (int k = 1; k < 8; k++) begin
+      for (int j = 0; j < k; j++) begin
+        if (!model_shadow[ADDR_BEAMS][j] || !model_shadow[ADDR_BEAMS][k])
+          continue;
+        twin_rank = 32'h0;
+        position  = 0;
+        for (int r = 0; r < rank_count; r++) begin
+          beam = int'(case_rank[3 * r +: 3]);
+          if (beam == k)
+            continue;
+          twin_rank[3 * position +: 3] = 3'(beam);
+          position++;
+          if (beam == j) begin
+            twin_rank[3 * position +: 3] = 3'(k);
+            position++;
+          end
+        end
+        twin_rank[27:24] = 4'(rank_count);
+        identity = model_shadow[ADDR_BEAM_ID + 8'(k)];
+        reg_write_word(ADDR_BEAM_ID + 8'(k), model_shadow[ADDR_BEAM_ID + 8'(j)]);
+        reg_write_word(ADDR_COMMIT, 32'h1);
+        arm_expectations(WB_ADDRESS);
+        done_before = done_count;
+        begin_slot(STROBE_IDLE, 1'b0);
+        wait_slot_done(done_before, "twin beams");
+        expected_values[1] = twin_rank;
+        check_slot($sformatf("beam %0d with the identity of beam %0d", k, j), 1'b1, 1'b1, 1'b1, 1'b0);
+        expected_values[1] = case_rank;
+        reg_write_word(ADDR_BEAM_ID + 8'(k), identity);
+      end
+    end
   endtask
 
   // ==========================================================================

@@ -33,9 +33,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM has a typical view only, so its arcs are derated by 10% at every
-# corner and its setup and hold requirements grow by 10%.
+# corner and its setup and hold requirements grow by 10%. OpenSTA scales a
+# hold requirement by the early check derate and a setup requirement by the
+# late one, so both are 1.10: the 50 ps hold becomes 55 ps and, with the
+# 8 ps uncertainty, an SRAM input needs 63 ps of hold.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # ----------------------------------------------------------------------------
