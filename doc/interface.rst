@@ -132,7 +132,9 @@ in the order of their requests. The steps of one access are listed below.
 An access takes about five ``clk_reg`` cycles from ``reg_req`` to
 ``reg_ack``, longer while the core is in reset. The master must wait for
 ``reg_ack`` and must not count cycles. ``reg_req`` must not fall before
-``reg_ack`` has risen, except in a register reset.
+``reg_ack`` has risen, except in a register reset, in which the master may
+also change ``reg_write``, ``reg_addr`` and ``reg_wdata`` once it lowers
+``reg_req``.
 
 3.2 Crossing
 ------------
@@ -194,9 +196,11 @@ lengths are in Calamine-RSIC Specification, section 8.5.
 |                             | left reset, so the access is not repeated.         |
 +-----------------------------+----------------------------------------------------+
 | Both resets                 | Each side behaves as above. No access is performed |
-|                             | for a request raised before the resets. Holding    |
-|                             | registers keep their values and are never          |
-|                             | presented as valid.                                |
+|                             | for a request raised before the resets and lowered |
+|                             | during them. A ``reg_req`` held high across the    |
+|                             | end of both is performed once after them and       |
+|                             | acknowledged. Holding registers keep their values  |
+|                             | and are never presented as valid.                  |
 +-----------------------------+----------------------------------------------------+
 
 Software must rewrite the configuration and commit it after every core
@@ -218,7 +222,8 @@ cycle after ``rst_core_n`` rises.
 
 ``slot_done`` is a one-cycle pulse from a port register. It is given once for
 each slot that completes, and never for an abandoned slot. For a slot without
-work it comes within 16 cycles of the strobe. It is 0 during a core reset.
+work it comes within 16 cycles of the strobe. It is 0 from the fourth
+``clk_core`` cycle after ``rst_core_n`` falls until the reset ends.
 
 The handling of each strobe is in Calamine-RSIC Specification, sections 2.2
 and 2.8, and the slot number rule in section 4.3.
@@ -257,7 +262,8 @@ processed symbol exactly once, at the address {symbol number, subcarrier}
 (Calamine-RSIC Specification, section 5.7). Damaged symbols are not written
 back. The order of write-backs is free, within an antenna and across
 antennas. ``slot_done`` follows the acceptance of the last write-back of the
-slot. ``wb_valid`` is 0 during a core reset.
+slot. ``wb_valid`` is 0 from the fourth ``clk_core`` cycle after
+``rst_core_n`` falls until the reset ends.
 
 7. Partition ports
 ==================
@@ -433,6 +439,10 @@ address or resource, or states that their order is free.
 +-------------------------------------+--------------------------------------------+
 | Read of a counter or status while   | The value of the cycle in which the read   |
 | it changes                          | is performed, all 32 bits from one cycle   |
++-------------------------------------+--------------------------------------------+
+| Strobe at the end of capture        | A strobe presented up to 14 cycles after   |
+|                                     | the RE that ends capture still abandons    |
+|                                     | the slot, and a later one is an overrun.   |
 +-------------------------------------+--------------------------------------------+
 | Strobe during capture, arming       | Abandon. ABANDON_COUNT is incremented,     |
 | included                            | STATUS[12] is set, no ``slot_done`` is     |

@@ -182,7 +182,8 @@ A symbol slot is closed at one antenna by the first of these events:
 - an RE of slot k whose subcarrier is at or past the last comb subcarrier
   L\ :sub:`k` = ``first_subcarrier`` + ``comb_offset``\ [k] +
   4(``res_count`` - 1). When that RE is stored, the close takes effect after
-  it.
+  it. A symbol slot whose L\ :sub:`k` lies past 4095 never completes, so it
+  is damaged.
 - a valid RE whose symbol number differs from that of the previous valid RE
   on the antenna, when the previous one belongs to slot k. The close takes
   effect before the new RE is stored. The previous RE may belong to any
@@ -279,6 +280,9 @@ A strobe is accepted only in phase idle. From an accepted strobe to the
 - In phases measure, sort, cancel and drain the strobe is an overrun.
   OVERRUN_COUNT is incremented and the running slot continues unchanged.
 
+A strobe presented up to 14 cycles after the RE that ends capture still
+abandons the slot, and a later one is an overrun.
+
 A slot without work passes through phases capture and drain in about two
 cycles, so a strobe in that time either abandons it or counts as an overrun.
 Every strobe, accepted or not, steps the slot number (section 4.3).
@@ -288,7 +292,9 @@ Every strobe, accepted or not, steps the slot number (section 4.3).
 
 The slot window runs from the cycle in which the last forwarded comb RE of the
 slot is present at ``re_*`` to the cycle of ``slot_done``, with ``wb_ready``
-held high. It must not exceed 71,000 cycles. SLOT_CYCLES reports it for the
+held high. Comb REs presented up to the sixth cycle after the RE that ends
+capture are still forwarded, and the window may start at one of them. It must
+not exceed 71,000 cycles. SLOT_CYCLES reports it for the
 last completed slot and saturates at 131,071. Its derivation is in section
 12.1.
 
@@ -622,7 +628,7 @@ at k = i - s\ :sub:`w` and a, b the sequence values of RE i,
 The word is written back to the SRAM with lanes at or past ``res_count`` as 0.
 In a cancel-with-write-back pass each owned RE below ``res_count`` is also
 sent to write-back at the address {symbol number of the slot,
-(``first_subcarrier`` + comb offset of the slot + 4i) mod 4096}. The order of
+``first_subcarrier`` + comb offset of the slot + 4i}. The order of
 write-backs is free.
 
 6. Floorplan
@@ -999,8 +1005,8 @@ cleared, and none is read before it is written in a slot.
 During a core reset no port behind it accepts a transfer. REs are ignored,
 strobe edges are ignored (a ``slot_strobe`` still high when the reset ends is
 not a strobe, Calamine-RSIC Interface, section 4), ``wb_valid`` and
-``slot_done`` are 0,
-and a register access waits. A slot in progress is lost without ``slot_done``,
+``slot_done`` are 0 from the fourth ``clk_core`` cycle after ``rst_core_n``
+falls until the reset ends, and a register access waits. A slot in progress is lost without ``slot_done``,
 and write-backs not yet accepted are dropped. The ``clk_reg`` side keeps
 running. Calamine-RSIC Interface, section 3.3 gives the outcome of a register
 access that meets the reset.
