@@ -287,7 +287,7 @@ ci-flow-top: synth-$(TOP)
 # The checks that signoff does not make. The routed views (final.v, final.odb
 # and the SPEF) come from the routing stages; until they exist these targets
 # fail, as a check that cannot run must.
-.PHONY: reset-xcheck reset-xcheck-netlist scan-flush scan-flush-$(PARTITION) scan-flush-$(TOP) rules-check gate-depth clock-report flat-timing view-correlation check-targets checks pictures
+.PHONY: reset-xcheck reset-xcheck-netlist scan-flush scan-flush-$(PARTITION) scan-flush-$(TOP) rules-check gate-depth clock-report flat-timing sram-hold view-correlation check-targets checks pictures
 
 reset-xcheck:
 	scripts/reset_xcheck
@@ -321,6 +321,11 @@ flat-timing:
 	scripts/flat_timing TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
 		TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef
 
+# Hold at the SRAM inputs at FF, the partition alone and flat
+sram-hold:
+	scripts/sram_hold TOP_NETLIST=$(BUILD)/$(TOP)/final.v PARTITION_NETLIST=$(BUILD)/$(PARTITION)/final.v \
+		TOP_SPEF=$(BUILD)/$(TOP)/final.spef PARTITION_SPEF=$(BUILD)/$(PARTITION)/final.spef
+
 # The Liberty views of both levels at every corner against their routed
 # netlists. It reads the views without building them, so a missing view
 # fails it.
@@ -342,7 +347,7 @@ bumps: $(BUILD)/$(TOP)/3_pdn.odb
 	TOP_DB=$(BUILD)/$(TOP)/3_pdn.odb OUT=signoff/$(TOP).bumps.toml \
 		openroad -threads 1 -no_init -no_splash -exit scripts/bump_sources.tcl
 
-checks: reset-xcheck reset-xcheck-netlist scan-flush rules-check gate-depth clock-report flat-timing view-correlation check-targets bumps-check
+checks: reset-xcheck reset-xcheck-netlist scan-flush rules-check gate-depth clock-report flat-timing sram-hold view-correlation check-targets bumps-check
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -400,7 +405,7 @@ checks-simulation:
 	$(MAKE) -j 2 -k scan-flush-$(TOP) reset-xcheck-netlist scan-flush-$(PARTITION) rules-check reset-xcheck
 
 checks-analysis:
-	$(MAKE) -j 1 -k gate-depth clock-report flat-timing view-correlation check-targets bumps-check
+	$(MAKE) -j 1 -k gate-depth clock-report flat-timing sram-hold view-correlation check-targets bumps-check
 
 # Floorplan pictures of the placed levels, for the run records
 PICTURE_LEFS := $(foreach flavour,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \

@@ -277,7 +277,7 @@ proc rtl_files {check {folder ""}} {
 # ----------------------------------------------------------------------------
 # Settings given on the command line as NAME=VALUE for the flat checks.
 proc flat_settings {check arguments} {
-    set allowed {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF PARASITICS}
+    set allowed {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF PARASITICS SDC_DIR}
     foreach argument $arguments {
         if {![regexp {^([A-Z_]+)=(.*)$} $argument -> name value] || $name ni $allowed} {
             abort $check "not a setting: $argument (one of [join $allowed {, }])"
@@ -286,8 +286,10 @@ proc flat_settings {check arguments} {
     }
 }
 
-# Runs a flat check in one sta session per mode and corner and repeats its
-# lines. A session that misses, stops or times out fails the check.
+# Runs a flat check in one sta session per mode and corner, given as
+# {mode corner} or {mode corner level} (LEVEL in the session's environment),
+# and repeats its lines. A session that misses, stops or times out fails the
+# check.
 proc run_sta_sessions {check script sessions} {
     global scratch_root script_dir
     require_tools $check {sta timeout}
@@ -296,10 +298,17 @@ proc run_sta_sessions {check script sessions} {
     file mkdir $folder
     set ::env(REPORT_DIR) $folder
     foreach session $sessions {
-        lassign $session mode corner
+        lassign $session mode corner level
         set ::env(MODE) $mode
         set ::env(CORNER) $corner
-        set log $folder/$mode.$corner.log
+        set name $mode.$corner
+        set label "$mode $corner"
+        if {$level ne ""} {
+            set ::env(LEVEL) $level
+            set name $level.$name
+            set label "$level $label"
+        }
+        set log $folder/$name.log
         set status [catch {exec timeout --kill-after=10 3600 \
             sta -threads 2 -no_init -no_splash -exit $script_dir/$script > $log 2>@1}]
         set code [expr {$status ? [lindex $::errorCode 2] : 0}]
@@ -311,7 +320,7 @@ proc run_sta_sessions {check script sessions} {
         foreach line $lines {
             if {[regexp "^(PASS|FAIL)  $check $mode $corner: (.*)\$" $line -> verdict summary]} continue
             if {[regexp {^(PASS|FAIL|INFO)  (.*)$} $line -> line_verdict rest]} {
-                puts [format "%-4s  %-11s %s" $line_verdict "$mode $corner" $rest]
+                puts [format "%-4s  %-11s %s" $line_verdict $label $rest]
             } else {
                 puts "      $line"
             }
@@ -322,6 +331,6 @@ proc run_sta_sessions {check script sessions} {
         } elseif {$code != 0} {
             set verdict FAIL
         }
-        item $verdict "$mode $corner" $summary
+        item $verdict $label $summary
     }
 }

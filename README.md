@@ -246,6 +246,7 @@ sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make view-correlation` | Times every Liberty view of both levels, late and early, at SS, TT and FF, in a one-instance wrapper against its routed netlist (part of `make checks`) |
 | `make top-picture` | The README's picture, from both levels' final DEFs |
 | `make area-power` | The partition's area and workload power at TT by unit and cell class, with stored bits and write rates; `make area-power-clock` the same on the clock-stage database with placement parasitics, `make area-power-floorplan` the area, gates and hold multiplexers after synthesis; `COMPARE=release-1.1` adds the change against the baseline record |
+| `make sram-hold` | Hold at every SRAM input at FF in both modes, the partition alone and flat, against the derated 63 ps requirement; fails on a negative slack or an underived requirement (part of `make checks`) |
 | `make gate-depth` | The clock gates above every flop and SRAM clock pin of the routed partition (part of `make checks`) |
 | `make signoff` | Both levels to GDS, both whole `signoff run`s and the own checks (simulations beside flat analyses), then `make handoff`; times in `build/signoff/times.txt`; fails unless every part passed and both levels read SIGNOFF PASS |
 | `make handoff` | The views of both levels and the flat clock report in `build/handoff`, with a manifest |
