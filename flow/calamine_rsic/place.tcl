@@ -23,7 +23,11 @@ global_placement -density 0.75
 # of its own that sets the flat skew at FF. Both resets are asynchronous and
 # bounded by a set_max_delay, so the long wire belongs on the reset input.
 # The synchronizer registers go to the centre of the registers of their
-# clock in the spine column, and the legaliser finds them a site.
+# clock in the spine column, and the legaliser finds them a site. Where the
+# placer leaves none of the clock's registers in the spine column (the
+# clk_reg side of the register bridge, whose holding registers sample the
+# port on the west edge directly, can lie wholly in the west channel), they
+# go to the centre of all its registers.
 proc move_synchronizers {pattern clock_port file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -39,9 +43,11 @@ proc move_synchronizers {pattern clock_port file} {
             set spine_high [expr {min($spine_high, [$box xMin])}]
         }
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
+    # Sums over the registers in the spine column (index 0) and over all
+    # (index 1)
+    set sum_x {0.0 0.0}
+    set sum_y {0.0 0.0}
+    set count {0 0}
     set synchronizers {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -53,24 +59,29 @@ proc move_synchronizers {pattern clock_port file} {
             continue
         }
         lassign [$inst getLocation] x y
-        if {$x < $spine_low || $x > $spine_high} continue
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+        set in_spine [expr {$x >= $spine_low && $x <= $spine_high}]
+        foreach index [expr {$in_spine ? {0 1} : {1}}] {
+            lset sum_x $index [expr {[lindex $sum_x $index] + $x}]
+            lset sum_y $index [expr {[lindex $sum_y $index] + $y}]
+            lset count $index [expr {[lindex $count $index] + 1}]
+        }
     }
-    if {[llength $synchronizers] == 0 || $count == 0} {
+    if {[llength $synchronizers] == 0 || [lindex $count 1] == 0} {
         error "no synchronizer ($pattern) or no other register on $clock_port"
     }
-    set x [expr {round($sum_x / $count)}]
-    set y [expr {round($sum_y / $count)}]
+    set index [expr {[lindex $count 0] ? 0 : 1}]
+    set where [expr {$index ? "registers, all of the clock, none in the spine column" : "registers in the spine column"}]
+    set total [lindex $count $index]
+    set x [expr {round([lindex $sum_x $index] / $total)}]
+    set y [expr {round([lindex $sum_y $index] / $total)}]
     set out [open $file a]
     foreach inst $synchronizers {
         lassign [$inst getLocation] old_x old_y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        puts $out [format "%-48s %s from (%.1f, %.1f) to (%.1f, %.1f), centre of %d registers" \
+        puts $out [format "%-48s %s from (%.1f, %.1f) to (%.1f, %.1f), centre of %d %s" \
             [$inst getName] $clock_port [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count]
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $total $where]
     }
     close $out
 }
