@@ -84,6 +84,7 @@ set worst_pin ""
 set total 0.0
 set negative 0
 set unconstrained {}
+# Pin properties are in the session's units (ps).
 foreach pin $pins {
     set slack [get_property $pin slack_min]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -122,7 +123,7 @@ item [expr {abs($margin - $wanted) < 0.01 ? "PASS" : "FAIL"}] "SRAM hold require
 
 set mean [expr {$total / ([llength $pins] - [llength $unconstrained])}]
 item [expr {$negative ? "FAIL" : "PASS"}] "SRAM input hold" \
-    [format "worst %s ps at %s, mean %.1f ps, %d of %d below 0" [ps $worst] [get_full_name $worst_pin] [sta::time_sta_ui $mean] $negative [llength $pins]]
+    [format "worst %.1f ps at %s, mean %.1f ps, %d of %d below 0" $worst [get_full_name $worst_pin] $mean $negative [llength $pins]]
 
 set handle [open $report_dir/$level.$mode.$corner.worst.txt w]
 lassign [capture {
