@@ -557,62 +557,41 @@ files.
 12. Open items
 ==============
 
-The items listed in ``tb/pending`` are the following.
-
-====================================  ====================================================================
-Item                                  Figure and cause
-====================================  ====================================================================
-``calamine_rsic:mutants:all``         25 of 30 caught, 26 needed (top sign-off run of commit 691beef,
-                                      and again on the build of 88cb489). The five survivors change
-                                      nothing that the specification defines at the ports (listed
-                                      below). The row is a fault of the tool: signoff's proofs run
-                                      under 20 s of CPU whatever ``patience`` is, and read the kit's
-                                      clock-gate cell as a black box whose enable pin they observe,
-                                      so the clock-gate enable mutant is never replaced (Run record:
-                                      the top's mutant survivors and signoff's proofs).
-====================================  ====================================================================
-
-The surviving mutants are listed below, from the top's sign-off of the build
-of 88cb489 and the partition's sign-off at e4cef57 (the same draws as
-before the rebuild).
-The partition's survivors are within its bars (28 of 30 and 18 of 20
-caught), and so are the top's control survivors (16 of 20, 14 needed).
-Two of the top's survivors break rules that no port shows: the partition's
-clock gate passing edges while its ``rst`` and ``clk_enable`` registers are
-low (Calamine-RSIC Specification, section 7.2), and the engine's input valid
-high after a reset (section 3.3). ``make rules-check`` (scripts/rules_check)
-checks both rules on the RTL alone, under the twelve runs of the top's
-bench, and fails on RTL with either change; signoff's mutant check does not
-run it, so the figure above stands, and ``make rules-check`` stands in for
-signoff on these two rules.
+``tb/pending`` lists no item. With the locked bench the top's mutant draw
+catches 26 of 30 (15 of 20 in control logic), against 26 needed, and the
+partition's 28 of 30 (18 of 20), in the top's ``signoff run --only
+mutants`` on the RTL of 4c724f9 and the partition's whole sign-off of the
+build of cfc36f1. The surviving mutants are listed below. One of the top's survivors, ``rsic_pass_control.sv:421``, breaks a
+rule that no port shows, the engine's input valid low after a reset
+(Calamine-RSIC Specification, section 3.3); ``make rules-check``
+(scripts/rules_check) checks that rule on the RTL under the twelve runs of
+the top's bench.
 
 =========  =======  ====================================================================================
 Level      Draw     Mutant
 =========  =======  ====================================================================================
 Top        all      ``rsic_gold_init.sv:285``, ``remainder_index`` cleared in ``ENGINE_FACTOR`` instead
-                    of ``ENGINE_SEED``
-Top        all      ``rsic_capture.sv:105``, ``armed_q`` of ``u_antenna0`` stuck at 1
-Top        all      ``rsic_clock_gate.sv:13``, ``enable`` of ``u_antenna0`` stuck at 1
-Top        all      ``rsic_pass_control.sv:383``, ``engine_valid_q`` of ``u_antenna1`` reset to 1
-Top        all      ``rsic_sequencer.sv:497``, capture ended one cycle early when every slot closes
-                    within 17 cycles of the strobe
-Top        control  ``rsic_capture.sv:73``, ``place`` inverted in the logic of ``fresh``
-Top        control  ``rsic_reg_bridge.sv:149``, ``request_rise`` inverted in the logic of
+                    of ``ENGINE_SEED``; equivalent, since the index changes only in
+                    ``ENGINE_REMAINDER``
+Top        all      ``rsic_capture.sv:108``, ``armed_q`` of ``u_antenna0`` stuck at 1; it differs only
+                    before the first arm after a reset, when the spine forwards no RE and no close
+Top        all      ``rsic_sequencer.sv:497``, ``wait_count[0]`` stuck at 0 in the logic of
+                    ``capture_active``; capture ends one cycle early only when every slot closes within
+                    17 cycles of the strobe
+Top        all      ``rsic_pass_control.sv:421``, ``engine_valid_q`` of ``u_antenna1`` reset to 1; one
+                    stray engine sample after a reset, cleared by the next pass start
+Top        control  ``rsic_pass_control.sv:524``, ``pass_timer_q[3]`` of ``u_antenna3`` inverted
+Top        control  ``rsic_capture.sv:76``, ``place`` inverted in the logic of ``fresh``
+Top        control  ``rsic_reg_bridge.sv:157``, ``request_rise`` inverted in the logic of
                     ``access_addr``
-Top        control  ``rsic_transform.sv:212``, the reset value of ``stage[0].result_valid`` inverted
+Top        control  ``rsic_transform.sv:234``, the reset value of ``stage[0].result_valid`` of
+                    ``u_antenna2`` inverted
 Top        control  ``rsic_sequencer.sv:524``, a constant bit inverted in the logic of ``wait_count``
-Partition  all      ``rsic_beam_power.sv:210``, a constant bit inverted in the logic of
-                    ``stage1_valid_q``
-Partition  all      ``rsic_antenna.sv:234``, the reset value of ``wb_ready_q`` inverted
-Partition  control  ``rsic_sequence_stepper.sv:86``, ``record`` stuck at 1 in the logic of
-                    ``replay_q``
-Partition  control  ``rsic_capture.sv:71``, ``!pack_flush_q`` stuck at 1 in the logic of
-                    ``pack_open``
+Partition  all      ``rsic_beam_power.sv:243``, the reset value of ``stage1_valid_q`` inverted
+Partition  all      ``rsic_antenna.sv:235``, the reset value of ``wb_ready_q`` inverted
+Partition  control  ``rsic_pass_control.sv:501``, ``pass_timing_q`` stuck at 1 where it is set
+Partition  control  ``rsic_capture.sv:74``, ``!pack_flush_q`` stuck at 1 in the logic of ``pack_open``
 =========  =======  ====================================================================================
-
-The flat hold margin at FF, +0.7 ps on the earlier pair, is +9.9 ps on the
-rebuilt pair (``make checks``, build of 88cb489) and +10.0 ps in ``func`` on
-the pair of fa77a18.
 
 13. Hand-off views
 ==================
