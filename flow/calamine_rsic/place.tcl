@@ -86,8 +86,84 @@ proc move_synchronizers {pattern clock_port file} {
     close $out
 }
 
+# ----------------------------------------------------------------------------
+# Core-clock registers in the spine column
+# ----------------------------------------------------------------------------
+# The core clock's tree covers the spine column, and the partitions take it
+# at their pins there. The register port's pins lie on the west edge, and
+# the placer can pull the register bridge's clk_core side (its read-data
+# holding register, the access fields and the request synchronizer) along
+# with its clk_reg side into the west channel, up to 300 um from the spine:
+# in the first layout with the bridge's fields taken with the request's
+# sample, the tree's branch there put those 32 read-data registers 111.5 ps
+# early at FF (flat skew, limit 100 ps) and their clock pins at 62.8 ps of
+# slew at TT (limit 60 ps). Every register and clock gate of clk_core that
+# lies outside the spine column therefore goes to its nearer edge, at its
+# own height, and the legaliser finds it a site. The wires that this makes
+# long are clock-domain crossings into clk_reg, each bounded by a
+# set_max_delay of 1000 ps.
+proc move_into_spine {clock_port file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    lassign [spine_column] spine_low spine_high
+    # The clock's nets: the port's, and those of the clock gates on it
+    set nets [list $clock_net]
+    set gates {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            set out [$inst findITerm GCLK]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend nets [$out getNet]
+            }
+        }
+    }
+    set out [open $file a]
+    set moved 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$master isSequential] || [$iterm isOutputSignal]} continue
+            lassign [$inst getLocation] x y
+            set width [$master getWidth]
+            if {$x >= $spine_low && $x + $width <= $spine_high} continue
+            set new_x [expr {$x < $spine_low ? $spine_low : $spine_high - $width}]
+            $inst setLocation $new_x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+            puts $out [format "%-48s %s from (%.1f, %.1f) to (%.1f, %.1f), into the spine column" \
+                [$inst getName] $clock_port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {$new_x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+    close $out
+    puts "place: $moved registers and clock gates of $clock_port moved into the spine column"
+}
+
+# The spine column: between the west copies' east edge and the east
+# copies' west edge
+proc spine_column {} {
+    set block [ord::get_db_block]
+    set spine_low  0
+    set spine_high [[$block getDieArea] xMax]
+    set middle [expr {$spine_high / 2}]
+    foreach copy [macro_instances] {
+        set box [$copy getBBox]
+        if {[$box xMax] <= $middle} {
+            set spine_low [expr {max($spine_low, [$box xMax])}]
+        } else {
+            set spine_high [expr {min($spine_high, [$box xMin])}]
+        }
+    }
+    return [list $spine_low $spine_high]
+}
+
 set file $report_dir/place.synchronizers.txt
 file delete $file
+move_into_spine clk_core $file
 move_synchronizers u_core_reset* clk_core $file
 move_synchronizers u_reg_reset* clk_reg $file
 
