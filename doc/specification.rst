@@ -1264,30 +1264,26 @@ global route and in the ECO, with ``BUFx2_ASAP7_75t_R`` buffers of about
 15 ps each at FF. The margin is kept because the flat analysis reads hold
 inside a partition slightly worse than the partition alone.
 
-The SRAM inputs of that database, timed at FF in ``func`` mode with its
-extracted parasitics, are listed below. The slacks rest on the SRAM's
-typical-only view and are estimates. The last row subtracts the delay of the
-hold buffers on each worst hold path from its slack and ignores the change
-in load, so it is a rough estimate too.
+The hold requirement of every SRAM input is the derated 55 ps in every
+analysis: the partition's SDCs and the flat session set the SRAM's early
+and late check derates to 1.10. The SRAM inputs of the build of 3c8ad14,
+timed at FF with extracted parasitics by ``make sram-hold`` (the partition
+alone with its own SDC, and the four copies flat with the top's), are
+listed below. The slacks rest on the SRAM's typical-only view and are
+estimates.
 
-================================================  ==============================
-Figure                                            Value at FF
-================================================  ==============================
-SRAM inputs                                       552
-Worst hold slack                                  +11.6 ps (``wd_in[30]`` of the
-                                                  second SRAM)
-Mean hold slack                                   +40.6 ps
-Inputs with hold buffers on the worst path        549, with 1 to 3 buffers each
-Hold buffers in the fan-in of the SRAM inputs     409 (29.8 um², 0.23% of the
-                                                  standard-cell area)
-Inputs below 0 ps without those buffers' delay    281, the worst at -30.7 ps
-================================================  ==============================
-
-The three inputs without a hold buffer are ``ce_in`` pins, at +14.2 to
-+20.2 ps. At SS the worst hold slack at an SRAM input is +85.8 ps, and the
-missing offset costs the write and read paths little: the SRAM inputs keep
-at least 532.4 ps of setup slack and the paths from the SRAM outputs at
-least 563.2 ps.
+================================================  ==============================  ==============================
+Figure at FF                                      ``func``                        ``shift``
+================================================  ==============================  ==============================
+SRAM inputs                                       552 a partition, 2,208 flat     the same
+Hold requirement                                  55.00 ps + 8 ps uncertainty     the same
+Worst hold slack, partition alone                 +8.8 ps (``wd_in[125]`` of      +8.8 ps (the same pin)
+                                                  the first SRAM)
+Mean hold slack, partition alone                  +43.7 ps                        +43.7 ps
+Worst hold slack, flat                            +8.8 ps (the same pin of         +8.8 ps (the same pin)
+                                                  ``u_antenna2``)
+Inputs below 0 ps                                 none                            none
+================================================  ==============================  ==============================
 
 The hold-buffer area of each stage's database is listed below, counted as
 section 1.2 states. No later stage removes, resizes or renames a hold

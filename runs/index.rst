@@ -80,6 +80,20 @@ No. Date       Level         Stage reached      WNS (ps)  TNS (ps)   Hold   Over
 60  2026-12-27 rsic_antenna  signoff --release  +9.9      0.0        +6.1   --       0     11,688       081aaf9 [52]
 61  2026-12-27 calamine_rsic signoff --release  +29.3     0.0        +11.1  --       0     4,941        081aaf9 [53]
 62  2026-12-27 rsic_antenna  signoff run        +9.9      0.0        +6.1   --       0     11,688       a8f2565 [54]
+63  2026-12-27 calamine_rsic signoff mutants    --        --         --     --       --    --           4c724f9 [55]
+64  2026-12-27 rsic_antenna  clock tree         -1.5      -1.5       -33.9  --       --    11,611       4c724f9 [56]
+65  2026-12-27 rsic_antenna  global route       +10.5     0.0        +10.0  0        --    11,754       4c724f9 [56]
+66  2026-12-27 rsic_antenna  ECO, final         +10.8     0.0        +7.4   0        0     11,754       4c724f9 [56]
+67  2026-12-27 rsic_antenna  signoff run        +10.8     0.0        +7.9   --       0     11,692       4c724f9 [57]
+68  2026-12-27 calamine_rsic placement          --        --         --     --       --    --           a138e4e [58]
+69  2026-12-27 calamine_rsic clock tree         +10.9     0.0        +10.0  --       --    4,938        cfc36f1 [59]
+70  2026-12-27 calamine_rsic global route       +19.1     0.0        +15.0  0        --    5,008        cfc36f1 [59]
+71  2026-12-27 calamine_rsic ECO, final         +37.3     0.0        +11.7  0        0     5,008        cfc36f1 [59]
+72  2026-12-27 calamine_rsic signoff run        --        --         --     --       --    --           cfc36f1 [60]
+73  2026-12-27 calamine_rsic clock tree         +12.7     0.0        +10.0  --       --    4,974        3c8ad14 [61]
+74  2026-12-27 calamine_rsic global route       +12.1     0.0        +15.0  0        --    5,039        3c8ad14 [61]
+75  2026-12-27 calamine_rsic ECO, final         +20.6     0.0        +10.8  0        0     --           3c8ad14 [61]
+76  2026-12-28 calamine_rsic signoff run        +20.6     0.0        +10.2  --       0     4,981        3c8ad14 [62]
 === ========== ============= ================== ========= ========== ====== ======== ===== ============ ===========
 
 [1] Quick Yosys counts for the transform length; see "Run record: first
@@ -232,6 +246,33 @@ record checks among them; every figure as in row 53 (power
 46.845 mW, cell area 11,688 um2, die 28,576 um2, IR drop 0.407%); 1 h 26
 min at ``-j 5`` beside the top's flow (Run record: release run of 1.2).
 
+[55] ``signoff run --only mutants`` of the top on the RTL of 4c724f9 (the
+register bridge's fields taken with the request's sample) with the locked
+bench's new ``beam_order`` slots: 26 of 30 caught, control 15 of 20; the
+mutant row of ``tb/pending`` was then removed. [56] The partition of the build of 3c8ad14 (Run record: register bridge
+fields and derated SRAM hold (3c8ad14)): the SRAM's hold requirement
+derated to 55 ps, flow files of 4c724f9 (unchanged to 3c8ad14), on a new
+machine with an empty ``build/``; hold at FF from the flow's reports.
+[57] Its whole sign-off in ``make signoff``: SIGNOFF PASS, 29 passed
+(power 46.849 mW, cell area 11,692 um2, die
+28,576 um2, IR drop 0.406%, mutants 28 of 30); the record check passed
+against the figures of row 53. [58] The top's placement stopped in
+``move_synchronizers``: no ``clk_reg`` register lay in the spine column.
+[59] The first top of cfc36f1, from its placement, with the register
+reset synchronizer at the centre of all its clock's registers. [60] Its
+whole sign-off, stopped by hand in its DRC: clocks failed (clock-pin slew
+62.8 ps at TT on 36 pins of the register bridge's read-data holding
+register, which the placer had left in the west channel); every other
+check that had ended passed, mutants 26 of 30. The flat clock report
+failed on the same registers (skew 111.5 ps at FF).
+[61] The second top of the build of 3c8ad14, from its placement, with every
+``clk_core`` register and clock gate kept in the spine column; its ECO found
+2 pins over a limit, added 30 buffers and routed the top again. [62] Its
+whole sign-off with ``--record``: SIGNOFF PASS, 29 passed (power
+202.0 mW, die 131,736 um2, IR drop 1.25%, mutants 26 of 30); its figures
+written to ``runs/signoff.csv`` (wire length 324,831 um, 8.4% over the
+figure recorded for row 56).
+
 Records:
 
 - Run record: first synthesis and TRANSFORM_LENGTH.
@@ -250,5 +291,6 @@ Records:
 - Run record: partition area and power baseline.
 - Run record: Liberty view correlation.
 - Run record: release run of 1.1 (``make signoff``, fa45534).
-- Run record: release run of 1.2 (``make signoff``, a8f2565; not yet ended).
+- Run record: release run of 1.2 (``make signoff``, a8f2565; stopped, not ended).
 - Run record: register clock gating.
+- Run record: register bridge fields and derated SRAM hold (3c8ad14).

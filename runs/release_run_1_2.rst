@@ -7,10 +7,9 @@
 Run record: release run of 1.2 (``make signoff``)
 =================================================
 
-**No release run of 1.2 has ended yet.** This record gives the three starts
-made so far and what they showed. The third built both levels from a clean
-checkout and was stopped in its second phase; it is the one that goes on
-(section 6).
+**The release run of 1.2 did not end.** This record gives its three starts
+and what they showed. The third built both levels from a clean checkout and
+was stopped in its second phase (section 6).
 
 1. Set-up
 =========
@@ -241,15 +240,12 @@ pass while its mutant row stands. Their record checks passed, so the
 figures are those of ``runs/signoff.csv``. The partition's verdict stands
 for the third start, whose partition products are the same (section 3).
 
-6. What is left
-===============
+6. End
+======
 
-The build folder of the third start holds every flow stage of both
-levels. Since each stage is redone only when its inputs' content changes,
-``make signoff`` run again in the same clone and folder should find them
-up to date (not yet tried on this folder) and rerun only the steps that
-have no file of their own: both levels' whole sign-off, the own checks and the hand-off.
-That finishes the release run; its record then gives both runs of the
-command. Then the release note of 1.2. The ``--release`` runs of section 5
-were made on the same layout; run again on the release run's own build,
-they would read the same files apart from the databases' byte order.
+The release run did not end, and release 1.2 was not made. The third
+start's build folder did not survive a change of machine, and no later
+start was made: the register bridge's fields and the derated SRAM hold
+changed the RTL and the partition's constraints, and both levels were laid
+out again (Run record: register bridge fields and derated SRAM hold
+(cfc36f1)).

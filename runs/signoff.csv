@@ -2,19 +2,19 @@ name,figure,value
 calamine_rsic,bench_handoff_cycles,6
 calamine_rsic,bench_pass_cycles,1791
 calamine_rsic,bench_slot_cycles,59369
-calamine_rsic,cell_area_um2,4941.09
+calamine_rsic,cell_area_um2,4980.5
 calamine_rsic,core_area_um2,129633
 calamine_rsic,die_area_um2,131736
 calamine_rsic,excepted_endpoints,308
 calamine_rsic,exceptions,14
-calamine_rsic,hold_slack_ns,0.011091
+calamine_rsic,hold_slack_ns,0.010198
 calamine_rsic,max_delays_ns,1
 calamine_rsic,period_ns,1
-calamine_rsic,power_mw,201.998
-calamine_rsic,setup_slack_ns,0.029273
-calamine_rsic,synth_cells,30004
+calamine_rsic,power_mw,202.045
+calamine_rsic,setup_slack_ns,0.020629
+calamine_rsic,synth_cells,29983
 calamine_rsic,timed_endpoints,24962
-calamine_rsic,wire_length_um,299779
+calamine_rsic,wire_length_um,324831
 rsic_antenna,bench_handoff_cycles,6
 rsic_antenna,bench_pass_cycles,1791
 rsic_antenna,bench_slot_cycles,59369
