@@ -561,7 +561,7 @@ files.
 catches 26 of 30 (15 of 20 in control logic), against 26 needed, and the
 partition's 28 of 30 (18 of 20), in the top's ``signoff run --only
 mutants`` on the RTL of 4c724f9 and the partition's whole sign-off of the
-build of cfc36f1. The surviving mutants are listed below. One of the top's survivors, ``rsic_pass_control.sv:421``, breaks a
+build of 3c8ad14. The surviving mutants are listed below. One of the top's survivors, ``rsic_pass_control.sv:421``, breaks a
 rule that no port shows, the engine's input valid low after a reset
 (Calamine-RSIC Specification, section 3.3); ``make rules-check``
 (scripts/rules_check) checks that rule on the RTL under the twelve runs of

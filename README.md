@@ -12,221 +12,151 @@ copies of the hardened antenna partition `rsic_antenna`, each with four
 
 ![Routed top with the placed contents of its four partitions: units by colour, SRAMs by index, the left pair mirrored (FN)](runs/pictures/top_contents.png)
 
-The picture is the routed top of release 1.2 (654.9 by 201.2 um; release
-1.1's was 692.9 by 201.2 um) with each partition's placed cells, SRAMs and
-clock tree drawn in its placement and orientation, from both levels' final
-DEFs by `make top-picture` (`scripts/top_picture.py`). Drawn from the
-release run of a8f2565, it is byte for byte the picture of the second gated
-build, whose DEFs are the same.
-The left pair is mirrored (FN), so every copy has its SRAMs at the die's
-outer edge and its ports on the spine side.
+The picture is the routed top of the build of 3c8ad14 (654.912 by
+201.150 um) with each partition's placed cells, SRAMs and clock tree drawn
+in its placement and orientation, from both levels' final DEFs by `make
+top-picture` (`scripts/top_picture.py`). The left pair is mirrored (FN), so
+every copy has its SRAMs at the die's outer edge and its ports on the spine
+side. The register port's `clk_reg` logic lies in the west channel between
+the left pair, beside its pins.
 
 ## Sign-off
 
-**The block is not signed off.** The released design is release 1.1
-(commit fa45534, Calamine-RSIC Release Note 1.1), made by one `make signoff`
-from a clean checkout (4 h 47 min 55 s). Its partition reads SIGNOFF PASS;
-its top reads SIGNOFF OPEN, open only on the mutant draw, 25 of 30 caught
-with 26 needed. That row in `tb/pending` starts with `tool:`: signoff's
-proofs run under 20 s of CPU at `patience` 1, 4 and 16 alike and cannot
-decide the top's survivors (Run record: the top's mutant survivors and
-signoff's proofs). `make rules-check` stands in for the specified rules
-that the survivors break.
+"The build of 3c8ad14" is the layout of both levels on `main`: the RTL of
+4c724f9 (the register bridge's holding registers take the bus on the edge
+whose `reg_req` sample starts the access) and the SRAM's hold requirement
+derated to 55 ps in the partition's SDCs and the flat analyses; partition
+flow files of 4c724f9, top flow files of 3c8ad14 (the top's placement keeps
+every `clk_core` register in the spine column). It was made on an empty
+`build/` by `make signoff`, whose first top placement stopped; the top's
+flow was then run from its placement twice, the second time after its first
+layout failed signoff's clock-pin slew, and the second phase and the
+hand-off were run by hand with the Makefile's own targets (Run record:
+register bridge fields and derated SRAM hold (3c8ad14)).
 
-Release 1.2 is being built on `main`. It gates the partition's registers
-(Calamine-RSIC Specification, section 7.7): 175 register gates behind the
-slot and pass gates, 11,538 of the 12,291 flops behind them, 12,162 hold
-multiplexers down to 259. The partition is narrower (300.672 um against
-319.680 um), the clock tree puts a copy of each register gate where a leaf
-buffer stood, and the views of both levels carry setup and hold over the
-clock pin's transition as well as the input's.
+**Both levels of the build of 3c8ad14 read SIGNOFF PASS** in their whole
+`signoff run`: the partition 29 passed (run table row 67), the top 29
+passed (row 76), its figures written to `runs/signoff.csv` with `--record`
+since its new layout moved them (wire length +8.4%). `make checks` on that
+build fails on two of its own checks, the flat clock report (insertion
+599.6 ps at SS against the specification's 595 ps) and the view
+correlation (4 of 56 items, as on earlier builds); both are listed under
+Open, so `make signoff` as a whole would fail there.`make handoff` on
+it passed (10 items: 26 views, both levels' constraints in both modes, the
+flat clock report, which reads FAIL, and a manifest of 34 files).
 
-Its release run, `make signoff` from a clean clone of the release commit
-a8f2565 with an empty `build/`, has not ended: it built both levels and
-the partition's whole `signoff run` read SIGNOFF PASS (29 passed, run
-table row 62) in 4 h 45 min, on a day when this machine's detailed
-routes took 1.6 and 1.7 times as long as before for the same work; it was
-stopped at the end of a session, in its top's sign-off and own checks,
-before the hand-off (Run record: release run of 1.2). Every product of that run that the top and a chip
-read is byte for byte the second gated build's (flow files of ff49991,
-the same as the release commit's): both levels' final DEF and netlist,
-all twelve Liberty views and both LEFs, the top's final database; the
-GDS compare equal in KLayout and the SPEF differ only in their date line.
-On the second gated build the partition reads SIGNOFF PASS (28 passed,
-figures recorded in `runs/signoff.csv`), the top SIGNOFF OPEN, open only
-on the mutant draw (25 of 30, the `tool:` row), with its goals met; and
-`signoff run --release` reads SIGNOFF PASS at the partition (29 passed)
-and SIGNOFF FAIL at the top, failed only on the mutant row (run table
-rows 60 and 61).
+`tb/pending` lists no item. The released design is still release 1.1
+(commit fa45534, Calamine-RSIC Release Note 1.1; its top read SIGNOFF OPEN
+on the mutant draw). Release 1.2, the partition's register clock gating,
+was not released: its release run was stopped before it ended (Run record:
+release run of 1.2), and its layout is replaced by this one.
 
-## Release 1.2 goals
+## Targets and results
 
-Figures of the second gated build (flow files of ff49991): the partition's
-and the top's whole `signoff run` (run table, rows 53 and 56; Run
-record: register clock gating, section 6). The partition's setup and hold
-there read +9.9 and +6.1 ps, its IR drop 0.407% (VDD) and 0.347% (VSS),
-and DRC, LVS, equivalence, the gate-level bench runs and its mutant draw
-(93.3% / 90%) passed. The partition's whole sign-off in the release run
-of a8f2565 gave the same figures to the last digit (row 62).
+Figures of the build of 3c8ad14: "partition sign-off" and "top sign-off"
+are its whole `signoff run`s (run table rows 67 and 76), "own checks" its
+`make checks` run, all in the runs of the run record. Goals are those of
+release 1.2.
 
-| Goal | Release 1.1 | Goal | Release 1.2, second gated build |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition `power_mw`, workload at TT | 65.35 mW | at most 55.0 | 46.845 mW (`make area-power`: 46.84 mW; flops 7.74, gates 2.69, tree 5.05) |
-| Partition `cell_area_um2` | 12,811.8 um² | at most 12,100 | 11,688 um² |
-| Partition `die_area_um2` | 30,382 um² | at most 29,100 | 28,576 um² (300.672 by 95.040 um) |
-| Top `power_mw` | 276.0 mW | at most 235.0 | 202.0 mW |
-| Top `die_area_um2` | 139,382 um² | at most 134,500 | 131,736 um² (654.912 by 201.150 um) |
-
-## Targets and results of release 1.1
-
-Figures name their run; runs are listed in `runs/index.rst`. "Working run"
-is `make signoff` on the working checkout at fa77a18 (rows 40 to 42);
-"release run" is release 1.1's, from a clean checkout of fa45534 (rows 36
-and 37), whose partition figures the working run repeated.
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Slot window, workload | 71,000 cycles | 59,369 | top sign-off, working run |
+| Slot window, workload | 71,000 cycles | 59,369 | both sign-offs |
 | Longest pass / handoff | 2,000 / 8 cycles | 1,791 / 6 | same |
-| Line and branch coverage | 90% | 99.7% / 98.6% (top), 99.5% / 98.0% (partition) | top and partition sign-off, working run |
-| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% | partition sign-off, working run |
-| Mutants, all / control, top | 85% / 70% | **83.3%** (25 of 30, listed) / 80% | top sign-off, working run |
-| Partition cells, synthesized | 162,000 (sign-off bar) | 80,905 | partition sign-off, working run |
-| Top cells, synthesized | 60,000 (sign-off bar) | 28,061 | top sign-off, working run |
-| Partition setup / hold, extracted | 0 | +7.9 ps SS / +8.6 ps | partition sign-off, working run |
-| Top setup / hold, extracted | 0 | +11.8 ps SS / +10.8 ps FF | top sign-off, working run |
-| Flat setup / hold, `func` | 0 | +7.9 ps SS / +10.0 ps FF | `make checks` (flat timing), working run |
-| Flat setup / hold, `shift` | 0 | +177.4 ps SS / **+3.2 ps** FF (listed under Open) | same |
-| Flat insertion / skew | 595 ps / 100 ps | 548.9 / 80.9 ps SS, 365.9 / 46.8 ps FF | `make checks` (flat clock report), same |
-| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 42.5 ps, 28.3 ps | partition sign-off, working run |
-| Top port skew, clock-pin slew at TT | 50 ps (`clk_core`), 60 ps | 7.8 ps (`clk_core`, SS; `clk_reg` 14.6 ps against its 250 ps), 47.9 ps | top sign-off, working run |
-| IR drop, partition / top | 0.5% / 2.5% | 0.40% / 1.28% (worst rail) | both sign-offs, working run |
-| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs, working run |
-| Power, workload, TT | (estimate 100 to 130 mW a partition) | 65.4 mW a partition, 276.0 mW the block | both sign-offs, working run |
-| Partition outline / die | 30,700 / 140,500 um² | 30,382 / 139,382 um² | both sign-offs, working run |
-| Partition utilization, channels | 54% +- 1, 10 um | 53.94%, 8.64 um | `make check-targets`, working run |
-| SRAM clock offset from the partition registers, SS | -80 to 0 ps | -29.7 to -21.9 ps (mean -25.1) | `make check-targets`, working run |
-| Liberty views against the routed netlists | 20 ps | all 56 items within; largest 18.9 ps (top's latest insertion at SS); hold up to 11.2 ps optimistic | `make view-correlation`, working run |
-| SLVT share, hold-buffer area | 32%, 10% | 17.9%, 1.85% (whole block; top 19.5%, 2.61%; partition 17.7%, 1.77%) | `make check-targets`, working run |
+| Line and branch coverage | 90% | 99.7% / 98.5% (top), 99.7% / 97.8% (partition) | both sign-offs |
+| Mutants, all / control, partition | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) | partition sign-off |
+| Mutants, all / control, top | 85% / 70% | 86.7% / 75% (26 of 30, 15 of 20) | top sign-off |
+| Partition setup / hold, extracted | 0 | +10.8 ps SS / +7.9 ps FF | partition sign-off |
+| Top setup / hold, extracted | 0 | +20.6 ps SS / +10.2 ps FF | top sign-off |
+| Flat setup / hold, `func` | 0 | +10.8 ps SS / +4.1 ps SS, +8.8 ps FF | own checks (flat timing) |
+| Flat setup / hold, `shift` | 0 | +99.7 ps SS / +4.1 ps SS, +2.6 ps FF | same |
+| SRAM input hold at FF, both modes (63 ps needed) | 0 | +8.8 ps alone and flat (2,208 inputs, mean +43.7 ps) | own checks (`make sram-hold`) |
+| Flat insertion / skew | 595 ps / 100 ps | **599.6 ps** (listed under Open) / 66.2 ps SS; 456.3 / 80.5 ps FF | own checks (flat clock report) |
+| Partition slew, port skew, clock-pin slew at TT | 320 ps, 50 ps, 60 ps | worst 290.2 ps, 35.0 ps (FF), 23.5 ps | partition sign-off |
+| Top port skew, clock-pin slew at TT | 50 ps (`clk_core`), 60 ps | 6.2 ps (`clk_core`, SS; `clk_reg` 5.0 ps against its 250 ps), 19.4 ps | top sign-off |
+| IR drop, partition / top | 0.5% / 2.5% | 0.406% / 1.25% (worst rail) | both sign-offs |
+| DRC, LVS, routing | clean | 0, pass, 0 violations at both levels | both sign-offs |
+| Partition power, cell area, die (goals) | 55.0 mW, 12,100 um², 29,100 um² | 46.849 mW, 11,692 um², 28,576 um² (300.672 by 95.040 um) | partition sign-off |
+| Top power, die (goals) | 235.0 mW, 134,500 um² | 202.0 mW, 131,736 um² (654.912 by 201.150 um) | top sign-off |
+| Partition utilization, channels | 54% +- 1, 10 um | 53.17%, 8.64 um | own checks (targets) |
+| SRAM clock offset from the partition registers, SS | -80 to 0 ps | -12.5 to -5.1 ps (mean -8.1) | same |
+| Liberty views against the routed netlists | 20 ps | 52 of 56 items within; the partition's views at SS and TT read setup up to 30.8 ps below the netlist's and hold up to 29.4 ps above it (listed under Open); the top's within 17.7 ps | own checks (view correlation) |
+| SLVT share, hold-buffer area | 32%, 10% | 18.5%, 3.19% (whole block; top 21.9%, 2.77%; partition 18.2%, 3.23%) | own checks (targets) |
 
 ## Status
 
-Figures below name their run; "second gated build" is the layout of both
-levels made with the flow files of ff49991 (run table, rows 50 to 56).
-
 Closed:
 
-- Release 1.1 and its records: the partition at 319.68 by 95.04 um, SIGNOFF
-  PASS; the top on it, every check passing but mutants; `make checks`,
-  `make handoff` and `make port-budgets` on that pair; the release run of
-  1.1 from a clean checkout (Run record: release run of 1.1). `make
-  signoff` fails unless both levels read SIGNOFF PASS, so it fails there,
-  as it must.
-- Register clock gating in the RTL (49132de): 175 register gates, each on
-  the slot or pass clock of its unit, with the reset and scan rules of the
-  specification, section 7.7. The bench's twelve runs pass at both levels
-  with release 1.1's figures, the partition's mutant draw reads 93.3% / 90%
-  (four survivors listed in the run record), and `make rules-check` also
-  checks that the 18 gates in front of reset registers are open in every
-  `rst` cycle (seen failing with `rst` taken out of one enable).
-- `make gate-depth` (`scripts/gate_depth`, in `make checks`): at most two
-  gates above any flop and one above each SRAM clock pin, read from the
-  partition's netlist; it passes on the routed second gated build and was
-  seen failing on two bad netlists.
-- `make area-power-floorplan` and `make area-power-clock`: the partition's
-  area, gates and hold multiplexers by unit after synthesis, and its power
-  with placement parasitics at the clock stage; `COMPARE=release-1.1`
-  prints the change against the baseline record.
-- `make area-power COMPARE=release-1.1` on the second gated partition:
-  46.84 mW against 65.38 mW (flops 16.51 to 7.74, tree 16.44 to 5.05 mW,
-  gates 2.69 mW), hold multiplexers 12,162 to 259, 11,538 flops behind
-  the register gates, and the share of cycles that each of the 177 gates is
-  open on the workload (pin gates 98.3%, the transform's 88.6%,
-  flop-weighted mean 32.9%; Run record: register clock gating, section
-  6.2 and appendix).
-- The gated partition's clock tree: the tree is built on the ungated flops
-  and its leaf buffers then give way to copies of the register gates,
-  grouped by gate over the whole tree, so a gate stands where a leaf buffer
-  stood; the slot and pass gates at the pin are `ICGx2_ASAP7_75t_SL`. The
-  partition's insertion came back from 238.2 to 324.7 ps (first gated
-  build) to 235.3 to 299.4 ps in its view (Run record: register clock
-  gating, sections 3.3 and 6).
-- The second gated partition (300.672 by 95.040 um): whole `signoff run`
-  SIGNOFF PASS, 28 passed, recorded with `--record`; its three goals met
-  (table above); IR drop 0.407% / 0.347% of 0.5%.
-- The top on the second gated partition (654.912 by 201.150 um): whole
-  `signoff run` SIGNOFF OPEN, 28 passed, open only on the mutant draw;
-  power 202.0 mW and die 131,736 um² against the goals of 235.0 mW and
-  134,500 um²; setup +29.3 ps, hold +11.1 ps, IR drop 1.27% of 2.5%.
-- Flat clock on the second gated build (`make checks`, clock report):
-  insertion 583.0 ps and skew 57.1 ps at SS, 441.3 and 75.6 ps at FF
-  (limits 595 and 100 ps); design review R13.
-- Flat timing on the second gated build: `func` setup +9.9 ps (SS), hold
-  +6.3 ps (SS) and +8.8 ps (FF); `shift` setup +78.3 ps, hold +6.3 ps (SS)
-  and +5.5 ps (FF), against +3.2 ps in release 1.1.
-- `make check-targets` on the second gated build: partition utilization
-  53.15% (target 54 +- 1), channels 8.64 um, SLVT share 18.3% and
-  hold-buffer area 3.16% of the whole block; `make gate-depth`, `make
-  rules-check`, the reset x-checks and scan flushes of both netlists and
-  `make bumps-check` passed.
-- The hand-off views of both levels carry setup and hold over the clock
-  pin's transition as well as the input's (integration notes, section
-  13.3). On the second gated build the top's views pass `make
-  view-correlation` at every corner (hold +0.9 to +9.8 ps above the
-  netlist), and so do the partition's at FF (see Open for SS and TT).
-- `make handoff` on the second gated build passed (10 items: 26 views,
-  constraints of both levels and modes, the flat clock report, manifest of
-  34 files).
-- Design review rows R13 to R17 of the gating, each with its test or run
-  (design review, section 4).
-- CI: `.ci/run` on a clean clone of 2143005 with an empty HOME passed in
-  815 s (13.6 minutes), within the 20-minute aim, on an otherwise idle
-  machine; the landing of d354f40 took 789 s, that of 6140a49 948 s and
-  that of a8f2565 1,121 s (18.7 minutes).
+- The register bridge takes `reg_write`, `reg_addr` and `reg_wdata` on the
+  `clk_reg` edge whose `reg_req` sample starts an access, so an access
+  withdrawn in a register reset writes nothing that no request carried
+  (Calamine-RSIC Interface, sections 3.1 to 3.3). The locked bench's
+  `reset_reg` run failed with 10 errors on the previous bridge and passes
+  (`signoff run --only bench` on 4c724f9, and both levels' sign-off on the
+  build of 3c8ad14, gate-level runs included).
+- The SRAM's hold requirement is derated by 10% to 55 ps in the partition's
+  SDCs and in every flat analysis (Calamine-RSIC Specification, section
+  12.5). `make sram-hold` reads every SRAM input at FF in both modes, the
+  partition alone and flat: the worst slack is +8.8 ps at `wd_in[125]` of the
+  first SRAM, alone and flat, in both modes, with a mean of +43.7 ps and
+  no input below 0. It was seen failing on SDCs without the early check
+  derate and with 30 ps of hold uncertainty.
+- The top's mutant draw catches 26 of 30 with the locked bench (15 of 20
+  in control logic), and `tb/pending` lists no item (integration notes,
+  section 12).
+- The interface and specification state the six points of the master's
+  bus in a register reset, a request held across both resets, the
+  outputs in the first cycles of a core reset, a strobe at the end of
+  capture, the start of the slot window and bands past subcarrier 4095.
+- Both levels' whole sign-off on the build of 3c8ad14 (table above): the
+  partition SIGNOFF PASS with its goals met (46.849 mW, 11,692 um²,
+  28,576 um²), the top SIGNOFF PASS with its goals met (202.0 mW,
+  131,736 um²).
+- The top's placement keeps every `clk_core` register and clock gate in the
+  spine column (3c8ad14), after the first layout with the mended bridge
+  left the bridge's read-data holding registers in the west channel at
+  62.8 ps of clock slew (signoff's `clocks` failed) and 111.5 ps of flat
+  skew at FF; the second layout reads 19.4 ps and 80.5 ps. A reset
+  synchronizer goes to the centre of all its clock's registers when none
+  lies in the spine column (cfc36f1).
+- Own checks on the build of 3c8ad14 that passed: `make gate-depth`, the
+  reset x-checks of the RTL (66 items) and of both netlists (34), the scan
+  flushes of both netlists (9 and 38), `make rules-check` (13), flat timing
+  (4 sessions), `make sram-hold` (4 sessions), `make check-targets` (16
+  items) and `make bumps-check`.
+- CI: the landing of 61d9211 passed in 1,121 s (18.7 minutes).
 
 Open:
 
-- The partition's flat SRAM clock offset is -9.7 ps at SS and -0.0 ps at
-  FF (window -80 to 0 ps): the SRAM branch's tap lies early in the pass
-  tree and far from the SRAMs, and the branch reached its target only
-  within 14 ps at the clock stage (Run record: register clock gating,
-  section 3.3). `make check-targets` reads the partition's offset at SS as
-  -14.0 to -6.6 ps (mean -9.6 ps), inside the window.
-- `make view-correlation` fails 4 of 56 items on the second gated build:
-  the partition's views at SS and TT read setup up to 30.6 ps below the
-  routed netlist's (optimistic, tolerance 20 ps) and hold up to 29.2 ps
-  above it (pessimistic, over the +20 ps bound). The gated partition's
-  clock pin drives 138 um of wire, which the view lumps into 35.6 fF, and
-  the SDC's `BUFx4` drives that lumped pin 18 ps later than the routed
-  wire at SS. Driven by the top's `BUFx16f_ASAP7_75t_SL`, the same views
-  passed all 29 partition items, but with that drive in the partition's
-  SDC signoff's `sdc` check failed (its configuration drives every input,
-  the clock too, with the `BUFx4`), so the SDC was put back (081aaf9; Run
-  record: Liberty view correlation, section 11). The top's views pass at
-  every corner, and the flat timing of the true netlists passes. `make
-  checks` therefore fails on this check alone.
-- Release 1.2 from a clean checkout has not ended (Run record: release
-  run of 1.2). Its third start, a clean clone of a8f2565 with an empty
-  `build/`, built both levels (4 h 45 min, the partition's whole sign-off
-  SIGNOFF PASS beside the top's flow) and was stopped at the end of a
-  session in the top's sign-off and own checks; its hand-off, the
-  release note of 1.2 and `signoff run --release` on its own build are
-  not made. Its products are byte for byte the second gated build's
-  (DEFs, netlists, views, LEFs; GDS equal in KLayout; SPEF apart from the
-  date), so the `--release` verdicts on that build, partition SIGNOFF
-  PASS (29 passed) and top SIGNOFF FAIL only on the mutant row (run table
-  rows 60 and 61), were made on the same layout. Global routing is not
-  byte-reproducible here: its databases differ at every start, and in
-  one of three starts (the second) the top's route guides differed too.
-- Mutants at the top: 25 of 30 on the gated RTL as before, tried again on
-  the RTL of a401344 and of f37621b with the same five survivors (the row
-  in `tb/pending` starts with `tool:`).
+- Flat clock insertion at SS is 599.6 ps on the build of 3c8ad14, over the
+  specification's 595 ps (`make checks`, flat clock report; the first top
+  layout of this RTL read 573.7 ps). The second top's tree puts the spine
+  registers 27 ps later (mean 574.1 against 546.8 ps at SS), and the
+  partitions' pins are balanced to them; the cause in the tree was not
+  found, and the top was not laid out again.
+- `make view-correlation` fails 4 of 56 items: the partition's views at SS
+  and TT read setup up to 30.8 ps below the routed netlist's (tolerance
+  20 ps) and hold up to 29.4 ps above it. The partition's clock pin drives
+  138 um of wire, which the view lumps into 35.6 fF, and the SDC's `BUFx4`
+  drives that lumped pin later than the routed wire (Run record: Liberty
+  view correlation, section 11). The top's views pass at every corner,
+  and the flat timing of the true netlists passes.
+- `make signoff` has not run end to end on this build: its first top
+  placement stopped, and the later phases were run by hand with the
+  Makefile's targets after the two placement changes.
+- Flat hold margins are small: `shift` +2.6 ps at FF, `func` and `shift`
+  +4.1 ps at SS; the partition's ECO left two endpoints under its 10 ps
+  margin (signoff reads +7.9 ps).
+- The partition's figures in `runs/signoff.csv` are those of the second
+  gated build (row 53); this build's lie within 2% of them, and its record
+  check passed, so they were not written again.
+- The top's global placement diverges and reverts to an earlier snapshot
+  (overflow 0.20 to 0.25), on this netlist and on the previous one; every
+  layout so far legalised and routed.
 - The locked bench misses some wrong register-gate enables (a gate held
   open on registers that nothing reads while it is closed, a lost valid
-  term of a whole-unit enable); they are listed in the run record.
-- The partition's ECO left hold at +4.9 ps on two endpoints below its 10 ps
-  margin (no flavour swap left); signoff read +6.1 ps alone and flat timing
-  +6.3 ps at SS and +8.8 ps at FF.
+  term of a whole-unit enable); they are listed in Run record: register
+  clock gating.
+- No release was made of this build; release 1.1 is the released design.
 
 ## Using the repository
 
