@@ -66,49 +66,43 @@ layout or sign-off run name that run.
 |     | stale lane is written over a   |          | back                           |                  |                      |
 |     | good RE.                       |          |                                |                  |                      |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R10 | The 170 by 92 um partition is  | medium   | Outline by the rule SRAM area  | Run record:      | Run. Outline 319.68  |
-|     | nearly full before scan, tree  |          | plus cell area over 0.54,      | trial placement  | by 95.04 um from the |
+| R10 | The 170 by 92 um partition is  | medium   | Outline by the rule SRAM area  | ``make           | Run. Outline 300.672 |
+|     | nearly full before scan, tree  |          | plus cell area over 0.54,      | check-targets``  | by 95.04 um from the |
 |     | and repair add 8 to 24%.       |          | checked at the trial placement |                  | growth of the first  |
-|     |                                |          | and fixed at RTL freeze from   |                  | routed partition     |
-|     |                                |          | the routed area. The first     |                  | (1.102). The rebuilt |
-|     |                                |          | guess of 190 by 92 um is now   |                  | partition routes at  |
-|     |                                |          | 319.68 by 95.04 um, because    |                  | 53.94% utilization   |
-|     |                                |          | the partition has about three  |                  | (make check-targets  |
-|     |                                |          | times its planned cells.       |                  | on the partition of  |
-|     |                                |          |                                |                  | commit 66f950c). Run |
-|     |                                |          |                                |                  | record: partition    |
-|     |                                |          |                                |                  | rebuild at the 54%   |
-|     |                                |          |                                |                  | outline.             |
+|     |                                |          | and fixed from the routed      |                  | partition routed     |
+|     |                                |          | area. The first guess of 190   |                  | with register clock  |
+|     |                                |          | by 92 um is now 300.672 by     |                  | gating (1.154). The  |
+|     |                                |          | 95.04 um, because the          |                  | partition handed     |
+|     |                                |          | partition has about 2.6 times  |                  | over routes at       |
+|     |                                |          | the cells first planned.       |                  | 53.17% utilization   |
+|     |                                |          |                                |                  | (make check-targets, |
+|     |                                |          |                                |                  | build of c555479).   |
+|     |                                |          |                                |                  | Calamine-RSIC        |
+|     |                                |          |                                |                  | Specification,       |
+|     |                                |          |                                |                  | section 12.4.        |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
-| R11 | A 50 ps SRAM clock offset      | medium   | Planned: about 80 ps of offset | hold at FF on    | Run on the partition |
-|     | shrinks to about 18 ps at FF   |          | at SS with a 260 ps register   | the SRAM inputs, | of commit 02e75bc:   |
-|     | and leaves no hold margin on   |          | tree, hold cells for the rest  | partition alone  | SRAM clock pins 13.0 |
-|     | 552 SRAM inputs.               |          | within the 10% limit. Built:   | with extracted   | ps ahead of the      |
-|     |                                |          | the fastest branch from the    | parasitics;      | registers at SS and  |
-|     |                                |          | tree's root gives 13 ps, so    | hold-buffer      | 3.2 ps at FF, not    |
-|     |                                |          | hold buffers cover the SRAM    | census (``make   | 80, because the root |
-|     |                                |          | inputs.                        | check-targets``) | is in the middle of  |
-|     |                                |          |                                |                  | the partition and    |
-|     |                                |          |                                |                  | the SRAMs at its     |
-|     |                                |          |                                |                  | east edge; hold met  |
-|     |                                |          |                                |                  | on all 552 SRAM      |
-|     |                                |          |                                |                  | inputs at FF, worst  |
-|     |                                |          |                                |                  | +11.6 ps (estimate,  |
-|     |                                |          |                                |                  | typical SRAM view),  |
-|     |                                |          |                                |                  | 549 of them through  |
-|     |                                |          |                                |                  | 409 hold buffers.    |
-|     |                                |          |                                |                  | Rebuilt pair (build  |
-|     |                                |          |                                |                  | of 88cb489): flat    |
-|     |                                |          |                                |                  | clock report 25.1 ps |
-|     |                                |          |                                |                  | at SS and 12.9 ps at |
-|     |                                |          |                                |                  | FF; partition hold   |
-|     |                                |          |                                |                  | +8.6 ps and flat     |
-|     |                                |          |                                |                  | hold +9.9 ps at FF;  |
-|     |                                |          |                                |                  | hold buffers 1.77%   |
-|     |                                |          |                                |                  | of the partition's   |
-|     |                                |          |                                |                  | cell area (make      |
-|     |                                |          |                                |                  | check-targets,       |
-|     |                                |          |                                |                  | 16065c4). Run        |
+| R11 | A 50 ps SRAM clock offset      | medium   | Planned: about 80 ps of offset | hold at FF on    | Run on the build of  |
+|     | shrinks to about 18 ps at FF   |          | at SS with a 260 ps register   | the SRAM inputs, | c555479: SRAM clock  |
+|     | and leaves no hold margin on   |          | tree, hold cells for the rest  | partition alone  | pins 8.1 ps ahead of |
+|     | 552 SRAM inputs.               |          | within the 10% limit. Built:   | with extracted   | the registers at SS  |
+|     |                                |          | the fastest branch from the    | parasitics;      | and 1.3 ps behind    |
+|     |                                |          | tree's root gives about 8 ps   | hold-buffer      | them at FF, not 80   |
+|     |                                |          | at SS, so hold buffers cover   | census (``make   | ps ahead, because    |
+|     |                                |          | the SRAM inputs.               | check-targets``) | the root is in the   |
+|     |                                |          |                                |                  | middle of the        |
+|     |                                |          |                                |                  | partition and the    |
+|     |                                |          |                                |                  | SRAMs at its east    |
+|     |                                |          |                                |                  | edge; hold met on    |
+|     |                                |          |                                |                  | all 552 SRAM inputs  |
+|     |                                |          |                                |                  | at FF, worst +8.8 ps |
+|     |                                |          |                                |                  | alone and flat       |
+|     |                                |          |                                |                  | (estimate, typical   |
+|     |                                |          |                                |                  | SRAM view; make      |
+|     |                                |          |                                |                  | sram-hold); hold     |
+|     |                                |          |                                |                  | buffers 3.23% of the |
+|     |                                |          |                                |                  | partition's cell     |
+|     |                                |          |                                |                  | area (make           |
+|     |                                |          |                                |                  | check-targets). Run  |
 |     |                                |          |                                |                  | record: partition    |
 |     |                                |          |                                |                  | clock tree.          |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
@@ -120,21 +114,19 @@ layout or sign-off run name that run.
 |     |                                |          |                                |                  | generated from the   |
 |     |                                |          |                                |                  | grid by the          |
 |     |                                |          |                                |                  | project's bump       |
-|     |                                |          |                                |                  | script (280 VDD and  |
+|     |                                |          |                                |                  | script (260 VDD and  |
 |     |                                |          |                                |                  | 260 VSS points on    |
-|     |                                |          |                                |                  | the rebuilt die).    |
-|     |                                |          |                                |                  | Rebuilt partition:   |
-|     |                                |          |                                |                  | 0.35% VDD and 0.40%  |
-|     |                                |          |                                |                  | VSS of 0.5%          |
-|     |                                |          |                                |                  | (sign-off at         |
-|     |                                |          |                                |                  | e4cef57). Rebuilt    |
-|     |                                |          |                                |                  | top: 1.28% VDD and   |
-|     |                                |          |                                |                  | 1.05% VSS of 2.5%    |
-|     |                                |          |                                |                  | (sign-off, build of  |
-|     |                                |          |                                |                  | 88cb489); sum 1.68%  |
-|     |                                |          |                                |                  | of 3%. Run record:   |
-|     |                                |          |                                |                  | top rebuild at the   |
-|     |                                |          |                                |                  | 54% outline.         |
+|     |                                |          |                                |                  | the die handed       |
+|     |                                |          |                                |                  | over). Partition:    |
+|     |                                |          |                                |                  | 0.41% VDD and 0.35%  |
+|     |                                |          |                                |                  | VSS of 0.5%; top:    |
+|     |                                |          |                                |                  | 1.22% VDD and 0.99%  |
+|     |                                |          |                                |                  | VSS of 2.5%; sum     |
+|     |                                |          |                                |                  | 1.63% of 3% (both    |
+|     |                                |          |                                |                  | sign-offs, build of  |
+|     |                                |          |                                |                  | c555479). Run        |
+|     |                                |          |                                |                  | record: top rebuild  |
+|     |                                |          |                                |                  | at the 54% outline.  |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 
 2. Findings of the second review
@@ -150,26 +142,21 @@ below in the same form.
 |     | the 500 ps output delay leaves |          | Port budgets count from the    | check at both    | from the mean        |
 |     | 470 ps after the pin edge,     |          | mean clock arrival at the      | levels           | register arrival     |
 |     | while the output registers are |          | registers, so the insertion is |                  | (-reference_pin).    |
-|     | clocked at 480 ps, and the     |          | not part of them.              |                  | Rebuilt partition:   |
-|     | ingress inputs would need      |          |                                |                  | port skew 42.5 ps at |
-|     | about 480 ps of hold delay.    |          |                                |                  | SS of 50, setup and  |
-|     |                                |          |                                |                  | hold met, SIGNOFF    |
-|     |                                |          |                                |                  | PASS (e4cef57).      |
-|     |                                |          |                                |                  | Rebuilt top: port    |
-|     |                                |          |                                |                  | skew 8.2 ps          |
-|     |                                |          |                                |                  | (clk_core) and 14.5  |
-|     |                                |          |                                |                  | ps (clk_reg), setup  |
-|     |                                |          |                                |                  | +6.8 ps SS, hold     |
-|     |                                |          |                                |                  | +10.5 ps FF, clocks  |
-|     |                                |          |                                |                  | passed (build of     |
-|     |                                |          |                                |                  | 88cb489); flat       |
+|     | clocked at 480 ps, and the     |          | not part of them.              |                  | Partition: port skew |
+|     | ingress inputs would need      |          |                                |                  | 22.2 ps at SS and    |
+|     | about 480 ps of hold delay.    |          |                                |                  | 35.0 ps at FF of 50, |
+|     |                                |          |                                |                  | setup and hold met,  |
+|     |                                |          |                                |                  | SIGNOFF PASS. Top:   |
+|     |                                |          |                                |                  | port skew 6.3 ps     |
+|     |                                |          |                                |                  | (clk_core) and 5.1   |
+|     |                                |          |                                |                  | ps (clk_reg) at SS,  |
+|     |                                |          |                                |                  | setup +9.2 ps SS,    |
+|     |                                |          |                                |                  | hold +11.8 ps FF,    |
+|     |                                |          |                                |                  | clocks passed; flat  |
 |     |                                |          |                                |                  | timing with the same |
-|     |                                |          |                                |                  | budgets +6.8 ps SS   |
-|     |                                |          |                                |                  | and +9.9 ps FF. Run  |
-|     |                                |          |                                |                  | records: partition   |
-|     |                                |          |                                |                  | rebuild and top      |
-|     |                                |          |                                |                  | rebuild at the 54%   |
-|     |                                |          |                                |                  | outline.             |
+|     |                                |          |                                |                  | budgets +9.2 ps SS   |
+|     |                                |          |                                |                  | and +8.8 ps FF       |
+|     |                                |          |                                |                  | (build of c555479).  |
 +-----+--------------------------------+----------+--------------------------------+------------------+----------------------+
 | S2  | Nothing sets the slot number   | high     | Fixed. The slot number is      | bench ``short``  | passed on the RTL    |
 |     | in c_init, so consecutive      |          | loaded by a commit at the next | (cases           |                      |

@@ -17,22 +17,11 @@ The layout handed over is the build of c555479, made from a clean checkout by
 one ``make signoff`` run (Run record: clock insertion). Both levels read
 SIGNOFF PASS in their whole sign-off, and the project's own checks pass but
 the view correlation (section 13.3), which ``tb/pending`` lists; the block is
-therefore not signed off. Sections 5.2 and 12 give figures of that build. The
-other figures below come from the rebuilt pair, the build of commit 88cb489:
-the partition at the 54% outline (flow of 66f950c, after its ECO) and the top
-on its views (flow of c4c53a0, after its ECO), unless a row names another run.
-The earlier pair, the top of 2dbc0d1 on the partition of 02e75bc, had a wider
-partition; the rebuild changed the outline and the pin positions but not the
-pin order, layers, clocks, budgets or protocols. The release run, ``make
-signoff`` from a clean checkout of bda88c7 (Run record: release run), built
-the same databases byte for byte and gave the same figures, and so did the
-release run of 1.1 from fa45534 (Run record: release run of 1.1). From fa77a18
-the views carry setup and hold as tables over the input's transition, and the
-top was laid out again on them (``make signoff`` on the working checkout; Run
-record: Liberty view correlation, section 9): the partition is unchanged, the
-top's outline, pins, clocks and budgets are the same, and the sections that
-give figures of that pair say so. Where a section names the build of 88cb489,
-its figure is the rebuilt pair's.
+therefore not signed off. Every figure below is a figure of that build: from
+its ``make signoff`` run (both sign-offs, the own checks and the hand-off),
+from the views, LEFs and reports that the run wrote, or from ``make
+port-budgets`` on its databases. Where a figure was not measured on that
+build, the text says so.
 
 2. Outline and pins
 ===================
@@ -45,61 +34,52 @@ and two partitions on each side (Calamine-RSIC Specification, section 6.1).
 The left partitions are mirrored, so every partition has its pins toward the
 spine and its SRAMs toward the outer edge.
 
-The partition width is set in the partition's floorplan from its synthesized
-cell area A. With the growth g = 1.102 from synthesis to the routed area
-(measured on the partition of 02e75bc), the utilization of 0.54, the four
-SRAMs of 5,617.9 um² and the core height of 92.88 um, the core is
-(A · g / 0.54 + 5,617.9) / 92.88 wide. The outline adds the two core margins
-of 1.08 um and is rounded up to 1.728 um. The synthesized area of the
-partition of 02e75bc, 11,686.1 um², gives a core of 317.25 um and an outline
-of 319.68 um. The spine is the top's cell area (4,400.9 um²) times 1.15 over
-0.54 and the core height of 198.99 um, plus the two partition halos of
-1.08 um, rounded up to 1.728 um: 50.112 um. The die is as wide as two
-partitions, the spine and two margins of 1.728 um. Its height holds the south
-offset of 1.152 um, two partitions and the 8.64 um channel, rounded up to
-whole rows, and the north margin of 1.08 um.
-
-The outline figures of the rebuilt pair are listed below (the floorplans'
-``reports/outline.txt``).
+The partition's width follows from its synthesized cell area by the rule of
+the Calamine-RSIC Specification, section 6.2, and the spine and the die
+follow from the partition (section 12.4 there). The outline figures of the
+layout handed over are listed below, from the floorplans'
+``reports/outline.txt`` and the design figures of both sign-offs.
 
 ==============================  ====================
-Figure                          Rebuilt pair
+Figure                          Layout handed over
 ==============================  ====================
-Die                             692.928 x 201.15 um
-Die area                        139,383 um²
-Partition outline               319.68 x 95.04 um
-Partition core                  317.52 x 92.88 um
+Die                             654.912 x 201.15 um
+Die area                        131,736 um²
+Top core                        651.456 x 198.99 um
+Partition outline               300.672 x 95.04 um
+Partition core                  298.512 x 92.88 um
 Spine width                     50.112 um
 Channel between partitions      8.64 um
 Core inset, east and west       1.728 um
 Core inset, south and north     1.08 um
 ==============================  ====================
 
-The routed partition's utilization is 53.94% (``make check-targets``,
-16065c4).
+The routed partition's utilization is 53.17% (11,753.7 um² of cells over
+22,107.9 um² of core less the SRAMs; ``make check-targets`` in that run).
 
 2.2 Pins
 --------
 
 The pins lie on three edges of the top level, as listed below. Their order
 and pitch are in the Calamine-RSIC Specification, section 6.3. The positions
-are the first and last pin centres in the top's LEF of the rebuilt pair
-(``build/calamine_rsic/views/calamine_rsic.lef``).
+are the first and last pin centres in the top's LEF handed over
+(``build/handoff/calamine_rsic/calamine_rsic.lef``), with the number of pins
+on each edge.
 
-=========================  =====  ========================================  =======================
-Edge                       Layer  Ports                                     Pin centres
-=========================  =====  ========================================  =======================
-South, southwest corner    M7     ``clk_core``                              x 1.552 um
-West, at the left channel  M4     ``clk_reg``, ``rst_reg_n``, ``reg_*``,    y 96.732 to 104.316 um
+=========================  =====  ========================================  =======================  ====
+Edge                       Layer  Ports                                     Pin centres              Pins
+=========================  =====  ========================================  =======================  ====
+South, southwest corner    M7     ``clk_core``                              x 1.552 um               1
+West, at the left channel  M4     ``clk_reg``, ``rst_reg_n``, ``reg_*``,    y 96.732 to 104.316 um   80
                                   ``rst_core_n``, ``slot_strobe``,
                                   ``slot_done``, from south to north
-South, below the spine     M5     ``re_*`` of antennas 0 and 1,             x 322.044 to 370.908 um
+South, below the spine     M5     ``re_*`` of antennas 0 and 1,             x 303.036 to 351.900 um  234
                                   ``scan_en``, ``scan_in``, ``re_*`` of
                                   antennas 3 and 2, from west to east
-North, above the spine     M5     ``wb_*`` of antennas 0 and 1,             x 322.044 to 370.908 um
+North, above the spine     M5     ``wb_*`` of antennas 0 and 1,             x 303.036 to 351.900 um  237
                                   ``scan_out``, ``wb_*`` of antennas 3
                                   and 2, from west to east
-=========================  =====  ========================================  =======================
+=========================  =====  ========================================  =======================  ====
 
 The east edge has no pins.
 
@@ -125,10 +105,11 @@ M9       None                                                Straps at 21.6 um, 
 
 No chip wire may cross the block on any layer, and the chip's supply reaches
 it only on M9. The top's LEF obstructs M1 to M9 over the whole outline,
-692.928 by 201.15 um: the abstract writer stopped its obstructions at the
-core's east edge (x 691.2 um), and the views stage widens them to the die
-(commit 17f6688). The core is inset from the die edge by 1.728 um east and west and
-1.08 um south and north, so no supply rail of the block lies on its edge.
+654.912 by 201.15 um: the abstract writer ends its obstructions at the
+core's edge, and the views stage widens each one that spans the core's full
+height to the die (its log in that run: 15 obstructions widened). The core is inset from the die edge by
+1.728 um east and west and 1.08 um south and north, so no supply rail of the
+block lies on its edge.
 
 Inside the block every partition has a placement halo of 1.08 um, in which
 the rows are cut, and soft blockages keep placed cells out of both channels
@@ -143,13 +124,15 @@ and ask nothing of the chip.
 
 The block runs from one supply, VDD and VSS, at 0.7 V at TT (0.63 V at SS,
 0.77 V at FF). Its supply pins are the M9 straps, VDD and VSS in pairs at a
-pitch of 21.6 um across the whole die. The chip's bumps land on them. The
+pitch of 21.6 um across the whole die, 30 of each in the top's LEF. The
+chip's bumps land on them. The
 top's M9 and M8 straps take the current down to M7, which joins the
 partitions' M6 supply pins through via arrays.
 
-The block drew 276.0 mW at TT on the workload activity of the top sign-off
-of the build of 88cb489, 261.4 mW of it in the four partitions, with each
-SRAM counted at 3 mW. That is about 394 mA on each rail.
+The block drew 202.1 mW at TT on the workload activity of the top's
+sign-off, 187.4 mW of it in the four partitions (46.85 mW each, from the
+partition's own sign-off), with each SRAM counted at 3 mW. That is about
+289 mA on each rail.
 
 4.2 Feed-point model
 --------------------
@@ -158,8 +141,10 @@ The top's static drop is analyzed with sources at the bump positions, about
 50 um apart for each rail. Each bump is modelled as five points along the M9
 strap under its 16 um pad, never as a whole strap. The points are generated
 from the top's grid by ``scripts/bump_sources.tcl`` into
-``signoff/calamine_rsic.bumps.toml``: 56 VDD bumps (280 points) and 52 VSS
-bumps (260 points) on the die of the rebuilt pair. A chip bump plan
+``signoff/calamine_rsic.bumps.toml``: 52 VDD bumps and 52 VSS bumps, in 13
+columns and 4 rows each, 260 points a rail. ``make bumps-check`` in the
+``make signoff`` run generated them again from the top's grid and found the
+file unchanged. A chip bump plan
 with fewer or farther bumps over the block changes the top's drop, which must
 then be analyzed again.
 
@@ -173,9 +158,9 @@ in the top and 0.5% in each partition (Calamine-RSIC Specification, section
 =========  ======  ===============================  ==========================================
 Level      Limit   Measured                         Run
 =========  ======  ===============================  ==========================================
-Top        2.5%    1.28% VDD (8.93 mV), 1.05% VSS   Top sign-off, build of 88cb489
-Partition  0.5%    0.35% VDD, 0.40% VSS (2.81 mV)   Partition sign-off, e4cef57
-Sum        3%      1.68%                            Worst rail of each level
+Top        2.5%    1.22% VDD (8.56 mV), 0.99% VSS   Top sign-off
+Partition  0.5%    0.41% VDD (2.84 mV), 0.35% VSS   Partition sign-off
+Sum        3%      1.63%                            Worst rail of each level
 =========  ======  ===============================  ==========================================
 
 A partition is analyzed fed from its M6 pins. Both figures rest on the SRAM
@@ -297,11 +282,11 @@ The convention asks the following of the chip:
   (section 9).
 
 The block's port registers sit beside their pins and close to the mean: the
-top's port skew was 7.8 ps (``clk_core``) and 14.6 ps (``clk_reg``) at SS in
-its sign-off (working run of fa77a18). Flat timing of that pair with these
-budgets (``make checks``) met setup by +7.9 ps at SS and hold by +10.0 ps
-at FF in ``func``, and passed ``shift`` at both corners (hold +3.2 ps at
-FF).
+top's port skew was 6.3 ps (``clk_core``) and 5.1 ps (``clk_reg``) at SS in
+its sign-off. Flat timing of both levels with these budgets (``make
+flat-timing`` in the ``make signoff`` run) met setup by +9.2 ps at SS and
+hold by +8.8 ps at FF in ``func``, and passed ``shift`` at both corners
+(setup +132.2 ps at SS, hold +3.3 ps at FF).
 
 7. Partition port budgets
 =========================
@@ -336,33 +321,32 @@ line of the SDC or of the sign-off configuration that it cannot read.
 ``make port-budgets`` runs it in four sessions (``func`` and ``shift`` at SS
 and FF), and the last of them writes the tables below. The tables of section
 7.2 and the handoff tables of section 8 were generated by ``make
-port-budgets`` on the final pair of fa77a18 (``make signoff`` on the
-working checkout, the top laid out on the slew-indexed partition views);
-the four sessions took 37 minutes at two threads each, beside other runs.
+port-budgets`` on the databases of the layout handed over; its four sessions
+took 292 to 362 s each, 22 minutes in all.
 
 7.2 Budgets and slack
 ---------------------
 
 .. Generated by scripts/port_budgets.tcl (scripts/port_budgets), one flat sta
-.. session per mode and corner, on the pair of fa77a18, make signoff on the working checkout
-.. Session func slow: 2026-12-26 11:37 UTC, 530 s.
-.. Session func fast: 2026-12-26 11:46 UTC, 605 s.
-.. Session shift slow: 2026-12-26 11:56 UTC, 564 s.
-.. Session shift fast: 2026-12-26 12:06 UTC, 539 s.
+.. session per mode and corner, on the build of c555479 (make signoff from a clean checkout)
+.. Session func slow: 2026-12-28 04:57 UTC, 362 s.
+.. Session func fast: 2026-12-28 05:03 UTC, 321 s.
+.. Session shift slow: 2026-12-28 05:08 UTC, 333 s.
+.. Session shift fast: 2026-12-28 05:14 UTC, 292 s.
 
 The partition's inputs are listed below by group, worst over the four copies.
 
 ===================  ====================  ======================  =============  ==========  ============  ==========
 Group                Budget out / in (ps)  Used out / in, SS (ps)  Setup SS (ps)  Copy        Hold FF (ps)  Copy
 ===================  ====================  ======================  =============  ==========  ============  ==========
-``rst``              300 / 670             227.5 / 400.8           356.6          u_antenna1  75.5          u_antenna0
-``clk_enable``       300 / 670             209.5 / 146.6           632.5          u_antenna1  67.0          u_antenna0
-``cap_*``            300 / 670             252.2 / 301.7           421.3          u_antenna3  45.9          u_antenna2
-``cmd_*``            300 / 670             250.6 / 299.4           453.4          u_antenna3  49.8          u_antenna2
-``cfg_*``            300 / 670             271.5 / 285.6           441.7          u_antenna2  70.4          u_antenna1
-``wb_ready``         300 / 670             189.1 / 226.8           568.7          u_antenna0  45.7          u_antenna1
-``scan_in`` (func)   400 / 570             313.5 / 300.5           374.7          u_antenna1  22.9          u_antenna2
-``scan_in`` (shift)  2500 / 7470           2089.0 / 300.5          7599.1         u_antenna1  3.2           u_antenna2
+``rst``              300 / 670             236.3 / 342.6           401.4          u_antenna1  95.3          u_antenna0
+``clk_enable``       300 / 670             234.8 / 166.9           578.1          u_antenna1  87.9          u_antenna0
+``cap_*``            300 / 670             275.8 / 261.5           439.9          u_antenna3  19.7          u_antenna2
+``cmd_*``            300 / 670             268.4 / 278.4           443.4          u_antenna1  30.6          u_antenna2
+``cfg_*``            300 / 670             276.1 / 245.1           485.2          u_antenna3  51.2          u_antenna1
+``wb_ready``         300 / 670             202.6 / 264.9           503.7          u_antenna0  25.7          u_antenna3
+``scan_in`` (func)   400 / 570             328.5 / 278.8           399.2          u_antenna1  33.6          u_antenna0
+``scan_in`` (shift)  2500 / 7470           2119.0 / 278.8          7608.7         u_antenna1  3.3           u_antenna0
 ``scan_en``          --                    --                      --             --          --            --
 ===================  ====================  ======================  =============  ==========  ============  ==========
 
@@ -371,12 +355,12 @@ The partition's outputs are listed below by group, worst over the four copies.
 ====================  ====================  ======================  =============  ==========  ============  ==========
 Group                 Budget out / in (ps)  Used out / in, SS (ps)  Setup SS (ps)  Copy        Hold FF (ps)  Copy
 ====================  ====================  ======================  =============  ==========  ============  ==========
-``done``              300 / 670             121.1 / 124.7           712.0          u_antenna1  43.4          u_antenna2
-``pwr_*``             300 / 670             134.1 / 164.5           695.7          u_antenna3  23.4          u_antenna3
-``stat_*``            300 / 670             160.6 / 198.9           619.3          u_antenna1  16.9          u_antenna3
-``wb_*``              300 / 670             151.0 / 268.3           570.4          u_antenna2  75.7          u_antenna3
-``scan_out`` (func)   400 / 570             305.2 / 231.7           448.6          u_antenna0  54.2          u_antenna3
-``scan_out`` (shift)  2500 / 7470           2129.6 / 231.7          7624.2         u_antenna0  73.9          u_antenna3
+``done``              300 / 670             108.0 / 120.2           735.2          u_antenna3  58.1          u_antenna2
+``pwr_*``             300 / 670             119.9 / 143.6           728.1          u_antenna0  30.9          u_antenna3
+``stat_*``            300 / 670             140.1 / 164.7           657.4          u_antenna1  31.1          u_antenna3
+``wb_*``              300 / 670             136.7 / 168.4           665.4          u_antenna2  36.8          u_antenna3
+``scan_out`` (func)   400 / 570             299.8 / 333.0           350.8          u_antenna0  59.1          u_antenna3
+``scan_out`` (shift)  2500 / 7470           2109.3 / 333.0          7541.3         u_antenna0  89.5          u_antenna3
 ====================  ====================  ======================  =============  ==========  ============  ==========
 
 The mean clock arrival of each group of registers from the ``clk_core`` pin is
@@ -385,20 +369,19 @@ given below.
 ===================  =====  =============  =============  ==============  ==============
 Registers            Count  Late, SS (ps)  Late, FF (ps)  Early, SS (ps)  Early, FF (ps)
 ===================  =====  =============  =============  ==============  ==============
-``u_antenna0``       12296  510.6          355.4          442.8           309.2
-``u_antenna1``       12296  510.0          354.9          442.2           308.7
-``u_antenna2``       12296  509.5          354.5          441.8           308.4
-``u_antenna3``       12296  510.0          354.9          442.2           308.7
-``spine``            5644   482.6          325.7          424.1           286.7
-all (top reference)  54828  507.2          351.9          440.3           306.5
+``u_antenna0``       12291  561.0          413.8          487.2           359.6
+``u_antenna1``       12291  554.4          407.3          481.2           353.9
+``u_antenna2``       12291  556.6          409.4          483.4           355.8
+``u_antenna3``       12291  556.7          409.6          483.3           356.0
+``spine``            5644   547.4          365.8          481.9           322.7
+all (top reference)  54808  556.2          405.5          483.6           352.9
 ===================  =====  =============  =============  ==============  ==============
 
 Every group meets both shares at SS and both slacks. The top uses at most
-271.5 ps of its 300 ps (``cfg_*``), and the partition at most 400.8 ps of
+276.1 ps of its 300 ps (``cfg_*``), and the partition at most 342.6 ps of
 its 670 ps (``rst``, which also clears the valid input registers directly).
-The least hold slack at FF is 3.2 ps on ``scan_in`` in ``shift`` (9.4 ps on
-the pair of release 1.1, whose top was laid out on single-valued partition
-views) and 16.9 ps on ``stat_*`` in ``func``.
+The least hold slack at FF is 3.3 ps on ``scan_in`` in ``shift`` and
+19.7 ps on ``cap_*`` in ``func``.
 
 ``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in
 ``shift``), so it has no budget and no timed path. The scan ports are wired
@@ -416,7 +399,7 @@ Specification, section 1.2). ``done`` is high in cycle 0 at the partition's
 output register, and each stage below loads one register a cycle later, six
 in all (Calamine-RSIC Specification, section 12.1). The SRAM samples its pin
 registers at the end of cycle 6. The top's bench measured 6 cycles on the
-workload run (``handoff_cycles``, top sign-off, working run of fa77a18).
+workload run (``handoff_cycles`` of the top's sign-off).
 
 .. Generated by scripts/port_budgets.tcl in the same run as the tables of
 .. section 7.2.
@@ -427,13 +410,13 @@ paths into each, worst over the four copies.
 =====  ===============================  =======================================================  ========  =======  ========  =======
 Cycle  Stage                            Register loaded (worst copy at SS)                       Setup SS  Hold SS  Setup FF  Hold FF
 =====  ===============================  =======================================================  ========  =======  ========  =======
-1      done into the spine (channel)    ``done_q[1]``                                            712.0     72.9     811.1     43.4
-2      sequencer                        ``u_sequencer/running``                                  600.3     207.9    786.6     94.8
-3      command register                 ``u_sequencer/cmd_valid``                                664.5     187.8    805.7     93.9
-4      command into the copy (channel)  ``u_antenna1/cmd_valid_q``                               511.3     277.6    748.5     101.5
-5      pass controller                  ``u_antenna0/u_pass_control/prefetch_active_q``          576.1     196.4    751.1     98.5
-6      SRAM pin registers               ``u_antenna0/u_symbol_store/chip_enable_q[1]``           561.8     262.7    762.3     134.6
-6      SRAM read at its end             ``u_antenna0/u_symbol_store/g_macro[3].u_sram/u_macro``  579.6     79.0     734.1     15.5
+1      done into the spine (channel)    ``done_q[3]``                                            735.2     57.3     794.9     58.1
+2      sequencer                        ``u_sequencer/running``                                  580.6     202.8    779.7     91.6
+3      command register                 ``u_sequencer/cmd_valid``                                662.8     177.3    804.7     87.1
+4      command into the copy (channel)  ``u_antenna1/cmd_valid_q``                               530.7     248.0    777.2     77.3
+5      pass controller                  ``u_antenna0/u_pass_control/prefetch_active_q``          610.1     178.4    766.6     85.9
+6      SRAM pin registers               ``u_antenna0/u_symbol_store/chip_enable_q[0]``           532.0     271.7    747.7     138.1
+6      SRAM read at its end             ``u_antenna0/u_symbol_store/g_macro[3].u_sram/u_macro``  555.1     98.1     722.3     11.4
 =====  ===============================  =======================================================  ========  =======  ========  =======
 
 The port registers that face each other across the channels in the handoff
@@ -442,14 +425,14 @@ are listed below with their slack (ps).
 =============  ==============  =========================  ==========================  ========  =======  ========  =======
 Port           Copy            Launch register            Capture register            Setup SS  Hold SS  Setup FF  Hold FF
 =============  ==============  =========================  ==========================  ========  =======  ========  =======
-``done``       ``u_antenna0``  ``u_antenna0/done_q``      ``done_q[0]``               749.2     91.1     832.5     55.3
-``done``       ``u_antenna1``  ``u_antenna1/done_q``      ``done_q[1]``               712.0     121.6    811.1     75.2
-``done``       ``u_antenna2``  ``u_antenna2/done_q``      ``done_q[2]``               772.0     72.9     846.4     43.4
-``done``       ``u_antenna3``  ``u_antenna3/done_q``      ``done_q[3]``               729.3     105.7    824.0     62.3
-``cmd_valid``  ``u_antenna0``  ``u_sequencer/cmd_valid``  ``u_antenna0/cmd_valid_q``  533.4     280.5    770.5     104.6
-``cmd_valid``  ``u_antenna1``  ``u_sequencer/cmd_valid``  ``u_antenna1/cmd_valid_q``  511.3     301.5    748.5     124.3
-``cmd_valid``  ``u_antenna2``  ``u_sequencer/cmd_valid``  ``u_antenna2/cmd_valid_q``  536.8     277.6    774.2     101.5
-``cmd_valid``  ``u_antenna3``  ``u_sequencer/cmd_valid``  ``u_antenna3/cmd_valid_q``  516.4     296.7    753.5     119.9
+``done``       ``u_antenna0``  ``u_antenna0/done_q``      ``done_q[0]``               761.9     69.8     812.6     67.7
+``done``       ``u_antenna1``  ``u_antenna1/done_q``      ``done_q[1]``               743.3     84.5     807.9     72.3
+``done``       ``u_antenna2``  ``u_antenna2/done_q``      ``done_q[2]``               780.2     57.3     825.3     58.1
+``done``       ``u_antenna3``  ``u_antenna3/done_q``      ``done_q[3]``               735.2     95.8     794.9     84.9
+``cmd_valid``  ``u_antenna0``  ``u_sequencer/cmd_valid``  ``u_antenna0/cmd_valid_q``  544.9     248.5    791.2     78.2
+``cmd_valid``  ``u_antenna1``  ``u_sequencer/cmd_valid``  ``u_antenna1/cmd_valid_q``  530.7     263.2    777.2     92.9
+``cmd_valid``  ``u_antenna2``  ``u_sequencer/cmd_valid``  ``u_antenna2/cmd_valid_q``  546.5     248.0    792.9     77.3
+``cmd_valid``  ``u_antenna3``  ``u_sequencer/cmd_valid``  ``u_antenna3/cmd_valid_q``  539.1     254.8    785.8     84.3
 =============  ==============  =========================  ==========================  ========  =======  ========  =======
 
 The command's other bits (``cmd_kind``, ``cmd_slot`` and ``cmd_state``) cross
@@ -479,8 +462,7 @@ again afterwards. During a core reset no port accepts a transfer,
 are taken from the fourth ``clk_core`` cycle after ``rst_core_n`` rises, and
 a ``slot_strobe`` that rose during the reset and is still high when it ends
 is not a strobe: it counts only once it has been seen low after the reset
-(Calamine-RSIC Interface, section 4). This rule came with the RTL of commit
-691beef, which the rebuilt pair carries. The outcome of an access that meets
+(Calamine-RSIC Interface, section 4). The outcome of an access that meets
 either reset is in the Calamine-RSIC Interface, section 3.3. Both resets
 must be applied after scan shift before functional use.
 
@@ -518,21 +500,24 @@ Every flop is a scan flop, and there are two modes. In ``func``,
 ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz
 (10 ns), the test enable of every clock gate is held open and every flop
 shifts. No capture mode is specified. The chains are listed below with their
-lengths on the rebuilt pair (``build/*/reports/scan_chains.txt``).
+lengths in the layout handed over (``build/*/reports/scan_chains.txt``).
 
-=================  ======  ============  ======================  ==========
+=================  ======  ============  ======================  =====================
 Chains             Count   Clock         Ports                   Flops each
-=================  ======  ============  ======================  ==========
-``u_antenna<a>``   8 each  ``clk_core``  ``scan_in/out[8a+c]``,  1,537
-                                         chain c = 0 to 7
+=================  ======  ============  ======================  =====================
+``u_antenna<a>``   8 each  ``clk_core``  ``scan_in/out[8a+c]``,  1,537 (c = 2, 5, 7),
+                                         chain c = 0 to 7        1,536 (the others)
 Spine              4       ``clk_core``  ``scan_in/out[35:32]``  1,411
 Spine              1       ``clk_reg``   ``scan_in/out[36]``     83
-=================  ======  ============  ======================  ==========
+=================  ======  ============  ======================  =====================
 
+A partition's chains hold its 12,291 registers and the spine's its 5,727.
 A shift loads or unloads every chain in 1,537 cycles, 15.37 us at 10 ns.
-The chains' scan flops have only an inverted output, and each chain returns
-its input inverted. The scan flush of both levels (``make scan-flush``,
-build of 88cb489) passed through all 37 chains with 1,601 shift cycles.
+The chains' scan flops have only an inverted output, so a chain returns its
+input inverted or true by the parity of the flops on its path. The scan
+flush of both levels (``make scan-flush`` in the ``make signoff`` run)
+passed through all 37 chains of the top and the 8 of the partition alone
+with 1,601 shift cycles.
 
 The scan inputs and outputs of chains 0 to 35 have 200 ps in ``func`` and
 2.0 ns in ``shift`` against ``clk_core``, and those of chain 36 have 2.0 ns
@@ -554,9 +539,9 @@ estimate:
   beam handoff (section 8, at the end of cycle 6) and hold at the SRAM
   inputs at FF;
 - the SRAM read paths into the read registers;
-- the SRAM clock offset of section 5.2 (25.1 ps at SS, 12.9 ps at FF), which
-  is measured on the clock tree but judged against the SRAM's typical
-  checks;
+- the SRAM clock offset of section 5.2 (8.1 ps ahead of the partition's
+  registers at SS, 1.3 ps behind them at FF), which is measured on the
+  clock tree but judged against the SRAM's typical checks;
 - every Liberty arc of the partition and top views that passes an SRAM.
 
 The SRAM power of 3 mW per macro is the specification's assumption, so the
@@ -671,26 +656,25 @@ lacks one of the arcs. The data arcs are not changed, since they already run
 through the partition views, whose arcs are referenced to the partition's
 clock pin.
 
-The insertion of the rising clock edge in the views of the rebuilt pair is
-listed below, in ps (top views written by the views stage of fa45534 on
-the build of 88cb489). The falling edge has arcs of its own, written the
-same way.
+The insertion of the rising clock edge in the views handed over is listed
+below, in ps (the abstract and views stages of the ``make signoff`` run).
+The falling edge has arcs of its own, written the same way.
 
 =================  =============  ===============  ===============  ===============
 Level              Clock          SS, min / max    TT, min / max    FF, min / max
 =================  =============  ===============  ===============  ===============
-``rsic_antenna``   ``clk``        187.9 / 265.9    148.1 / 197.4    125.5 / 167.5
-``calamine_rsic``  ``clk_core``   403.8 / 489.5    330.0 / 386.3    287.4 / 338.5
-``calamine_rsic``  ``clk_reg``    134.5 / 175.1    113.4 / 150.8    102.0 / 137.5
+``rsic_antenna``   ``clk``        235.0 / 299.9    193.4 / 254.1    157.6 / 231.9
+``calamine_rsic``  ``clk_core``   462.8 / 540.2    380.5 / 459.9    325.1 / 419.8
+``calamine_rsic``  ``clk_reg``    80.8 / 92.4      65.0 / 74.5      56.1 / 64.4
 =================  =============  ===============  ===============  ===============
 
 The views carry no derate and assume an ideal edge at the pin, so the latest
-``clk_core`` insertion of 489.5 ps at SS compares with 549.7 ps in the flat
-clock report, which has the 5% derate and the ``BUFx4`` on the pin. Before
-this change the top's ``clk_core`` arcs read 215.9 and 223.6 ps at SS, the
-arrival at the partition clock pins alone. At FF the earliest ``clk_core``
-sink is a spine register, so its minimum arc was already right, while the
-maximum arc read 171.0 ps, below the minimum.
+``clk_core`` insertion of 540.2 ps at SS compares with 588.8 ps in the flat
+clock report, which has the 5% derate and the ``BUFx4`` on the pin.
+``write_timing_model`` alone gave 227.8 and 240.3 ps at SS, the arrival at
+the partition clock pins (the views stage's log). At FF the earliest
+``clk_core`` sink is a spine register, so the minimum arc it gave was already
+right, 325.1 ps, while its maximum arc read 187.9 ps, below the minimum.
 
 ``write_timing_model`` gives each output a single clock-to-output table,
 taken from the late analysis. The early view (``rsic_antenna_slow_early.lib``
@@ -704,8 +688,8 @@ the earliest and the latest arrival at the port are measured, and the late
 value is moved by their difference. Both arrivals end in the output's one
 driver, so the early table keeps the late table's load axis and never lies
 above it. Tables of the earliest arrival alone would be almost the same,
-because the late tables lie within 0.03 ps (partition) and 0.12 ps (top) of
-the latest arrival measured at their indices. The top's stage reads the
+because the late tables lie within 0.05 ps (partition) and 0.13 ps (top) of
+the latest arrival measured at their indices (the stages' logs). The top's stage reads the
 partition's early view as its min library only after its own late view is
 written, so the late view cannot depend on it. The stage fails when a
 clock-to-output arc of the late view is not measured, when an output with
@@ -713,15 +697,15 @@ clocked arrivals has no arc, and on an arc type that it does not handle,
 such as a combinational arc.
 
 The range of the early less the late value over every clock-to-output table
-and load index is listed below, in ps (first early views, on the build of
-88cb489). The largest differences are on the falling edge of ``wb_addr[9]``
-in the partition and of ``wb_valid[2]`` at the top.
+and load index is listed below, in ps (the stages' logs). The largest
+differences are on ``scan_out[4]`` in the partition and on ``scan_out[12]``
+(SS) and ``scan_out[20]`` (TT, FF) at the top.
 
 =================  ===============  ===============  ===============
 Level              SS               TT               FF
 =================  ===============  ===============  ===============
-``rsic_antenna``   -24.2 to -13.4   -17.6 to -10.1   -13.2 to -7.8
-``calamine_rsic``  -32.4 to -10.6   -22.2 to -7.8    -17.1 to -6.1
+``rsic_antenna``   -26.4 to -10.9   -20.3 to -8.5    -17.7 to -7.3
+``calamine_rsic``  -34.1 to -7.7    -27.1 to -5.2    -24.0 to -3.8
 =================  ===============  ===============  ===============
 
 With the early view the chip can time hold at the block's outputs from
@@ -734,13 +718,13 @@ at the input (``constrained_pin_transition``, ``index_2``: 5, 20, 50, 100,
 160, 240, 320 and 400 ps), in the template ``constraint_slew``.
 ``write_timing_model`` gives each check a single value, taken with an ideal
 edge at both pins. A slower edge at the input slows the first cells behind
-it. The top's scan inputs reach the far partitions with up to 233 ps at SS,
-and through single-valued partition views the top's view was 45.7 ps
-optimistic for setup and 40.0 ps pessimistic for hold there (Run record:
-Liberty view correlation). A slower edge at the clock pin delays each
-register behind it by its own amount. The partitions' clock pins see 61 to
-63 ps at the top at SS, and the partition's ``clk`` sees 73 ps under the
-SDC's ``BUFx4``.
+it. In the top's routed netlist at SS, with the partition's view, the
+partitions' inputs see up to 330.1 ps (``cmd_state[21]`` of
+``u_antenna1``), the scan inputs up to 213.1 ps. A slower edge at the clock
+pin delays each register behind it by its own amount. The partitions' clock
+pins see 55.1 to 66.2 ps at the top at SS, and the partition's ``clk`` sees
+125.1 ps on its routed net under the SDC's ``BUFx4`` (Run record:
+integration figures, section 2).
 
 In the view's own session each clock pin and each constrained input is
 given a transition (``set_input_transition``, with an input delay of 0
@@ -751,8 +735,10 @@ at those two transitions. The clock's transition moves the capture side of
 a check and the input's the launch side, so the two moves add. The slack is
 therefore measured along each axis from the first index of the other and
 once more at the far corner of the grid (160 and 400 ps), in 14 timing
-updates instead of 41. Measured at all 40 points, every table of both
-levels lay within 0.001 ps of the sum at all three corners. The moves would
+updates instead of 41. In the views handed over, the far corner of every
+table lay within 0.001 ps of the sum at both levels and all three corners
+(the stages' logs); the other points of the grid were not measured on
+them. The moves would
 not add behind a clock gate whose enable is an input, because the kit's gate
 has a check table over both transitions, so the whole grid is measured
 where the far corner lies more than 0.5 ps from the sum. The procedure
@@ -760,8 +746,9 @@ where the far corner lies more than 0.5 ps from the sum. The procedure
 levels. It fails in the following cases:
 
 - the view's value is not the clock's offset less the slack at ideal edges
-  for every input of one clock and check (it was, within 0.002 ps, at both
-  levels and all corners; at the top the resets and ``scan_en`` reach
+  for every input of one clock and check (it was, within 0.004 ps, at both
+  levels and all corners of the views handed over; at the top the resets
+  and ``scan_en`` reach
   registers under a ``set_max_delay``, have offsets of their own and are
   left out of this test),
 - a port's slew is not the transition that was set, as happens when a
@@ -771,19 +758,20 @@ levels. It fails in the following cases:
 
 A port with checks against two clocks (the top's ``scan_en``) is read by its
 worst path to each clock's registers. The move of the partition's tables
-from the first to the last index of each axis is listed below, in ps (views
-written by this procedure from the pair of fa77a18).
+from the first to the last index of each axis is listed below, in ps (the
+partition's views handed over; the abstract stage's logs).
 
 ==================  ======  ===========================================  ===========================================
 Axis                Check   SS                                           FF
 ==================  ======  ===========================================  ===========================================
-Input, 5 to 400 ps  Setup   +38.3 (``wb_ready``) to +72.5                +16.0 (``wb_ready``) to +49.0
-                            (``cmd_state[50]``)                          (``cmd_state[50]``)
-Input, 5 to 400 ps  Hold    -72.4 (``cmd_state[50]``) to -38.2           -48.9 (``cmd_state[50]``) to -16.0
-                            (``wb_ready``)                               (``wb_ready``)
-Clock, 5 to 160 ps  Setup   -30.5 (``clk_enable``) to +27.6              -17.4 (``clk_enable``) to +25.0
+Input, 5 to 400 ps  Setup   +38.6 (``cap_data[0]``) to +72.7             +16.5 (``cap_data[0]``) to +49.5
+                            (``cmd_state[18]``)                          (``cap_data[26]``)
+Input, 5 to 400 ps  Hold    -72.6 (``cmd_state[18]``) to -38.4           -49.5 (``cap_data[26]``) to -16.5
+                            (``cap_data[0]``)                            (``cap_data[0]``)
+Clock, 5 to 160 ps  Setup   -29.5 (``clk_enable``) to +13.0              -16.1 (``clk_enable``) to +0.4
                             (``scan_en``)                                (``scan_en``)
-Clock, 5 to 160 ps  Hold    +13.7 (``scan_en``) to +30.5 (``rst``)       +4.6 (``scan_en``) to +17.3 (``rst``)
+Clock, 5 to 160 ps  Hold    +1.1 (``scan_en``) to +29.4 (``rst``)        -0.4 (``scan_en``) to +16.0
+                                                                         (``clk_enable``)
 ==================  ======  ===========================================  ===========================================
 
 The top reads the partition's tables in its own flow and views, so the
@@ -791,21 +779,16 @@ top's flow and its views see the slew at each partition pin and at each
 partition clock pin.
 
 The clock-to-output and clock-tree-path arcs keep a single value for each
-load, taken with an ideal edge at the clock pin. The figures of this
-paragraph are those of release 1.1's partition, under the ``BUFx4``; the
-gated partition's pin lumps 35.6 fF (section 13.3). A 73 ps edge at the
-partition's ``clk`` delays every output by 7.8 to 8.2 ps at SS. The view's
-clock pin, however, is one lumped capacitance of 22.5 fF, of which 17.9 fF
-is the wire to two clock gates and a buffer. The ``BUFx4`` of the SDC
-delivers its edge to the lumped pin 32.1 ps after its input, and to the
-first clock buffer on the routed net after 22.6 ps, so every register
-behind the view's pin is clocked 9 to 10 ps later than in the netlist,
-which offsets the slew's delay. The earliest clock to output of the
-partition's view therefore lies within +0.3 to +3.4 ps of the netlist at
-every corner. With a clock-transition axis it would lie about 8.5 ps late
-at SS, and a chip would then time hold at the receiving registers from an
-output change 8.5 ps later than the real one. The axis is left out of these
-arcs for that reason.
+load, taken with an ideal edge at the clock pin. The partition view's clock
+pin is one lumped capacitance of 35.6 fF, most of it the wire to the pin
+gates, which the ``BUFx4`` of the SDC drives in 48.9 ps at SS, so every
+register behind the view's pin is clocked later than in the netlist
+(section 13.3). Under that drive the earliest clock to output of the
+partition's view lies +6.7 to +18.3 ps above the netlist's at SS (the view
+correlation of the ``make signoff`` run). A clock-transition axis would add
+the slew's own delay on top, and a chip would then time hold at the
+receiving registers from an output change later still than the real one.
+The axis is left out of these arcs for that reason.
 
 The chip must allow for the following properties of the views:
 
@@ -856,69 +839,60 @@ Every difference, view less netlist, must lie within 20 ps, and the hold of
 an input may lie at most 2 ps below the netlist's. A hold value below the
 netlist's lets a chip close hold at the block's pins that the block misses,
 while one above it only costs the chip hold buffers. The 2 ps cover the
-interpolation of both levels' tables. Between the indices, bilinear
-interpolation put hold up to 0.5 ps below the value measured at the
-mid-points of the partition's SS tables, and up to 0.85 ps below it in the
-top's SS tables. The top's tables hold the partition's, read at the top's
-slews, so the two errors can add up to 1.35 ps, which is rounded up to 2 ps
-for points other than the mid-points and for TT and FF, which were not
-probed and whose tables move less. Both sides read
-the same SPEF, so extraction adds nothing, and the output tables are
-interpolated at 5 fF within 3 ps. Timed with an ideal edge at every input,
-as the views are written, the partition's late view and netlist agreed at SS
-within 0.4 ps on everything but the earliest clock to output, which the late
-view alone cannot give. Under the ``BUFx4`` drive, single-valued setup and
-hold differed by up to 18.2 ps at the partition's own pins (``scan_en`` at
-SS), and 20 ps is that figure rounded up. With the tables of section 13.2
-the largest difference at the partition's pins is 10.0 ps (setup at SS).
-The check
-also fails on a missing early view, on one whose library is
-not the late view's name with ``_early`` or whose cell has another number
-of arc sets, on a port or a quantity found on one side only, on an arc of
-either view that was not measured, on a group with nothing compared, and on
-any file, report line or session that it cannot read. The supply pins are
-left out of the port comparison.
+error of bilinear interpolation between the indices of both levels'
+tables, which can add at the top, since the top's tables hold the
+partition's read at the top's slews; that error was probed at the
+mid-points of the SS tables of earlier views of the same form, and not on
+the views handed over. The 20 ps cover the error of single-valued checks
+under the ``BUFx4`` drive, also found on earlier views. Both sides read the
+same SPEF, so extraction adds nothing, and the output tables are
+interpolated at 5 fF. The check also fails on a missing early view, on one
+whose library is not the late view's name with ``_early`` or whose cell has
+another number of arc sets, on a port or a quantity found on one side only,
+on an arc of either view that was not measured, on a group with nothing
+compared, and on any file, report line or session that it cannot read. The
+supply pins are left out of the port comparison.
 
 The largest differences, view less netlist, are listed below in ps, with
-the number of quantities beyond the tolerance, from ``make checks`` on the
-second gated build (flow files of ff49991).
+the number of quantities beyond the tolerance, from ``make view-correlation``
+in the ``make signoff`` run.
 
 =================  =======  =========  =========  =========  ===========  ===========  ======
 Level              Corner   Insertion  Setup      Hold       Output, min  Output, max  Misses
 =================  =======  =========  =========  =========  ===========  ===========  ======
-``rsic_antenna``   SS       +18.4      -30.6      +29.2      +18.2        +17.2        3
-``rsic_antenna``   TT       +14.1      -24.1      +23.0      +13.9        +13.4        3
-``rsic_antenna``   FF       +10.2      -19.2      +18.7      +10.4        +10.0        0
-``calamine_rsic``  SS       -10.0      -10.4      +9.8       -14.8        -16.6        0
-``calamine_rsic``  TT       -6.7       -7.5       +7.1       -10.4        -11.8        0
-``calamine_rsic``  FF       -4.6       -5.7       +5.4       -7.2         -8.3         0
+``rsic_antenna``   SS       +18.5      -30.8      +29.4      +18.3        +17.3        3
+``rsic_antenna``   TT       +14.2      -24.1      +23.1      +14.0        +13.4        3
+``rsic_antenna``   FF       +10.2      -19.2      +18.7      +10.5        +10.1        0
+``calamine_rsic``  SS       -10.2      -5.1       +2.6       -15.8        -17.4        0
+``calamine_rsic``  TT       -6.5       -3.8       +2.7       -11.0        -12.2        0
+``calamine_rsic``  FF       -4.3       -3.6       +2.6       -7.7         -8.7         0
 =================  =======  =========  =========  =========  ===========  ===========  ======
 
 **The check fails on 4 of 56 items**: the partition's setup and hold at SS
-and TT (``clk_enable`` in setup, ``clk_enable`` and ``rst`` in hold). Every hold of both levels lies above
-the netlist's, the partition's by +9.6 to +29.2 ps and the top's by +0.9 to
-+9.8 ps, so the hold of the views errs on the safe side everywhere, but the
-partition's lies beyond the +20 ps bound at SS and TT, and its setup up to
-30.6 ps on the optimistic side. The cause is the gated partition's clock
-pin: it drives 138 um of wire to the pin gates, and the view lumps that
-wire into a pin of 35.6 fF (22.5 fF before the gating), which the
-``BUFx4`` drives 48.9 ps after its input, against 30.6 ps on the routed
-wire at SS. Every quantity of the partition's view is therefore about
-18 ps late at SS. Driven as the top drives it, by a
-``BUFx16f_ASAP7_75t_SL`` (one for each pin from c555479), the same views passed all
-29 partition items (setup -15.1 to -2.9 ps, hold +2.6 to +14.6 ps at SS),
-but the sign-off configuration drives every partition input, the clock too,
-with the ``BUFx4``, so the SDC keeps it and the check's failure stays open.
-The top's views, which the chip reads, carry the partition's through the
-top's own clock drive and pass at every corner. A chip that times setup at
-the block's inputs through the top's views should keep a margin of 10 ps
-at SS for their optimism. Run record: Liberty view correlation, sections
-10 and 11, gives the runs, the failing ports of the earlier views and the
-check's own failures on changed views.
+and TT (``clk_enable`` in setup, ``clk_enable`` and ``rst`` in hold). Every
+hold of both levels lies above the netlist's, the partition's by +9.6 to
++29.4 ps and the top's by +0.9 to +2.7 ps, so the hold of the views errs on
+the safe side everywhere, but the partition's lies beyond the +20 ps bound
+at SS and TT, and its setup up to 30.8 ps on the optimistic side. The cause
+is the partition's clock pin: it drives the wire to the pin gates, and the
+view lumps that wire into a pin of 35.6 fF, which the ``BUFx4`` drives in
+48.9 ps at SS. The view's earliest rising insertion at SS is those 48.9 ps
+and its 235.0 ps arc, 283.9 ps, against 265.5 ps in the netlist, and every
+quantity of the partition's view is about 18 ps late at SS. Driven as the
+top drives it, by a ``BUFx16f_ASAP7_75t_SL``, the same views pass all 29
+partition items (setup -15.1 to -5.3 ps, hold +4.6 to +14.7 ps, insertion
++3.3 to +5.2 ps at SS; Run record: integration figures, section 4), but the
+sign-off configuration drives every partition input, the clock too, with the
+``BUFx4``, so the SDC keeps it and the check's failure stays open. The top's
+views, which the chip reads, carry the partition's through the top's own
+clock drive and pass at every corner. Their setup errs on the optimistic
+side by up to 5.1 ps at SS, so a chip that times setup at the block's inputs
+through them should keep a margin of 10 ps at SS. Run record: Liberty view
+correlation, sections 10 and 11, gives the runs, the failing ports of the
+earlier views and the check's own failures on changed views.
 
-The check takes about 34 minutes. The flat top needs about 4 GB and
-10 minutes for each corner, so its three sessions run one after another
-beside all the others. It does not compare the output slew tables, the pin
+Its sessions took 1,468 s in the ``make signoff`` run. The flat top's
+three sessions run one after another beside all the others. It does not compare the output slew tables, the pin
 capacitances other than through the drive, the ``shift`` SDC, the LEF, or
 the two data edges of an input apart (each input's setup and hold is the
 worse of the two).

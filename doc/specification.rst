@@ -637,7 +637,7 @@ write-backs is free.
 6.1 Die and partitions
 ----------------------
 
-The die is a wide rectangle of about 692.9 by 201.2 um, with the spine as a vertical
+The die is a wide rectangle of 654.912 by 201.15 um, with the spine as a vertical
 column in the middle and two partitions on each side. The arrangement is
 shown below, north at the top.
 
@@ -667,8 +667,8 @@ multiple of the row height (0.27 um) and the M4 and M6 pitches, so that the
 north partitions keep their pins on track and the rows stay whole. A channel
 of the full 10 um would break both grids. The spine is as wide as its cells
 need at 54% utilization after 15% growth, over the core height, plus the two
-partition keep-outs of 1.08 um, rounded up to 1.728 um. It was 50.1 um wide in
-the last top floorplan. The die size is derived in section 12.4.
+partition keep-outs of 1.08 um, rounded up to 1.728 um, 50.112 um in the
+layout handed over. The die size is derived in section 12.4.
 
 Partitions route on M1 to M6, and the top on M1 to M7. M8 and M9 carry power
 only.
@@ -676,19 +676,20 @@ only.
 6.2 Partition
 -------------
 
-The partition is 319.68 by 95.04 um, with its ports on its west edge and
+The partition is 300.672 by 95.04 um, with its ports on its west edge and
 its four SRAMs in one row along its east edge. The height is fixed at
 95.04 um, a multiple of 8.64 um, so that the four stacked and mirrored copies
 keep their pins on track and the top's rows whole. It holds the SRAM row and
 its keep-out, with the core inset by 1.08 um on every side.
 
 The width is set at each floorplan from the synthesized cell area. The core
-area is the SRAM area plus that cell area times 1.102 over 0.54, the core
+area is the SRAM area plus that cell area times 1.154 over 0.54, the core
 width is that over the core height of 92.88 um, and the outline adds the two
 core margins, rounded up to 1.728 um and never less than 190.08 um. The factor
-1.102 is the growth from scan, tree and repair measured on a routed partition
-(section 12.4), and 1.728 um is the common multiple of the site (0.054 um) and
-the vertical track pitches, so that mirrored copies stay on track.
+1.154 is the growth from scan, tree and repair measured on a routed partition
+with register clock gating (section 12.4), and 1.728 um is the common
+multiple of the site (0.054 um) and the vertical track pitches, so that
+mirrored copies stay on track.
 
 The SRAMs (16.72 by 84.0 um each, pins on the left edge in M4) stand flush
 with the east edge of the core, in R0 so that their pins face the logic, with
@@ -840,45 +841,48 @@ plan puts them about 80 ps ahead of the registers at SS, so that the SRAM
 inputs gain hold margin at FF (section 12.5). The offset is one value built
 into the shared partition abstract, so it must suit every copy at SS and FF.
 
-The built branch does not reach that offset. The clock gate and the root
-buffer of the pass-clock tree stand 136 um from the partition's west edge,
-and the SRAM clock pins lie along the north end of the SRAM row at the east
-edge, 180 to 240 um from the root. No clock net below the root buffer
-arrives early enough to leave room for a stage before the target, so the
-branch taps the root buffer's output, which arrives at 165 ps at SS. The
-distance then takes a repeater, a buffer at the SRAM row and the leaf
-buffers. At the clock stage the target was 251 ps (the register mean of
-331 ps less 80 ps), and the fastest branch arrived at 337 ps. The stage
-keeps the fastest branch with a warning in that case instead of stopping,
-so the SRAM clock pins arrive close to the register mean.
+The built branch does not reach that offset. In the partition handed over
+the clock gate and the root buffer of the pass-clock tree stand 143 um from
+the partition's west edge, and the SRAM clock pins lie along the north end
+of the SRAM row at the east edge, 123 to 182 um from the root (x and y
+added). No clock net below the root buffer arrives early enough to leave
+room for a stage before the target, so the branch taps the root buffer's
+output, which arrives at 170.6 ps at SS. The distance then takes a
+repeater, a buffer at the SRAM row and the leaf buffers. At the clock stage
+the target was 250.0 ps (80 ps before the 330 ps that the stage aims the
+registers at), and the
+fastest branch arrived at 331.6 ps (the stage's log). The stage keeps the
+fastest branch with a warning in that case instead of stopping, so the SRAM
+clock pins arrive close to the register mean.
 
 The offset window is therefore -80 to 0 ps at SS, against the mean of the
 partition's registers: an SRAM clock pin may arrive up to the planned 80 ps
 ahead, and never behind, since a late SRAM clock takes hold margin from the
 SRAM inputs at FF. ``make check-targets`` fails on a pin outside it.
 
-The arrivals on the routed partition of commit 02e75bc are listed below.
-They are mean late arrivals of the rising ``clk_core`` edge from the
-partition clock pin in ``func`` mode, with the partition's extracted
-parasitics and 5% OCV, each corner timed in a session of its own. The last
-row takes the offset against the 141 registers that launch into the SRAM
-inputs.
+The arrivals on the routed partition handed over are listed below. They are
+mean late arrivals of the rising ``clk_core`` edge from the partition clock
+pin in ``func`` mode, with the partition's extracted parasitics and 5% OCV,
+each corner timed in a session of its own (the SS column of the first five
+rows is that of ``make check-targets``; Run record: integration figures,
+section 3). The last row takes the offset against the 141 registers that
+launch into the SRAM inputs.
 
 ===============================================  ==================  ==================
 Sinks                                            SS                  FF
 ===============================================  ==================  ==================
-Registers (12,296), mean                         308.3 ps            201.0 ps
-Registers, earliest to latest                    277.9 to 327.5 ps   180.0 to 212.5 ps
-SRAM clock pins (4), mean                        295.3 ps            197.8 ps
-SRAM clock pins, earliest to latest              290.0 to 299.3 ps   193.0 to 201.5 ps
-Offset from the registers                        -13.0 ps            -3.2 ps
-Offset from the registers driving SRAM inputs    -22.7 ps            -10.0 ps
+Registers (12,291), mean                         320.6 ps            222.0 ps
+Registers, earliest to latest                    291.1 to 348.5 ps   181.7 to 257.4 ps
+SRAM clock pins (4), mean                        312.5 ps            223.3 ps
+SRAM clock pins, earliest to latest              308.0 to 315.5 ps   219.1 to 226.2 ps
+Offset from the registers                        -8.1 ps             +1.3 ps
+Offset from the registers driving SRAM inputs    +3.3 ps             +9.5 ps
 ===============================================  ==================  ==================
 
-On the rebuilt pair the flat clock report (``make clock-report``, build of
-88cb489) reads each partition's SRAM group 25.1 ps ahead of its registers at
-SS and 12.9 ps at FF, from the top's ``clk_core`` pin with the top's
-derates; the four copies stand within 1.7 ps of each other.
+From the top's ``clk_core`` pin, with the top's derates, the flat clock
+report of the ``make signoff`` run reads each partition's SRAM group 8.1 ps
+ahead of its registers at SS and 1.3 ps behind them at FF; the four copies
+stand within 6.6 ps of each other.
 
 Hold at the SRAM inputs is therefore closed by the flow's hold repair, as at
 every other endpoint, and its buffers count toward the 10% hold-buffer
@@ -1201,41 +1205,25 @@ included, fill excluded) over the core area less the SRAM area, and must be
 54%. The core area of the outline is therefore the SRAM area plus the routed
 cell area over 0.54. The four SRAMs take 4 × 16.72 × 84.0 = 5,618 um².
 
-The plan's first guess was 190 by 92 um, which rested on the planned 26,000
-cells and about 6,300 um² of routed cell area. The flow's synthesis gave about
-three times as many cells, most of the excess in flop storage (section 12.8),
-so the outline grew to the size that section 6.2 gives.
-
-The first routed partition (commit 02e75bc, Run record: partition routing and
-sign-off) stood in an outline of 347.3 by 95.04 um that an assumed growth of
-1.15 had set. It routed with 12,874 um² of standard cells from 11,686.1 um²
-synthesized, a growth of 1.102, and its utilization by the rule above was
-48.7%. The outline is therefore set from that growth. The same synthesized
-area gives 5,618 + 11,686.1 × 1.102 / 0.54 = 29,466 um² of core, 317.25 um
-wide at the core height of 92.88 um, and an outline of 319.68 by 95.04 um
-(30,382 um²) after the margins and the rounding. Scan, tree and repair at the
-higher density may grow the area by a different factor, so the utilization
-of each routed partition is measured again (section 13).
+The partition's outline is set from its synthesized cell area and the
+growth from scan, tree and repair, 1.154, measured on the first partition
+routed with register clock gating (commit dc997a2, Run record: register
+clock gating): 11,919.9 um² of standard cells routed from 10,333.3 um²
+synthesized. The synthesized area of the layout handed over, the same
+10,333.3 um² (its floorplan's ``reports/outline.txt``), gives
+5,618 + 10,333.3 × 1.154 / 0.54 = 27,700 um² of core, 298.24 um wide at the
+core height of 92.88 um, and an outline of 300.672 by 95.04 um (28,576 um²)
+after the margins and the rounding. Scan, tree and repair at another density
+may grow the area by another factor, so the utilization of each routed
+partition is measured again (``make check-targets``); the layout handed over
+reads 53.17%.
 
 The die follows from the partition. Two partitions of 95.04 um and the
 8.64 um channel, placed from the first M4 and M6 track position in the core
 and rounded up to whole rows, give a core 198.99 um high, and the die is
-201.2 um high with the 1.08 um margins. Two partitions of 319.68 um and a spine
-of about 50.1 um give a core of about 689.5 um, and the die is about 692.9 um
-wide with the 1.728 um margins, about 139,400 um².
-
-The register clock gates of section 7.7 took the synthesized area down to
-10,333.3 um². The first gated partition (commit dc997a2, Run record: register
-clock gating) stood in the outline that the growth of 1.102 gives, 290.304
-by 95.04 um, and routed with 11,919.9 um² of standard cells, a growth of
-1.154 and a utilization of 56.4%. The gate copies of the clock tree and the
-extra hold buffers make the difference. With that growth the core is
-5,618 + 10,333.3 × 1.154 / 0.54 = 27,700 um², 298.24 um wide, and the
-outline 300.672 by 95.04 um (28,576 um²). The die is then about 654.9 by
-201.15 um, about 131,700 um², with a spine of about 50.1 um. The second gated
-partition (Run record: register clock gating, section 6) routed in that
-outline at a utilization of 53.15%, and the top on it is 654.912 by
-201.150 um (131,736 um²).
+201.15 um high with the 1.08 um margins. Two partitions of 300.672 um and a
+spine of 50.112 um give a core of 651.456 um, and the die is 654.912 um wide
+with the 1.728 um margins, 131,736 um².
 
 12.5 Clock insertion and hold offset
 ------------------------------------
@@ -1252,13 +1240,13 @@ offset (register branch early, SRAM branch late), which leaves
 so with the planned offset an SRAM input would meet hold with a slack of +1
 to +16 ps before its wire delay.
 
-The routed partition of commit 02e75bc has a mean register insertion of
-308 ps at SS, and its SRAM clock pins stand 13.0 ps ahead of the registers
-at SS and 3.2 ps at FF (section 7.4). At FF the registers that drive the
-SRAM inputs are clocked at 179.2 ps on average at their early arrival, and
-the SRAM clock pins at 197.8 ps at their late arrival. The SRAM's capture
-edge thus follows the launch by about 19 ps before the common-path credit,
-and an SRAM input gets its hold from hold buffers. The flow repairs hold at
+The routed partition handed over has a mean register insertion of
+320.6 ps at SS, and its SRAM clock pins stand 8.1 ps ahead of the registers
+at SS and 1.3 ps behind them at FF (section 7.4). At FF the registers that
+drive the SRAM inputs are clocked at 186.4 ps on average at their early
+arrival, and the SRAM clock pins at 223.3 ps at their late arrival. The
+SRAM's capture edge thus follows the launch by about 37 ps before the
+common-path credit, and an SRAM input gets its hold from hold buffers. The flow repairs hold at
 FF to a margin of 10 ps above the 8 ps uncertainty after the clock tree, at
 global route and in the ECO, with ``BUFx2_ASAP7_75t_R`` buffers of about
 15 ps each at FF. The margin is kept because the flat analysis reads hold
@@ -1266,9 +1254,9 @@ inside a partition slightly worse than the partition alone.
 
 The hold requirement of every SRAM input is the derated 55 ps in every
 analysis: the partition's SDCs and the flat session set the SRAM's early
-and late check derates to 1.10. The SRAM inputs of the build of 3c8ad14
-(the same on the build of c555479, whose ``make sram-hold`` read the same
-worst and mean slacks), timed at FF with extracted parasitics by ``make sram-hold`` (the partition
+and late check derates to 1.10. The SRAM inputs of the layout handed over,
+timed at FF with extracted parasitics by ``make sram-hold`` in the ``make
+signoff`` run (the partition
 alone with its own SDC, and the four copies flat with the top's), are
 listed below. The slacks rest on the SRAM's typical-only view and are
 estimates.
@@ -1286,23 +1274,25 @@ Worst hold slack, flat                            +8.8 ps (the same pin of      
 Inputs below 0 ps                                 none                            none
 ================================================  ==============================  ==============================
 
-The hold-buffer area of each stage's database is listed below, counted as
-section 1.2 states. No later stage removes, resizes or renames a hold
-buffer, so each figure is the sum of the buffers that hold repair inserted up
-to that stage. ``7_route.odb`` matches ``6_grt.odb``, and ``final.odb``
-matches ``8_eco.odb``. The partition is that of commit 02e75bc, and the top
-that of commit 2dbc0d1.
+The hold-buffer area of each stage's database in the layout handed over is
+listed below, counted as section 1.2 states by the census of
+``scripts/check_targets.tcl`` (for the final databases in ``make
+check-targets`` of the ``make signoff`` run, for the earlier stages by the
+same script on their databases; Run record: integration figures, section
+5). No later stage removes, resizes or renames
+a hold buffer, so each figure is the sum of the buffers that hold repair
+inserted up to that stage; the ECO of either level added none.
 
 =================  ==============================  ==============================
 Database           Partition                       Top
 =================  ==============================  ==============================
-``5_clock.odb``    2,778 cells, 202.5 um², 1.58%   1,364 cells, 99.4 um², 2.01%
-``6_grt.odb``      2,880 cells, 210.0 um², 1.63%   1,903 cells, 138.7 um², 2.77%
-``8_eco.odb``      3,042 cells, 221.8 um², 1.72%   1,903 cells, 138.7 um², 2.77%
+``5_clock.odb``    3,783 cells, 275.9 um², 2.38%   1,364 cells, 99.4 um², 2.00%
+``6_grt.odb``      5,214 cells, 380.2 um², 3.23%   1,891 cells, 137.9 um², 2.74%
+``final.odb``      5,214 cells, 380.2 um², 3.23%   1,891 cells, 137.9 um², 2.74%
 =================  ==============================  ==============================
 
-With four partitions, the whole block has 14,071 hold buffers in its final
-databases, 1,025.8 um² or 1.82% of its 56,512.1 um² of standard cells,
+With four partitions, the whole block has 22,747 hold buffers in its final
+databases, 1,658.7 um² or 3.19% of its 52,053.1 um² of standard cells,
 against the limit of 10%.
 
 12.6 Port budgets
@@ -1395,92 +1385,74 @@ enable, so every stored bit costs a scan flop and a multiplexer. Correlating
 only the top eight bits of each RE (section 5.3) cut the beam-power unit from
 about 22,000 to 6,000 cells. The last count still has a 16-word write-back
 queue, which was then cut to one window (section 3.6). The flow's own
-synthesis of the current RTL counts 83,962 cells (section 13), which is above
-the size bar of 78,000 cells as well.
+synthesis of the RTL handed over, with the register clock gates of section
+7.7, counts 68,595 cells in the partition (section 13).
 
 The shorter transform costs little. On the workload case the reference model
 gives an interference reduction of 6.7 dB at N = 32 against 7.3 dB at 64, and
 a cancel pass of 1,780 cycles against 1,849.
 
-13. Figures from later runs
-===========================
+13. Figures of the layout handed over
+=====================================
 
-The figures measured so far are listed below with the run that made them.
-Placed figures are at SS in ``func`` mode, with ideal clocks and placement
-parasitics. The bench figures come from ``signoff run --only bench`` on commit
-81aeb07, in which all twelve bench runs passed on the RTL. "Build of
-88cb489" is the rebuilt pair: the partition of flow 66f950c and the top of
-flow c4c53a0. The release run, ``make signoff`` from a clean checkout of
-bda88c7 (Run record: release run), built the same databases byte for byte
-and gave the same figures, in 4 h 17 min, and so did the release run of 1.1
-from fa45534 (Run record: release run of 1.1).
+The figures of the layout handed over, the build of c555479 made by one
+``make signoff`` run from a clean checkout (Run record: clock insertion), are
+listed below with the part of that run that made them. The bench figures are
+those of the top's sign-off, whose bench runs passed on the RTL. The figures
+of earlier builds are in the run records and the Calamine-RSIC run table.
 
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Figure                           | Planned            | Run                        | Result                       |
 +==================================+====================+============================+==============================+
-| Partition cells and flops        | 26,000 cells       | flow synthesis (Run        | 83,962 cells, 12,296 flops   |
-|                                  |                    | record: trial placement)   |                              |
+| Partition cells and flops        | 26,000 cells       | partition sign-off         | 68,595 cells synthesized,    |
+|                                  |                    | (design)                   | 12,291 flops                 |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Spine cells and flops            | 11,000 cells       | flow synthesis (Run        | 30,023 cells, 5,727 flops    |
-|                                  |                    | record: trial placement)   |                              |
+| Spine cells and flops            | 11,000 cells       | top sign-off (design)      | 29,983 cells synthesized,    |
+|                                  |                    |                            | 5,727 flops                  |
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | ``TRANSFORM_LENGTH``             | 64                 | Run record: first          | 32                           |
 |                                  |                    | synthesis and              |                              |
 |                                  |                    | TRANSFORM_LENGTH           |                              |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Placed worst slack, partition    | -50 ps or better   | Run record: trial          | +4.0 ps                      |
-|                                  |                    | placement, round 2         |                              |
-+----------------------------------+--------------------+----------------------------+------------------------------+
-| Placed worst slack, top (spine   | -50 ps or better   | Run record: trial          | +14.4 ps                     |
-| paths only)                      |                    | placement                  |                              |
-+----------------------------------+--------------------+----------------------------+------------------------------+
-| Partition utilization            | 54%                | Run record: trial          | 46.4% of the placed 347.3 by |
-|                                  |                    | placement                  | 95.04 um partition           |
-+----------------------------------+--------------------+----------------------------+------------------------------+
-| Partition core area implied at   | 190 by 92 um       | Run record: trial          | 28,323 um², about 305 by     |
-| 54%                              | outline (first     | placement                  | 92.88 um                     |
-|                                  | guess)             |                            |                              |
-+----------------------------------+--------------------+----------------------------+------------------------------+
-| Cancel pass (``pass_cycles``)    | 1,780 (model)      | partition unit simulation  | 1,791                        |
-|                                  |                    +----------------------------+------------------------------+
-|                                  |                    | bench, workload run        | 1,791                        |
+| Cancel pass (``pass_cycles``)    | 1,780 (model)      | bench, workload run        | 1,791                        |
 +----------------------------------+--------------------+----------------------------+------------------------------+
 | Handoff (``handoff_cycles``)     | 6                  | bench, workload run        | 6                            |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Slot window (``slot_cycles``)    | 59,068 (model)     | bench, workload run        | 59,361                       |
+| Slot window (``slot_cycles``)    | 59,068 (model)     | bench, workload run        | 59,369                       |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Partition outline at RTL freeze  | 54% of the routed  | partition rebuild, 16065c4 | 319.68 by 95.04 um; 53.94%   |
-|                                  | cell area          |                            | routed (make check-targets)  |
+| Partition outline                | 54% of the routed  | partition floorplan; make  | 300.672 by 95.04 um; 53.17%  |
+|                                  | cell area          | check-targets              | routed                       |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Timing with extracted            | no violation       | partition sign-off,        | setup +7.9 ps SS, hold +8.6  |
-| parasitics, partition, both      |                    | 16065c4                    | ps (SIGNOFF PASS)            |
+| Timing with extracted            | no violation       | partition sign-off         | setup +10.8 ps SS, hold      |
+| parasitics, partition, both      |                    |                            | +7.9 ps FF (SIGNOFF PASS)    |
 | modes, SS and FF                 |                    |                            |                              |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Timing with extracted            | no violation       | top sign-off and make      | top setup +6.8 ps SS, hold   |
-| parasitics, top and flat         |                    | checks (flat timing), build| +10.5 ps FF (SIGNOFF OPEN,   |
-|                                  |                    | of 88cb489                 | open only mutants); flat     |
-|                                  |                    |                            | setup +6.8 ps SS, hold +9.9  |
-|                                  |                    |                            | ps FF in ``func``            |
+| Timing with extracted            | no violation       | top sign-off; make         | top setup +9.2 ps SS, hold   |
+| parasitics, top and flat         |                    | flat-timing                | +11.8 ps FF (SIGNOFF PASS);  |
+|                                  |                    |                            | flat setup +9.2 ps SS, hold  |
+|                                  |                    |                            | +8.8 ps FF in ``func``, hold |
+|                                  |                    |                            | +3.3 ps FF in ``shift``      |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Insertion and skew per instance  | 480 ps, 100 ps     | flat clock report (make    | latest register 549.7 ps SS, |
-| and SRAM group                   |                    | clock-report), build of    | 366.4 ps FF; skew 81.6 ps    |
-|                                  |                    | 88cb489                    | SS, 47.4 ps FF; SRAM groups  |
-|                                  |                    |                            | 25.1 ps (SS) and 12.9 ps     |
-|                                  |                    |                            | (FF) ahead of their          |
-|                                  |                    |                            | partition's registers;       |
-|                                  |                    |                            | copies within 1.7 ps         |
+| Insertion and skew per instance  | 480 ps, 100 ps     | flat clock report (make    | latest register 588.8 ps SS, |
+| and SRAM group                   |                    | clock-report)              | 449.5 ps FF; skew 63.3 ps    |
+|                                  |                    |                            | SS, 90.7 ps FF; SRAM groups  |
+|                                  |                    |                            | 8.1 ps ahead of their        |
+|                                  |                    |                            | partition's registers (SS),  |
+|                                  |                    |                            | 1.3 ps behind (FF); copies   |
+|                                  |                    |                            | within 6.6 ps                |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| SRAM hold at FF, hold-buffer     | under 10%          | partition sign-off and     | hold met at FF; hold buffers |
-| area                             |                    | make check-targets,        | 1.77% of the partition cell  |
-|                                  |                    | 16065c4                    | area                         |
+| SRAM hold at FF, hold-buffer     | under 10%          | make sram-hold; make       | worst SRAM input +8.8 ps at  |
+| area                             |                    | check-targets              | FF; hold buffers 3.23% of    |
+|                                  |                    |                            | the partition's cell area,   |
+|                                  |                    |                            | 3.19% of the block's         |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Static IR drop, partition, top   | 0.2%, 2.5%         | partition sign-off,        | partition 0.35% VDD, 0.40%   |
-|                                  |                    | 16065c4; top sign-off,     | VSS; top 1.28% VDD, 1.05%    |
-|                                  |                    | build of 88cb489           | VSS                          |
+| Static IR drop, partition, top   | 0.2%, 2.5%         | partition and top sign-off | partition 0.41% VDD, 0.35%   |
+|                                  |                    |                            | VSS; top 1.22% VDD, 0.99%    |
+|                                  |                    |                            | VSS                          |
 +----------------------------------+--------------------+----------------------------+------------------------------+
-| Power                            | 100 to 130 mW      | partition and top          | 65.4 mW a partition; the     |
-|                                  |                    | sign-off, workload         | block 276.0 mW (build of     |
-|                                  |                    | activity, TT               | 88cb489)                     |
+| Power                            | 100 to 130 mW      | partition and top          | 46.85 mW a partition; the    |
+|                                  |                    | sign-off, workload         | block 202.1 mW               |
+|                                  |                    | activity, TT               |                              |
 +----------------------------------+--------------------+----------------------------+------------------------------+
 
 Every figure that rests on the SRAM's typical-only timing view, the SRAM read

@@ -332,3 +332,5 @@ Records:
 - Run record: register clock gating.
 - Run record: register bridge fields and derated SRAM hold (3c8ad14).
 - Run record: clock insertion (``make signoff``, c555479).
+- Run record: integration figures (measurements on the build of c555479
+  for the integration notes and the specification).

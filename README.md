@@ -118,18 +118,25 @@ Closed:
   rules-check` (13), the flat clock report (4 sessions), flat timing (4
   sessions), `make sram-hold` (4 sessions), `make check-targets` (16 items)
   and `make bumps-check`.
-- CI: the landing of 77a85d6 passed in 641 s (10.7 minutes).
+- The integration notes and the specification give the figures of the
+  build of c555479 (outline, pins, obstructions, power, bumps, IR drop,
+  port timing and budgets, beam handoff, scan chains, views and
+  estimates), or say where a figure was not measured on it (Run record:
+  integration figures).
+- CI: the landing of 8c8d3e9 passed in 670 s (11.2 minutes).
 
 Open:
 
 - `make view-correlation` fails 4 of 56 items (listed in `tb/pending`):
   the partition's views at SS and TT read setup up to 30.8 ps below the
   routed netlist's (tolerance 20 ps) and hold up to 29.4 ps above it. The
-  partition's clock pin drives 138 um of wire, which the view lumps into
-  35.6 fF, and the specification's `BUFx4` drives that lumped pin later
-  than the routed wire (Run record: Liberty view correlation, section 11).
-  The top's views pass at every corner, and the flat timing of the true
-  netlists passes. Because of it the design is not signed off.
+  view lumps the wire behind the partition's clock pin into 35.6 fF, which
+  the specification's `BUFx4` drives in 48.9 ps at SS, and every quantity
+  of the view comes out about 18 ps late. Under the top's
+  `BUFx16f_ASAP7_75t_SL` the same views pass all 29 partition items (Run
+  record: integration figures, section 4). The top's views pass at every
+  corner, and the flat timing of the true netlists passes. Because of it
+  the design is not signed off.
 - Margins are small: flat insertion 6.2 ps under 595 ps at SS, skew 9.3 ps
   under 100 ps at FF (the spine's delay chain moves in steps of 23.9 ps,
   and the spine lies 8.8 ps before the block's mean at SS and 39.7 ps at
@@ -149,9 +156,6 @@ Open:
   open on registers that nothing reads while it is closed, a lost valid
   term of a whole-unit enable); they are listed in Run record: register
   clock gating.
-- The integration notes give figures of earlier builds outside sections 5.2
-  and 12, each naming its build; the port-budget tables of section 7 are
-  those of the pair of fa77a18.
 - No release was made of this build; release 1.1 is the released design.
 
 ## Using the repository
