@@ -253,7 +253,9 @@ SRAM clock pin                  Arrival   Offset from register mean
 
 The branch therefore stands 8.1 ps ahead on average, inside the window but
 72 ps short of the plan. The FF corner is not measured by this check; the
-flat clock report gives the groups at +1.3 ps at FF (table above).
+flat clock report gives the groups at +1.3 ps at FF (table above), and the
+partition alone at FF reads the same +1.3 ps (Run record: integration
+figures, section 3).
 
 6. Port timing
 ==============

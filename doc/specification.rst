@@ -850,10 +850,9 @@ room for a stage before the target, so the branch taps the root buffer's
 output, which arrives at 170.6 ps at SS. The distance then takes a
 repeater, a buffer at the SRAM row and the leaf buffers. At the clock stage
 the target was 250.0 ps (80 ps before the 330 ps that the stage aims the
-registers at), and the
-fastest branch arrived at 331.6 ps (the stage's log). The stage keeps the
-fastest branch with a warning in that case instead of stopping, so the SRAM
-clock pins arrive close to the register mean.
+registers at), and the fastest branch arrived at 331.6 ps (the stage's
+log). The stage keeps the fastest branch with a warning in that case instead
+of stopping, so the SRAM clock pins arrive close to the register mean.
 
 The offset window is therefore -80 to 0 ps at SS, against the mean of the
 partition's registers: an SRAM clock pin may arrive up to the planned 80 ps
